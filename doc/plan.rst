@@ -1,0 +1,515 @@
+Prasiolite-RXDSP specification
+==============================
+
+Prasiolite-RXDSP is the receive DSP core of a self-coherent Stokes metro
+receiver. In every ``clk`` cycle it can take one word of eight Stokes
+samples (one symbol per lane) and return one word of eight dual-polarization
+soft symbols. Each lane rebuilds the two polarization fields, equalizes
+them with a 2x2 complex MIMO, scores each symbol against 16QAM at B test
+phases, and later rotates the symbol by the phase that the whole core
+decided. The top sums the scores of all lanes over a sliding window, picks
+the best phase for each polarization, unwraps it over the full turn and
+broadcasts cosine and sine back to every lane.
+
+The design is hardened on ASAP7 as two levels. ``lane_tile`` is one lane,
+placed eight times. ``rxdsp`` is the top, which holds the eight tiles, the
+four SRAMs and all shared logic. The ports and registers are specified in
+``interface.rst``, and the Python model in ``model/`` is the bit-exact
+reference for everything below.
+
+Sizing parameter
+----------------
+
+B, the number of test phases per polarization, is the package constant
+``B`` in ``rtl/rxdsp_pkg.sv``. It is 8. The design accepts 6 to 12. The
+window stores 2B lane sums of 11 bits per word in ceil(B/2) SRAMs of
+32 words by 46 bits, four sums to a word, so B = 8 needs four SRAMs.
+
+Data path
+---------
+
+All arithmetic below is on two's complement integers. ``>>>`` is an
+arithmetic shift right (rounding toward minus infinity), so ``(v + 2^(n-1))
+>>> n`` rounds half up. ``sat_n(v)`` clamps v to the n-bit signed range
+-2^(n-1) to 2^(n-1)-1.
+
+Symbols are numbered by word k (0 for the first word after a core reset)
+and lane i, n = 8k + i. Values of any word before word 0 are zero.
+
+Field rebuild
+~~~~~~~~~~~~~
+
+The carrier is sent on X, so the X field is real and serves as the phase
+reference. With ``S0 + S1 = 2|X|^2`` and ``S2 + jS3 = 2 X conj(Y)``, both fields
+follow from the reciprocal square root of ``P = S0 + S1``.
+
+``P = min(max(S0 + S1, 0), 255)`` addresses a 256-entry table of 10-bit
+unsigned values::
+
+    T[0] = 0
+    T[p] = floor(512 / sqrt(p) + 0.5)      p = 1 .. 255
+
+so ``T[1] = 512``, ``T[4] = 256`` and ``T[255] = 32``. The three field rails
+are::
+
+    x   = min((P * T[P] + 128) >>> 8, 31)
+    y_i = sat_6((S2 * T[P] + 128) >>> 8)
+    y_q = sat_6((-S3 * T[P] + 128) >>> 8)
+
+x is 0 to 31, y_i and y_q are -32 to 31. For a carrier of amplitude a and a
+Y field Y, this gives ``x = 2 sqrt(2) a`` and ``y = 2 sqrt(2) Y``, which keeps
+the two fields on one scale. The generator in ``model/`` writes the table
+into ``rtl/rxdsp_tables_pkg.sv``.
+
+MIMO
+~~~~
+
+Each lane forms two outputs from three neighbouring symbols of both fields,
+``x = (x, 0)`` and ``y = (y_i, y_q)``::
+
+    xo[n] = sum_{j=0..2} h[0][j] * x[n-1+j] + h[1][j] * y[n-1+j]
+    yo[n] = sum_{j=0..2} h[2][j] * x[n-1+j] + h[3][j] * y[n-1+j]
+
+with the complex product ``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)``. The
+taps h are 6-bit signed in each part, 16 standing for 1.0. Each output rail
+is::
+
+    out = sat_8((sum + 2) >>> 2)
+
+so the identity taps give four times the field. Symbol n-1 of lane 0 is
+lane 7 of the previous word, and symbol n+1 of lane 7 is lane 0 of the next
+word. For word 0, lane 0 takes a zero field.
+
+Test phases and metric
+~~~~~~~~~~~~~~~~~~~~~~
+
+Cosine and sine come from a quarter-wave table of B+1 entries in Q6::
+
+    Q[m] = floor(64 * sin(m * pi / (2B)) + 0.5)     m = 0 .. B
+
+For B = 8 this is 0, 12, 24, 36, 45, 53, 59, 63, 64. A phase index u of 0
+to 4B-1 stands for the angle ``u * pi / (2B)``. Its quadrant ``q = u / B`` and
+offset ``m = u % B`` fold the address into the table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - cos
+     - sin
+   * - 0
+     - Q[B-m]
+     - Q[m]
+   * - 1
+     - -Q[m]
+     - Q[B-m]
+   * - 2
+     - -Q[B-m]
+     - -Q[m]
+   * - 3
+     - Q[m]
+     - -Q[B-m]
+
+This is the quarter-wave table with address folding of the thesis
+*Controllable Current and Voltage Power Sources*, section 4.6.2, where one
+quarter of the sine is stored and the phase is transformed into the table
+address.
+
+For each polarization p (0 is xo, 1 is yo) and each test phase b = 0 to
+B-1, with ``c = Q[B-b]`` and ``s = Q[b]``, the symbol z = (z_i, z_q) is turned
+back by the test angle, that is multiplied by ``(c - js)``, exactly as the
+rotate unit does::
+
+    r_i = (z_i * c + z_q * s + 32) >>> 6
+    r_q = (z_q * c - z_i * s + 32) >>> 6
+
+A symbol that arrived turned by +22.5 degrees (B = 8) therefore scores best
+at b = 2. Each rail is sliced to the nearest 16QAM level L, which is -96
+below -64, -32 from -64 to -1, 32 from 0 to 63, and 96 from 64 up. With
+``e = r - L`` on each rail, the metric is::
+
+    metric[p][b] = min((e_i^2 + e_q^2) >> 4, 255)
+
+Each lane produces 2B metrics of 8 bits for every word.
+
+Lane sums and window
+~~~~~~~~~~~~~~~~~~~~
+
+The lane sum ``s[p][b](k)`` adds the eight lanes' metrics of word k (11
+bits, at most 2,040). The window sum for a window of W words is::
+
+    A[p][b](k) = s[p][b](k-W+1) + ... + s[p][b](k)
+
+15 bits, at most 32,640. The running sum adds the new lane sum and
+subtracts the one W words old in the same cycle. This is the recursive
+sliding sum of the paper *Hardware Implementation of a Digital Demodulator
+"as a Whole" of Coded Phase-Shift Keyed Signals*, which builds each sum
+from the previous one and the stored past terms instead of adding all W
+terms again.
+
+The window is cleared by a core reset, a change of W (a write, or an AXI
+reset that returns it to 8) and a restart. After a clear it fills again:
+the first W words after the clear are added with nothing subtracted, and
+the window is full from the W-th of them on. Lane sums from before the
+clear never enter it.
+
+Window storage
+~~~~~~~~~~~~~~
+
+Sum index ``q = pB + b`` goes to SRAM ``q / 4`` in bits ``11(q%4)+10 : 11(q%4)``.
+Unused bits are written as zero. Each run cycle that adds a real word
+writes its lane sums at the write pointer and advances the pointer, modulo
+32. The value W words old is read one cycle ahead: the read port is
+enabled in every cycle at address ``wptr_next - W``, where ``wptr_next`` is
+the pointer after the coming edge if that edge is a run edge. A stall
+therefore reads the same word again, and the read data is never lost.
+Read and write never meet on one address, because W is 4 to 16 and the
+depth is 32. The SRAM's read data is unknown when its read port is not
+enabled, and its contents are unknown after power-up, so the fill rule
+above keeps both out of the sums.
+
+Pick and unwrap
+~~~~~~~~~~~~~~~
+
+For each word whose window is full, each polarization picks
+``b_p = argmin_b A[p][b](k)``, taking the lowest b on ties. 16QAM looks the
+same after a quarter turn, so b only tells the phase modulo a quarter turn.
+The unwrap keeps a phase index u_p of 0 to 4B-1 and moves it to the value
+congruent to b_p modulo B that lies closest::
+
+    d   = (b_p - u_p) mod B
+    u_p = (u_p + d) mod 4B          if 2d <= B
+    u_p = (u_p + d - B) mod 4B      otherwise
+
+A step of exactly a half quarter-turn (2d = B) goes forward. A core reset
+sets u_p to 0. While the window is not full, u_p holds its value, because
+the all-zero sums of an empty window would tie at b = 0 and slip the phase
+by a quarter turn.
+
+Rotation
+~~~~~~~~
+
+Word k is rotated by the phase that holds after word k has been decided,
+that is u_p from the window ending at word k, or the held value if that
+window was not full. With cos and sin of u_p from the folded table, each
+MIMO output is multiplied by ``(cos - j sin)``::
+
+    o_i = sat_8((z_i * cos + z_q * sin + 32) >>> 6)
+    o_q = sat_8((z_q * cos - z_i * sin + 32) >>> 6)
+
+The soft output lane holds ``x_i, x_q, y_i, y_q`` of the rotated xo and yo.
+
+Taps
+~~~~
+
+The active set of 12 taps comes from the shadow set in the register file
+on a commit. Its reset value is the identity. Let P be the number of words
+taken into the pipeline (popped from the input buffer) before the ``clk``
+edge that loads the active set. The new set is used from word P - 8 on,
+in every lane. The window obeys a similar rule: after a clear at an edge
+with P words popped, word P - 19 is the first one in the new window. Both
+numbers follow from the pipeline below, and while the core is idle P is
+simply the number of words transferred.
+
+Pipeline
+--------
+
+The core is a lock-step pipeline with no valid bit inside. Every pipeline
+register moves on a run cycle and holds otherwise. A run cycle takes one
+word from the input buffer into the pipeline, and once the pipeline has
+filled it puts one word into the output buffer. Position t below is the
+number of run cycles after the word left the input buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - t
+     - Level
+     - Register
+   * - 0
+     - top, west
+     - ingress output register, popped from the input buffer
+   * - 1
+     - top
+     - lane relay (channel or center), equal count for every lane
+   * - 2
+     - tile
+     - lane input register
+   * - 3
+     - tile
+     - P, S2, S3
+   * - 4
+     - tile
+     - table value T[P], P, S2, S3
+   * - 5
+     - tile
+     - products P*T, S2*T, -S3*T
+   * - 6
+     - tile
+     - field F0 (x, y_i, y_q), exported as the early copy
+   * - 7, 8
+     - tile
+     - field F1, F2 (F2 exported as the late copy to both neighbours)
+   * - 9
+     - tile
+     - field F3, with the neighbours' fields in the tile's input registers
+   * - 10
+     - tile
+     - MIMO products
+   * - 11
+     - tile
+     - MIMO partial sums
+   * - 12
+     - tile
+     - MIMO output, rounded and saturated
+   * - 13
+     - tile
+     - test rotation products
+   * - 14
+     - tile
+     - rotated, rounded and sliced errors
+   * - 15
+     - tile
+     - squares
+   * - 16
+     - tile
+     - metric output register
+   * - 17
+     - top, channel
+     - pair sums (tiles 0+1, 2+3, 4+5, 6+7), 9 bits
+   * - 18
+     - top, center
+     - lane sums, 11 bits
+   * - 19
+     - top, center
+     - window accumulators, 15 bits; the lane sum is written to the SRAM at
+       the same edge
+   * - 20
+     - top, center
+     - pick
+   * - 21
+     - top, center
+     - unwrap
+   * - 22
+     - top, center
+     - cosine and sine
+   * - 23 to 25
+     - top, center
+     - pad registers
+   * - 26
+     - top, center
+     - broadcast register (cos, sin, active taps)
+   * - 27
+     - tile
+     - broadcast input register, and the held symbol at the end of the hold
+   * - 28
+     - tile
+     - rotation products
+   * - 29
+     - tile
+     - soft output register, rounded and saturated
+   * - 30
+     - top
+     - soft relay (center or channel), equal count for every lane
+   * - 31
+     - top, east
+     - egress, pushed into the output buffer
+
+The phase loop runs from the tile's metric register (16) to the same tile's
+broadcast input register (27): 11 register-to-register steps for every
+tile, with three pad registers making up the count. The hold delays the
+MIMO output by the metric depth (4) plus the loop (11), 15 registers, so
+the symbol of word k meets the phase from the window ending at word k. A
+relay added later on the loop replaces a pad, and the tile does not
+change.
+
+The taps in the broadcast input register feed the MIMO products at
+position 10 of the word behind, which is where the P - 8 rule of the taps
+comes from.
+
+Neighbour fields
+~~~~~~~~~~~~~~~~
+
+One tile design serves every position. Each tile exports F0 (early copy)
+and F2 (late copy). A tile's west input is the late copy of the tile to its
+west, and its east input the late copy of the tile to its east, each
+registered on entry, so both hold word k when F3 does. Tile 0's west input
+comes from tile 7's late copy through one relay register at the center,
+so it holds lane 7 of word k-1. Tile 7's east input comes from tile 0's
+early copy through the same kind of relay, so it holds lane 0 of word k+1.
+Until word 0 has passed, the top forces the west relay to zero, so that
+lane 0 of word 0 sees a zero field.
+
+Tile ports
+~~~~~~~~~~
+
+Every tile port is registered inside the tile. Formats are fixed here
+because the tile and the top are built separately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - north
+     - core clock
+   * - ``run_next``
+     - in
+     - north
+     - captured every cycle in the tile's stall register, whose output
+       enables every other register of the tile
+   * - ``lane_in[31:0]``
+     - in
+     - west
+     - S0, S1, S2, S3 from the low byte up (position 2)
+   * - ``field_west[17:0]``, ``field_east[17:0]``
+     - in
+     - west, east
+     - neighbour fields (position 9)
+   * - ``field_to_west[17:0]``, ``field_to_east[17:0]``
+     - out
+     - west, east
+     - late copy F2, one register driving both ports
+   * - ``field_early[17:0]``
+     - out
+     - east
+     - early copy F0
+   * - ``metric[16B-1:0]``
+     - out
+     - north
+     - metric of polarization p and test phase b in bits
+       ``8(pB+b)+7 : 8(pB+b)``
+   * - ``bcast[175:0]``
+     - in
+     - north
+     - tap t in bits ``12t+11 : 12t`` (real part low), then cos and sin of
+       x in bits 151:144 and 159:152, and of y in bits 167:160 and 175:168
+   * - ``soft_out[31:0]``
+     - out
+     - east
+     - x_i, x_q, y_i, y_q from the low byte up (position 29)
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - south
+     - scan, stitched after synthesis (outputs low in the RTL)
+
+A field packs x in bits 5:0, y_i in bits 11:6 and y_q in bits 17:12.
+
+Stall and flow control
+----------------------
+
+A run cycle happens when the input buffer holds a word and the output
+buffer has room for one. Nothing else stalls the core.
+
+The flow controller at the center decides ``run_next`` one cycle ahead
+from registered counts. The decision is captured in replicated stall
+registers, one in each tile, one in each top region (west, center, east)
+and one in each channel that holds relay or pair-sum registers. Every
+replica drives only the enables of its own region, so the long wire lies
+before a register and the fan-out after it is local. All replicas capture
+the same value at the same edge, so the registered stall reaches every
+pipeline register in the same cycle without any multicycle exception.
+Synthesis turns the enables into clock gates, whose test enable is
+``scan_en``.
+
+The controller knows the pops that it orders at once. It learns of pushes
+into the input buffer and of pops from the output buffer a fixed number of
+cycles late, through registers across half the die. Each buffer must cover
+that round trip, or the core would stall while a word is on its way. For
+the input buffer, a word transferred at edge e is written at e+1. Its
+notice reaches the controller after the relay registers, the controller's
+decision is registered, the replica is registered and the pop happens at
+the next edge. The RTL documents its exact count, and the depth is that
+round trip plus one entry, six words of 256 bits at each end. The output
+buffer follows the same rule for the pop notices. The throughput run of
+the testbench holds the input valid and ``soft_ready`` high and must see
+eight symbols in every cycle.
+
+``stokes_ready`` is driven by the ingress from its own occupancy, counting
+the word that may still be in its port register, so a compliant converter
+never finds the buffer full.
+
+After a core reset the pipeline holds stale data. The controller counts
+run cycles up to 31, and only words at position 31 that came from the
+input buffer are pushed. The window adds only real words, and the pick
+waits for a full window as after any clear.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Description
+   * - ``clk``
+     - Core clock, 0.909 ns. Every tile register and every core register
+       of the top.
+   * - ``aclk``
+     - AXI clock, 1.818 ns, divided from ``clk`` outside the core with
+       coincident rising edges. The AXI port, the register file and the
+       copies of core state. Timed with ``clk`` as one synchronous system.
+   * - ``rst_n``
+     - Synchronous core reset. At least 16 ``clk`` cycles.
+   * - ``aresetn``
+     - Synchronous AXI reset. At least 8 ``aclk`` cycles.
+   * - ``func``
+     - Both clocks at speed, ``scan_en`` low.
+   * - ``shift``
+     - Both clocks at 10 ns, ``scan_en`` high.
+
+Data crosses between the two clocks without synchronizers, because their
+edges are fixed to each other and the paths are timed. A value from the
+``aclk`` domain is stable for two ``clk`` cycles, and ``clk``-domain logic
+that must act once per ``aclk`` write (commit, restart) compares the value
+with its own copy from the previous ``clk`` edge. A value from the ``clk``
+domain is copied at every ``aclk`` edge.
+
+The tiles have no reset, because they hold only data. The core reset
+clears the buffers, the flow controller, the pipeline fill count, the
+window, the pick, the unwrap (phase 0, cosine 64 and sine 0), the active
+taps (identity), the counts and the lost flag. It is registered at the pin
+and once more in each region, so its minimum length of 16 cycles covers the
+two register stages, the six-entry buffers and the notice registers with
+margin. The AXI reset clears the AXI port, the register file (W to 8, taps
+to the identity) and the status copies. It is at least 8 ``aclk`` cycles so
+that a transaction in progress is abandoned cleanly on both sides of the
+port registers. Neither reset touches the other domain, except that W
+returning to its default clears the window.
+
+Floorplan
+---------
+
+The die is long and narrow (5:1), between the transmit DSP to the north and
+the next wavelength's receive core to the south. From west to east it
+holds the west region (ingress, AXI port registers at its north end), tiles
+0 to 3, the center region (SRAMs, lane sums, window, pick, unwrap, trig,
+taps, register file), tiles 4 to 7 and the east region (egress). The sizes
+are derived from the first synthesis in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``stokes_data``, ``stokes_valid``, ``stokes_ready``
+   * - east
+     - ``soft_data``, ``soft_valid``, ``soft_ready``
+   * - north, west end
+     - ``aclk``, ``aresetn``, ``s_axi_*``
+   * - north, center
+     - ``clk``, ``rst_n``
+   * - south, center
+     - ``scan_en``, ``scan_in``, ``scan_out``
+
+Each tile spans the core height. Its lane input and west field are on its
+west edge, its soft output, east field and early copy on its east edge, and
+its metrics, broadcast input and ``run_next`` on its north edge. Tiles route
+on M1 to M5 with their power pins as M5 straps. The top routes on M1 to M7,
+and runs the metrics, the broadcast and the lane buses east and west over
+the tiles on M6, with drops on M7. Its power mesh is on M8 and M9.

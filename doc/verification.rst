@@ -1,0 +1,100 @@
+Verification plan
+=================
+
+The core is checked at its ports by one self-checking testbench,
+``tb/rxdsp_tb.sv``, against expected outputs from the bit-exact Python model
+in ``model/``. The model works on word indices only, so any pattern of input
+gaps and ``soft_ready`` backpressure must give the same output words. The
+testbench is written from ``plan.rst`` and ``interface.rst`` alone, and
+never looks inside the design.
+
+Cases
+-----
+
+``model/gen_cases.py`` writes every case into ``tests/cases/NAME/`` and
+states in each file that it is generated. The testbench reads them with
+``$readmemh``. Each case has these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``stokes.hex``
+     - Input words, 64 hex digits each, in transfer order. The last 31
+       words only push the pipeline and have no expected output.
+   * - ``soft.hex``
+     - Expected output words, 64 hex digits each, in order.
+   * - ``events.hex``
+     - Control events, 24 hex digits each (kind 8 bits, word index 24
+       bits, address 32 bits, data 32 bits), ending with a kind of 0.
+   * - ``points.hex``
+     - Only where the case has known transmitted 16QAM points: for each
+       output word, the transmitted y levels of the eight lanes (8 bits
+       each for y_i and y_q, lane 0 first, 32 hex digits), and 00 where
+       the point is not judged.
+   * - ``size.hex``
+     - Number of input words, number of expected output words and
+       number of events, one per line.
+
+Event kinds, each taking effect before input word ``index`` is
+transferred:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Action of the testbench
+   * - 1
+     - Stop the input, wait until every transferred word has entered the
+       pipeline (at least 16 idle ``clk`` cycles with ``soft_ready`` high),
+       then write ``data`` to register ``address`` over AXI.
+   * - 2
+     - Stop the input as for kind 1, then assert ``aresetn`` for its
+       minimum length.
+   * - 3
+     - Assert ``rst_n`` for its minimum length, in mid-traffic. The word
+       index restarts at 0 in the model. ``data`` is the index in
+       ``soft.hex`` of the first expected word after the reset. Output
+       words of the earlier segment that arrive before the reset are
+       compared with the start of that segment's expected words.
+
+The model applies kind 1 and 2 with the rules of ``plan.rst``: with P words
+transferred, a commit takes effect from word P - 8 and a window clear from
+word P - 19.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``+test=workload``
+     - A full-rate window (input always valid, ``soft_ready`` always high)
+       that prints ``FIGURE symbols_per_cycle``, then random input gaps
+       and backpressure, bit for bit against the model, with eight
+       symbols on every cycle that is not stalled.
+   * - ``+test=stall_w4``, ``+test=stall_w16``
+     - Stalls at every window phase for W = 4 and W = 16.
+   * - ``+test=window``
+     - W written while the pick sits at B/2, and W writes of 3, 4, 16 and
+       17, with the clamped read-back.
+   * - ``+test=axi_reset``
+     - AXI reset in mid-traffic with W not at its default.
+   * - ``+test=ignore_ready``
+     - A converter that ignores ``stokes_ready``: the lost flag and count.
+   * - ``+test=drift``
+     - A fast phase drift across the quarter-turn boundary, with the
+       recovered 16QAM points checked against the transmitted ones.
+   * - ``+test=taps``
+     - Tap commits during stalls, a tap write against a commit, and AXI
+       reads and writes of one register in the same cycle.
+   * - ``+test=saturate``
+     - Extreme Stokes values at every rail.
+   * - ``+test=resets``
+     - Each reset alone in mid-traffic, both together, at the minimum
+       length, from a random start state, in each ``clk`` cycle of a
+       transfer between ``clk`` and ``aclk``, and an access in the first
+       cycle after each reset ends.

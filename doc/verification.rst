@@ -35,7 +35,12 @@ states in each file that it is generated. The testbench reads them with
        the point is not judged.
    * - ``size.hex``
      - Number of input words, number of expected output words and
-       number of events, one per line.
+       number of events (without the closing line), one per line, in hex.
+
+In ``points.hex`` lane i is in bits 16i+15:16i, with y_i in the low byte.
+A case without expected words (``ignore_ready``) has a ``soft.hex`` of
+comment lines only. A core reset whose segment is too short to give output
+repeats the same ``soft.hex`` index as the next one.
 
 Event kinds, each taking effect before input word ``index`` is
 transferred:

@@ -1,8 +1,30 @@
-"""Bit-exact reference model of Prasiolite-RXDSP (doc/plan.rst)."""
+"""Bit-exact reference model of Prasiolite-RXDSP, counted in words rather than cycles.
+
+The core is modelled one core-reset segment at a time. Inputs and register
+events are recorded against the number of words transferred so far, and the
+outputs of a segment are computed from that record, because a commit or a
+window clear reaches back to words that were already transferred (8 and 19
+words, from the pipeline positions of the taps and the window).
+"""
 
 import math
 
 B = 8
+
+LANES = 8
+W_DEFAULT = 8
+W_MIN = 4
+W_MAX = 16
+WORDS_BEHIND = 31
+TAP_LAG = 8
+WINDOW_LAG = 19
+
+REG_CTRL = 0x04
+REG_WINDOW = 0x08
+REG_TAP = 0x20
+TAPS = 12
+
+IDENTITY_TAPS = (0, 16, 0, 0, 0, 0, 0, 0, 0, 0, 16, 0)
 
 
 def rsqrt_table():
@@ -11,3 +33,339 @@ def rsqrt_table():
 
 def quarter_wave(phases):
     return [math.floor(64 * math.sin(m * math.pi / (2 * phases)) + 0.5) for m in range(phases + 1)]
+
+
+RSQRT = rsqrt_table()
+QUARTER = quarter_wave(B)
+
+
+# integer helpers
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def saturate(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return min(max(value, low), high)
+
+
+def clamp_window(value):
+    return min(max(value & 0x1F, W_MIN), W_MAX)
+
+
+# word packing
+
+def unpack_stokes(word):
+    lanes = []
+    for lane in range(LANES):
+        bits = word >> (32 * lane)
+        lanes.append((bits & 0xFF,
+                      to_signed(bits >> 8, 8),
+                      to_signed(bits >> 16, 8),
+                      to_signed(bits >> 24, 8)))
+    return lanes
+
+
+def pack_stokes(lanes):
+    word = 0
+    for lane, (s0, s1, s2, s3) in enumerate(lanes):
+        bits = (s0 & 0xFF) | (s1 & 0xFF) << 8 | (s2 & 0xFF) << 16 | (s3 & 0xFF) << 24
+        word |= bits << (32 * lane)
+    return word
+
+
+def pack_soft(lanes):
+    word = 0
+    for lane, ((x_i, x_q), (y_i, y_q)) in enumerate(lanes):
+        bits = (x_i & 0xFF) | (x_q & 0xFF) << 8 | (y_i & 0xFF) << 16 | (y_q & 0xFF) << 24
+        word |= bits << (32 * lane)
+    return word
+
+
+def unpack_soft(word):
+    lanes = []
+    for lane in range(LANES):
+        bits = word >> (32 * lane)
+        lanes.append(((to_signed(bits, 8), to_signed(bits >> 8, 8)),
+                      (to_signed(bits >> 16, 8), to_signed(bits >> 24, 8))))
+    return lanes
+
+
+def tap_value(register):
+    return to_signed(register, 6), to_signed(register >> 6, 6)
+
+
+# data path
+
+ZERO_FIELD = (0, 0, 0)
+
+
+def rebuild_field(s0, s1, s2, s3):
+    power = min(max(s0 + s1, 0), 255)
+    scale = RSQRT[power]
+    x = min((power * scale + 128) >> 8, 31)
+    y_i = saturate((s2 * scale + 128) >> 8, 6)
+    y_q = saturate((-s3 * scale + 128) >> 8, 6)
+    return x, y_i, y_q
+
+
+def mimo(taps, fields):
+    """taps: 12 (re, im) pairs; fields: (x, y_i, y_q) of symbols n-1, n, n+1."""
+    outputs = []
+    for path in (0, 2):
+        real = 0
+        imag = 0
+        for j in range(3):
+            x, y_i, y_q = fields[j]
+            from_x = taps[3 * path + j]
+            from_y = taps[3 * (path + 1) + j]
+            real += from_x[0] * x
+            imag += from_x[1] * x
+            real += from_y[0] * y_i - from_y[1] * y_q
+            imag += from_y[0] * y_q + from_y[1] * y_i
+        outputs.append((saturate((real + 2) >> 2, 8), saturate((imag + 2) >> 2, 8)))
+    return outputs
+
+
+def trig(u):
+    quadrant, offset = divmod(u, B)
+    if quadrant == 0:
+        return QUARTER[B - offset], QUARTER[offset]
+    if quadrant == 1:
+        return -QUARTER[offset], QUARTER[B - offset]
+    if quadrant == 2:
+        return -QUARTER[B - offset], -QUARTER[offset]
+    return QUARTER[offset], -QUARTER[B - offset]
+
+
+def slice_level(value):
+    if value < -64:
+        return -96
+    if value < 0:
+        return -32
+    if value < 64:
+        return 32
+    return 96
+
+
+TEST_PHASES = [(QUARTER[B - b], QUARTER[b]) for b in range(B)]
+_metric_cache = {}
+
+
+def metric(symbol, b):
+    cos, sin = TEST_PHASES[b]
+    z_i, z_q = symbol
+    r_i = (z_i * cos + z_q * sin + 32) >> 6
+    r_q = (z_q * cos - z_i * sin + 32) >> 6
+    e_i = r_i - slice_level(r_i)
+    e_q = r_q - slice_level(r_q)
+    return min((e_i * e_i + e_q * e_q) >> 4, 255)
+
+
+def metrics(symbol):
+    # Only 65,536 distinct symbols exist, so memoize every phase at once.
+    found = _metric_cache.get(symbol)
+    if found is None:
+        found = tuple(metric(symbol, b) for b in range(B))
+        _metric_cache[symbol] = found
+    return found
+
+
+def pick(sums):
+    return min(range(B), key=lambda b: sums[b])
+
+
+def unwrap(u, b):
+    step = (b - u) % B
+    if 2 * step <= B:
+        return (u + step) % (4 * B)
+    return (u + step - B) % (4 * B)
+
+
+def rotate(symbol, u):
+    cos, sin = trig(u)
+    z_i, z_q = symbol
+    return (saturate((z_i * cos + z_q * sin + 32) >> 6, 8),
+            saturate((z_q * cos - z_i * sin + 32) >> 6, 8))
+
+
+class Window:
+    """Running sums of 2B lane sums over the last W words since a clear."""
+
+    def __init__(self, length):
+        self.clear(length)
+
+    def clear(self, length):
+        self.length = length
+        self.history = []
+        self.sums = [[0] * B for _ in range(2)]
+
+    def add(self, lane_sums):
+        old = self.history[-self.length] if len(self.history) >= self.length else None
+        for p in range(2):
+            for b in range(B):
+                self.sums[p][b] += lane_sums[p][b] - (old[p][b] if old else 0)
+        self.history.append(lane_sums)
+        del self.history[:-self.length]
+
+    @property
+    def full(self):
+        return len(self.history) >= self.length
+
+
+class Trace:
+    """Per-word state of one segment, for checks and case building."""
+
+    def __init__(self):
+        self.taps = []
+        self.full = []
+        self.picks = []
+        self.phases = []
+
+
+def run_segment(words, tap_schedule, window_schedule):
+    """Outputs for words 0 .. len(words)-2, since word k needs lane 0 of word k+1.
+
+    tap_schedule and window_schedule hold (first word, value) entries in
+    event order, with non-decreasing first words. A later entry with the
+    same first word replaces an earlier one.
+    """
+    fields = [rebuild_field(*lane) for word in words for lane in unpack_stokes(word)]
+    trace = Trace()
+    outputs = []
+
+    tap_entry = 0
+    window_entry = 0
+    window = Window(window_schedule[0][1])
+    phases = [0, 0]
+
+    # A clear zeroes the accumulators while the word before the new window
+    # still waits for its pick, so that word keeps the held phase.
+    undecided = {start - 1 for start, _ in window_schedule[1:] if start > 0}
+
+    for k in range(len(words) - 1):
+        # taps of this word
+        while tap_entry + 1 < len(tap_schedule) and tap_schedule[tap_entry + 1][0] <= k:
+            tap_entry += 1
+        registers = tap_schedule[tap_entry][1]
+        taps = [tap_value(register) for register in registers]
+
+        # MIMO and metrics
+        symbols = []
+        lane_sums = [[0] * B for _ in range(2)]
+        for lane in range(LANES):
+            n = LANES * k + lane
+            previous = fields[n - 1] if n > 0 else ZERO_FIELD
+            pair = mimo(taps, (previous, fields[n], fields[n + 1]))
+            symbols.append(pair)
+            for p in range(2):
+                for b, value in enumerate(metrics(pair[p])):
+                    lane_sums[p][b] += value
+
+        # window, pick and unwrap
+        cleared = False
+        while window_entry + 1 < len(window_schedule) and window_schedule[window_entry + 1][0] <= k:
+            window_entry += 1
+            cleared = True
+        if cleared:
+            window.clear(window_schedule[window_entry][1])
+        window.add(lane_sums)
+        picks = None
+        if window.full and k not in undecided:
+            picks = tuple(pick(window.sums[p]) for p in range(2))
+            phases = [unwrap(phases[p], picks[p]) for p in range(2)]
+
+        # rotation
+        lanes = [(rotate(x_symbol, phases[0]), rotate(y_symbol, phases[1]))
+                 for x_symbol, y_symbol in symbols]
+        outputs.append(pack_soft(lanes))
+
+        trace.taps.append(tuple(registers))
+        trace.full.append(window.full)
+        trace.picks.append(picks)
+        trace.phases.append(tuple(phases))
+
+    return outputs, trace
+
+
+class Segment:
+    def __init__(self, window_length):
+        self.words = []
+        self.tap_schedule = [(0, IDENTITY_TAPS)]
+        self.window_schedule = [(0, window_length)]
+        self._result = None
+
+    def add_word(self, word):
+        self.words.append(word)
+        self._result = None
+
+    def commit(self, registers):
+        self.tap_schedule.append((max(len(self.words) - TAP_LAG, 0), tuple(registers)))
+        self._result = None
+
+    def clear(self, window_length):
+        self.window_schedule.append((max(len(self.words) - WINDOW_LAG, 0), window_length))
+        self._result = None
+
+    def result(self):
+        if self._result is None:
+            self._result = run_segment(self.words, self.tap_schedule, self.window_schedule)
+        return self._result
+
+    def expected(self):
+        """Output words that the core gives once 31 more words have followed."""
+        count = max(len(self.words) - WORDS_BEHIND, 0)
+        return self.result()[0][:count]
+
+
+class Rxdsp:
+    """The core at its ports: Stokes transfers, AXI writes and both resets."""
+
+    def __init__(self):
+        self.window_register = W_DEFAULT
+        self.shadow = list(IDENTITY_TAPS)
+        self.segments = []
+        self.core_reset()
+
+    # aclk domain
+
+    def axi_write(self, address, data):
+        register = address & 0xFC
+        if register == REG_CTRL:
+            if data & 1:
+                self.segment.commit(self.shadow)
+            if data & 2:
+                self.segment.clear(self.window_length)
+        elif register == REG_WINDOW:
+            self.window_register = clamp_window(data)
+            self._follow_window()
+        elif REG_TAP <= register < REG_TAP + 4 * TAPS:
+            self.shadow[(register - REG_TAP) // 4] = data & 0xFFF
+
+    def axi_reset(self):
+        self.window_register = W_DEFAULT
+        self.shadow = list(IDENTITY_TAPS)
+        self._follow_window()
+
+    def _follow_window(self):
+        # The clk-domain copy clears the window only when its value changes.
+        if self.window_register != self.window_length:
+            self.window_length = self.window_register
+            self.segment.clear(self.window_length)
+
+    # clk domain
+
+    def core_reset(self):
+        self.window_length = self.window_register
+        self.segment = Segment(self.window_length)
+        self.segments.append(self.segment)
+
+    def transfer(self, word):
+        self.segment.add_word(word)
+
+    def expected(self):
+        """Expected output words of every segment, one list per segment."""
+        return [segment.expected() for segment in self.segments]

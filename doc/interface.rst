@@ -184,7 +184,7 @@ Registers
 
 Every register lives in the ``aclk`` domain and is cleared by ``aresetn``.
 Values from the core are ``aclk``-domain copies, refreshed on every
-``aclk`` edge, and they lag the core by at most 4 ``clk`` cycles.
+``aclk`` edge, and they lag the core by at most 8 ``clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +210,9 @@ Values from the core are ``aclk``-domain copies, refreshed on every
      - ``WINDOW``
      - RW
      - 8
-     - Bits 4:0 hold W, the window length in words. A write below 4 stores
-       4, and a write above 16 stores 16.
+     - Bits 4:0 hold W, the window length in words. The written value is
+       taken as a 32-bit unsigned number: below 4 stores 4, above 16
+       stores 16.
    * - 0x0C
      - ``STATUS``
      - RO
@@ -219,7 +220,8 @@ Values from the core are ``aclk``-domain copies, refreshed on every
      - Bit 0 ``lost``: a Stokes word was lost (sticky until core reset).
        Bit 1 ``locked``: the window is full and the phases follow it. Bits
        12:8 ``phase_x`` and bits 20:16 ``phase_y``: the unwrapped phase
-       indices u, 0 to 4B-1.
+       indices u, 0 to 4B-1. Above B = 8 each field is one bit wider
+       (bits 13:8 and 21:16).
    * - 0x10
      - ``IN_COUNT``
      - RO
@@ -250,7 +252,7 @@ symbol itself, 2 the next symbol). The reset value is the identity:
 ``TAP[1]`` and ``TAP[10]`` are 16, all others are 0.
 
 The count and status copies follow the core reset, not the AXI reset.
-After ``aresetn`` alone they show the core's state again within 4 ``clk``
+After ``aresetn`` alone they show the core's state again within 8 ``clk``
 cycles.
 
 Requests that meet
@@ -272,10 +274,12 @@ Requests that meet
        commit's ``aclk`` edge, stall or not. It reaches every tile at the
        next run cycle, so all lanes change taps on the same word.
    * - Commit near a core reset
-     - A commit whose write is accepted while ``rst_n`` is low is not
-       applied, and the active set keeps its reset value (the identity)
-       until the next commit. One accepted 8 or more ``clk`` cycles after
-       ``rst_n`` is released is applied. In between, the order is free.
+     - A commit is applied when ``rst_n`` stays high from 8 ``clk`` cycles
+       before its write is accepted until 16 ``clk`` cycles after. Any
+       other commit may or may not be applied (the order is free), because
+       its pulse can reach the core after the reset has ended. The
+       active set takes the identity at a core reset, so software commits
+       again after one.
    * - ``aresetn`` with a commit already written
      - The commit has already been applied, because it is applied at the
        ``clk`` edge that follows its write, before any ``aclk`` edge.

@@ -53,7 +53,7 @@ def saturate(value, bits):
 
 
 def clamp_window(value):
-    return min(max(value & 0x1F, W_MIN), W_MAX)
+    return min(max(value & 0xFFFFFFFF, W_MIN), W_MAX)
 
 
 # word packing

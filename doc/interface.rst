@@ -95,8 +95,11 @@ sees exactly how many. An input word that arrives with the input buffer
 full is not accepted, because ``stokes_ready`` is low whenever the buffer
 has no room for it.
 
-``stokes_ready`` is low while ``rst_n`` is asserted and during the first
-4 ``clk`` cycles after it is released. With ``stokes_valid`` held high and
+The core registers ``rst_n`` at its pin, so it sees the reset one cycle
+late. ``stokes_ready`` is low from the second edge at which ``rst_n`` is
+sampled low until at least 4 ``clk`` cycles after the first edge at which
+it is sampled high again, and it rises within 8 cycles of that edge. A word
+presented in that time is neither taken nor counted as lost. With ``stokes_valid`` held high and
 ``soft_ready`` held high, ``stokes_ready`` then stays high and a word is
 transferred in every cycle.
 
@@ -125,8 +128,8 @@ each an 8-bit two's complement value.
 
 A word is transferred at a rising edge of ``clk`` where ``soft_valid`` and
 ``soft_ready`` are both high. Once ``soft_valid`` is high, it stays high and
-``soft_data`` stays unchanged until the transfer. ``soft_valid`` is low while
-``rst_n`` is asserted. Output word ``k`` is the result for input word ``k``,
+``soft_data`` stays unchanged until the transfer. ``soft_valid`` is low from
+the second edge at which ``rst_n`` is sampled low. Output word ``k`` is the result for input word ``k``,
 counted from the first word transferred after the core reset. Output words
 leave in order, and none is dropped or repeated.
 
@@ -212,7 +215,7 @@ Values from the core are ``aclk``-domain copies, refreshed on every
      - 8
      - Bits 4:0 hold W, the window length in words. The written value is
        taken as a 32-bit unsigned number: below 4 stores 4, above 16
-       stores 16.
+       stores 16. Bits 31:5 read as zero.
    * - 0x0C
      - ``STATUS``
      - RO
@@ -244,7 +247,8 @@ Values from the core are ``aclk``-domain copies, refreshed on every
      - RW
      - see below
      - Shadow tap t, t = 0 to 11. Bits 5:0 real part, bits 11:6
-       imaginary part, both two's complement, 16 standing for 1.0.
+       imaginary part, both two's complement, 16 standing for 1.0. Bits
+       31:12 read as zero.
 
 Tap t belongs to path ``t / 3`` (0 is x from x, 1 is x from y, 2 is y from
 x, 3 is y from y) and to position ``t % 3`` (0 is the previous symbol, 1 the
@@ -283,9 +287,11 @@ Requests that meet
    * - ``aresetn`` with a commit already written
      - The commit has already been applied, because it is applied at the
        ``clk`` edge that follows its write, before any ``aclk`` edge.
-   * - ``WINDOW`` write or ``restart`` while words are in flight
+   * - ``WINDOW`` write that changes W, or ``restart``, while words are in
+       flight
      - The window clears at the next ``clk`` edge, and the phases hold
-       until it has filled again (see the plan).
+       until it has filled again (see the plan). A write that leaves W as
+       it was (after the clamp) clears nothing.
    * - ``WINDOW`` write in the same cycle as ``restart``
      - Only one write lands per cycle, so they are taken in order. Each
        clears the window.

@@ -42,8 +42,9 @@ A case without expected words (``ignore_ready``) has a ``soft.hex`` of
 comment lines only. A core reset whose segment is too short to give output
 repeats the same ``soft.hex`` index as the next one.
 
-Event kinds, each taking effect before input word ``index`` is
-transferred:
+An event's word index is the position in ``stokes.hex``, counted from the
+first word of the file across every reset. Event kinds, each taking effect
+before input word ``index`` is transferred:
 
 .. list-table::
    :header-rows: 1

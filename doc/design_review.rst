@@ -76,7 +76,8 @@ the test or run that covers it. Bench runs are those of
      - high
      - While the window fills, the pick, the unwrap state and the broadcast
        phase hold.
-     - ``+test=window``, with W written while the pick sits at B/2.
+     - ``+test=window``, with W written while the pick sits in the middle
+       of the quarter turn (b = 3 at B = 7).
    * - R8
      - The requirements give the converter only a valid, so a converter
        that ignores a ready loses words when ``soft_ready`` stalls the

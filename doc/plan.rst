@@ -21,9 +21,12 @@ Sizing parameter
 ----------------
 
 B, the number of test phases per polarization, is the package constant
-``B`` in ``rtl/rxdsp_pkg.sv``. It is 8. The design accepts 6 to 12. The
-window stores 2B lane sums of 11 bits per word in ceil(B/2) SRAMs of
-32 words by 46 bits, four sums to a word, so B = 8 needs four SRAMs.
+``B`` in ``rtl/rxdsp_pkg.sv``, and the model reads it from there. It is 7.
+At B = 8 the first synthesis came out about 17% above the planned 240,000
+placed cells, and B = 6 would shrink the window to three SRAMs where the
+core is specified with four. The design accepts 6 to 12. The window stores
+2B lane sums of 11 bits per word in ceil(B/2) SRAMs of 32 words by 46 bits,
+four sums to a word, so B = 7 needs four SRAMs, the last of them half used.
 
 Data path
 ---------
@@ -87,7 +90,7 @@ Cosine and sine come from a quarter-wave table of B+1 entries in Q6::
 
     Q[m] = floor(64 * sin(m * pi / (2B)) + 0.5)     m = 0 .. B
 
-For B = 8 this is 0, 12, 24, 36, 45, 53, 59, 63, 64. A phase index u of 0
+For B = 7 this is 0, 14, 28, 40, 50, 58, 62, 64. A phase index u of 0
 to 4B-1 stands for the angle ``u * pi / (2B)``. Its quadrant ``q = u / B`` and
 offset ``m = u % B`` fold the address into the table:
 
@@ -123,10 +126,10 @@ rotate unit does::
     r_i = (z_i * c + z_q * s + 32) >>> 6
     r_q = (z_q * c - z_i * s + 32) >>> 6
 
-A symbol that arrived turned by +22.5 degrees (B = 8) therefore scores best
-at b = 2. Each rail is sliced to the nearest 16QAM level L, which is -96
-below -64, -32 from -64 to -1, 32 from 0 to 63, and 96 from 64 up. With
-``e = r - L`` on each rail, the metric is::
+A symbol that arrived turned by +25.7 degrees (two steps of pi/14 at B = 7)
+therefore scores best at b = 2. Each rail is sliced to the nearest 16QAM
+level L, which is -96 below -64, -32 from -64 to -1, 32 from 0 to 63, and
+96 from 64 up. With ``e = r - L`` on each rail, the metric is::
 
     metric[p][b] = min((e_i^2 + e_q^2) >> 4, 255)
 

@@ -85,7 +85,7 @@ Runs
    * - ``+test=stall_w4``, ``+test=stall_w16``
      - Stalls at every window phase for W = 4 and W = 16.
    * - ``+test=window``
-     - W written while the pick sits at B/2, and W writes of 3, 4, 16 and
+     - W written while the pick sits in the middle of the quarter turn (b = 3 at B = 7), and W writes of 3, 4, 16 and
        17, with the clamped read-back.
    * - ``+test=axi_reset``
      - AXI reset in mid-traffic with W not at its default.

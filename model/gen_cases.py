@@ -11,7 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rxdsp_model import (  # noqa: E402
-    IDENTITY_TAPS, LANES, REG_CTRL, REG_TAP, REG_WINDOW, Rxdsp, pack_stokes, slice_level,
+    B, IDENTITY_TAPS, LANES, REG_CTRL, REG_TAP, REG_WINDOW, Rxdsp, pack_stokes, slice_level,
     unpack_soft,
 )
 
@@ -167,23 +167,29 @@ def case_stall(name, seed, window):
 
 
 def case_window():
-    # Y sits at 45 degrees, so the pick rests at B/2 through every clear.
+    # Y sits at the test phase B // 2, so the pick rests in the middle of the
+    # quarter turn through every clear.
     case = Case("window", 104)
     setup_gain(case)
-    case.theta = 45.0
+    step = 90.0 / B
+    rest = step * (B // 2)
+    case.theta = rest
     steps = [(200, REG_WINDOW, 12), (320, REG_WINDOW, 3), (420, REG_WINDOW, 4),
-             (501, None, 3), (520, REG_WINDOW, 16), (640, REG_WINDOW, 17), (760, REG_CTRL, 2),
+             (501, None, 2), (520, REG_WINDOW, 16), (640, REG_WINDOW, 17),
+             (741, None, -2), (760, REG_CTRL, 2),
              (880, REG_WINDOW, 8), (960, REG_WINDOW, 31), (966, REG_WINDOW, 0),
              (1060, REG_CTRL, 2), (1060, REG_WINDOW, 6), (1160, REG_WINDOW, 5),
              (1240, REG_WINDOW, 5)]
     for index, address, data in steps:
         case.qam(index - len(case.words))
         if address is None:
-            # A short phase transient at the start of the W = 16 window moves
-            # the pick of a partial window but not that of the full one.
-            case.theta = 70.0
-            case.qam(data, judged=False)
-            case.theta = 45.0
+            # Three words turned data test steps off the rest phase, at the
+            # start of a W = 16 window. They move the pick of the partial
+            # window but not that of the full one, so a core that picks
+            # before the window is full fails here.
+            case.theta = rest + data * step
+            case.qam(3, judged=False)
+            case.theta = rest
         else:
             case.write(address, data)
     case.qam(1400 - len(case.words))

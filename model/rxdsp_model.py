@@ -8,8 +8,22 @@ words, from the pipeline positions of the taps and the window).
 """
 
 import math
+import os
+import re
 
-B = 8
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "rxdsp_pkg.sv")
+
+
+def read_phase_count(path=PACKAGE):
+    """B as set in the RTL package, which is the only place it is set."""
+    with open(path) as handle:
+        found = re.findall(r"^\s*localparam\s+int\s+B\s*=\s*(\d+)\s*;", handle.read(), re.MULTILINE)
+    if len(found) != 1:
+        raise RuntimeError(f"{path}: expected one line 'localparam int B = N;', found {len(found)}")
+    return int(found[0])
+
+
+B = read_phase_count()
 
 LANES = 8
 W_DEFAULT = 8
@@ -130,15 +144,23 @@ def mimo(taps, fields):
     return outputs
 
 
-def trig(u):
-    quadrant, offset = divmod(u, B)
+# Every function that depends on B also takes another phase count, so that
+# the tests can check a B other than the package's.
+
+def quarter_table(phases):
+    return QUARTER if phases == B else quarter_wave(phases)
+
+
+def trig(u, phases=B):
+    quarter = quarter_table(phases)
+    quadrant, offset = divmod(u, phases)
     if quadrant == 0:
-        return QUARTER[B - offset], QUARTER[offset]
+        return quarter[phases - offset], quarter[offset]
     if quadrant == 1:
-        return -QUARTER[offset], QUARTER[B - offset]
+        return -quarter[offset], quarter[phases - offset]
     if quadrant == 2:
-        return -QUARTER[B - offset], -QUARTER[offset]
-    return QUARTER[offset], -QUARTER[B - offset]
+        return -quarter[phases - offset], -quarter[offset]
+    return quarter[offset], -quarter[phases - offset]
 
 
 def slice_level(value):
@@ -151,12 +173,13 @@ def slice_level(value):
     return 96
 
 
-TEST_PHASES = [(QUARTER[B - b], QUARTER[b]) for b in range(B)]
 _metric_cache = {}
 
 
-def metric(symbol, b):
-    cos, sin = TEST_PHASES[b]
+def metric(symbol, b, phases=B):
+    quarter = quarter_table(phases)
+    cos = quarter[phases - b]
+    sin = quarter[b]
     z_i, z_q = symbol
     r_i = (z_i * cos + z_q * sin + 32) >> 6
     r_q = (z_q * cos - z_i * sin + 32) >> 6
@@ -175,18 +198,18 @@ def metrics(symbol):
 
 
 def pick(sums):
-    return min(range(B), key=lambda b: sums[b])
+    return min(range(len(sums)), key=lambda b: sums[b])
 
 
-def unwrap(u, b):
-    step = (b - u) % B
-    if 2 * step <= B:
-        return (u + step) % (4 * B)
-    return (u + step - B) % (4 * B)
+def unwrap(u, b, phases=B):
+    step = (b - u) % phases
+    if 2 * step <= phases:
+        return (u + step) % (4 * phases)
+    return (u + step - phases) % (4 * phases)
 
 
-def rotate(symbol, u):
-    cos, sin = trig(u)
+def rotate(symbol, u, phases=B):
+    cos, sin = trig(u, phases)
     z_i, z_q = symbol
     return (saturate((z_i * cos + z_q * sin + 32) >> 6, 8),
             saturate((z_q * cos - z_i * sin + 32) >> 6, 8))

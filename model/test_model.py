@@ -12,14 +12,24 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases  # noqa: E402
+import rxdsp_model  # noqa: E402
 from rxdsp_model import (  # noqa: E402
     B, IDENTITY_TAPS, QUARTER, REG_CTRL, REG_TAP, REG_WINDOW, RSQRT, Rxdsp, Window, metric,
-    metrics, mimo, pack_stokes, pick, rebuild_field, rotate, slice_level, tap_value, trig,
-    unpack_soft, unwrap,
+    metrics, mimo, pack_stokes, pick, quarter_wave, read_phase_count, rebuild_field, rotate,
+    slice_level, tap_value, trig, unpack_soft, unwrap,
 )
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
 CASE_FILES = ("stokes.hex", "soft.hex", "events.hex", "size.hex")
+
+# The package's B, plus 7 and 8 so that an odd and an even count are always checked.
+PHASE_COUNTS = sorted({B, 7, 8})
+
+QUARTER_WAVES = {
+    7: [0, 14, 28, 40, 50, 58, 62, 64],
+    8: [0, 12, 24, 36, 45, 53, 59, 63, 64],
+}
 
 
 def identity():
@@ -31,14 +41,40 @@ def random_words(count, seed):
     return [rng.getrandbits(256) for _ in range(count)]
 
 
+# sizing parameter
+
+def test_phase_count_from_package(tmp_path):
+    assert B == read_phase_count(os.path.join(ROOT, "rtl", "rxdsp_pkg.sv"))
+    assert 6 <= B <= 12
+
+    package = tmp_path / "other_pkg.sv"
+    package.write_text("package other_pkg;\n  localparam int BCAST_BITS = 176;\nendpackage\n")
+    with pytest.raises(RuntimeError):
+        read_phase_count(str(package))
+    package.write_text("package other_pkg;\n  localparam int B = 11;\nendpackage\n")
+    assert read_phase_count(str(package)) == 11
+
+
 # tables
 
 def test_tables():
-    assert B == 8
     assert len(RSQRT) == 256
     assert (RSQRT[0], RSQRT[1], RSQRT[4], RSQRT[255]) == (0, 512, 256, 32)
     assert max(RSQRT) < 1024
-    assert QUARTER == [0, 12, 24, 36, 45, 53, 59, 63, 64]
+    assert QUARTER == quarter_wave(B)
+    for phases, table in QUARTER_WAVES.items():
+        assert quarter_wave(phases) == table
+    for phases in range(6, 13):
+        table = quarter_wave(phases)
+        assert table[0] == 0 and table[-1] == 64
+        assert all(low < high for low, high in zip(table, table[1:]))
+
+
+def test_tables_package_is_current(tmp_path):
+    written = tmp_path / "rxdsp_tables_pkg.sv"
+    subprocess.run([sys.executable, os.path.join(HERE, "gen_tables.py"), str(written)], check=True)
+    with open(os.path.join(ROOT, "rtl", "rxdsp_tables_pkg.sv")) as handle:
+        assert written.read_text() == handle.read()
 
 
 # field rebuild
@@ -98,58 +134,114 @@ def test_slicer():
 
 
 def test_metric_examples():
-    assert metric((40, -16), 0) == 20
-    assert metric((40, -16), 2) == 0
+    assert [metric((40, -16), b, 7) for b in range(7)] == [20, 4, 0, 9, 27, 60, 45]
+    assert [metric((40, -16), b, 8) for b in range(8)] == [20, 6, 0, 5, 17, 39, 71, 42]
     assert metric((127, 127), 0) == 120
-    assert metric((127, 127), 4) == 255
-    assert metrics((40, -16))[2] == 0
+    assert metric((127, 127), B // 2) == 255
+    assert metrics((40, -16)) == tuple(metric((40, -16), b) for b in range(B))
 
 
-@pytest.mark.parametrize("point", [(32, 32), (96, -32), (-32, 96), (-96, -96), (32, -96)])
-def test_direction(point):
-    # A point turned by +22.5 degrees scores best at b = 2, and by -22.5 at b = 6.
-    for degrees, best in ((22.5, 2), (-22.5, 6)):
-        turned = complex(*point) * complex(math.cos(math.radians(degrees)), math.sin(math.radians(degrees)))
-        symbol = (round(turned.real), round(turned.imag))
-        scores = metrics(symbol)
-        assert pick(scores) == best
-        assert scores[best] == 0
+DIRECTION_POINTS = [(32, 32), (96, -32), (-32, 96), (-96, -96), (32, -96)]
+
+
+@pytest.mark.parametrize("phases", PHASE_COUNTS)
+def test_direction(phases):
+    # Turned forward by two test steps, every point scores best at b = 2.
+    # Turned back by two, every point scores zero at b = B - 2, but a single
+    # outer point may tie with another b because the outer points lie 36.9
+    # degrees apart, so the sum over all points decides as the window does.
+    step = math.pi / (2 * phases)
+    for angle, best in ((2 * step, 2), (-2 * step, phases - 2)):
+        total = [0] * phases
+        for point in DIRECTION_POINTS:
+            turned = complex(*point) * complex(math.cos(angle), math.sin(angle))
+            symbol = (round(turned.real), round(turned.imag))
+            scores = [metric(symbol, b, phases) for b in range(phases)]
+            assert scores[best] == 0
+            if best == 2:
+                assert pick(scores) == best
+            total = [sum(pair) for pair in zip(total, scores)]
+        assert pick(total) == best
+        assert total.count(0) == 1
 
 
 # pick, unwrap, trig, rotation
 
 def test_pick_lowest_on_ties():
+    assert pick([5, 3, 3, 7, 3, 9, 9]) == 1
     assert pick([5, 3, 3, 7, 3, 9, 9, 9]) == 1
     assert pick([0] * B) == 0
 
 
-@pytest.mark.parametrize("u, b, result", [
-    (0, 0, 0), (0, 1, 1), (0, 3, 3),
-    (0, 4, 4),      # 2d = B goes forward
-    (4, 0, 8),      # 2d = B goes forward from the other side too
-    (0, 5, 29), (0, 7, 31),
-    (31, 0, 0), (7, 0, 8), (8, 7, 7), (12, 0, 16), (20, 1, 17),
+@pytest.mark.parametrize("phases, u, b, result", [
+    (7, 0, 0, 0), (7, 0, 1, 1), (7, 0, 3, 3),
+    (7, 0, 4, 25),      # 2d = 8 is above B, so back by three
+    (7, 4, 0, 7), (7, 3, 0, 0),
+    (7, 0, 6, 27), (7, 27, 0, 0), (7, 6, 0, 7), (7, 7, 6, 6),
+    (7, 13, 0, 14), (7, 14, 4, 11), (7, 20, 1, 22), (7, 24, 3, 24),
+    (8, 0, 0, 0), (8, 0, 1, 1), (8, 0, 3, 3),
+    (8, 0, 4, 4),       # 2d = B goes forward
+    (8, 4, 0, 8),       # 2d = B goes forward from the other side too
+    (8, 0, 5, 29), (8, 0, 7, 31),
+    (8, 31, 0, 0), (8, 7, 0, 8), (8, 8, 7, 7), (8, 12, 0, 16), (8, 20, 1, 17),
 ])
-def test_unwrap(u, b, result):
-    assert unwrap(u, b) == result
+def test_unwrap(phases, u, b, result):
+    assert unwrap(u, b, phases) == result
 
 
-def test_trig():
-    fixed = {0: (64, 0), 4: (45, 45), 8: (0, 64), 12: (-45, 45), 16: (-64, 0),
-             20: (-45, -45), 24: (0, -64), 28: (45, -45), 2: (59, 24), 9: (-12, 63)}
-    for u, pair in fixed.items():
-        assert trig(u) == pair
-    for u in range(4 * B):
-        angle = u * math.pi / (2 * B)
-        assert trig(u) == (round(64 * math.cos(angle)), round(64 * math.sin(angle)))
+@pytest.mark.parametrize("phases", PHASE_COUNTS)
+def test_unwrap_nearest(phases):
+    # The new phase is congruent to b and no further from u than any other
+    # candidate. Only an even count can tie, and a tie goes forward.
+    turn = 4 * phases
+    for u in range(turn):
+        for b in range(phases):
+            result = unwrap(u, b, phases)
+            assert 0 <= result < turn and result % phases == b
+            distance = min((result - u) % turn, (u - result) % turn)
+            assert 2 * distance <= phases
+            if 2 * distance == phases:
+                assert phases % 2 == 0
+                assert (result - u) % turn == distance
+
+
+@pytest.mark.parametrize("phases", [count for count in PHASE_COUNTS if count % 2 == 0])
+def test_unwrap_half_step_goes_forward(phases):
+    half = phases // 2
+    assert unwrap(0, half, phases) == half
+    assert unwrap(half, 0, phases) == phases
+    assert unwrap(4 * phases - half, 0, phases) == 0
+
+
+TRIG_VALUES = {
+    7: {0: (64, 0), 2: (58, 28), 3: (50, 40), 4: (40, 50), 7: (0, 64), 8: (-14, 62),
+        14: (-64, 0), 17: (-50, -40), 21: (0, -64), 25: (50, -40)},
+    8: {0: (64, 0), 4: (45, 45), 8: (0, 64), 12: (-45, 45), 16: (-64, 0),
+        20: (-45, -45), 24: (0, -64), 28: (45, -45), 2: (59, 24), 9: (-12, 63)},
+}
+
+
+@pytest.mark.parametrize("phases", PHASE_COUNTS)
+def test_trig(phases):
+    for u, pair in TRIG_VALUES.get(phases, {}).items():
+        assert trig(u, phases) == pair
+    for u in range(4 * phases):
+        angle = u * math.pi / (2 * phases)
+        assert trig(u, phases) == (round(64 * math.cos(angle)), round(64 * math.sin(angle)))
+    assert [trig(u) for u in range(4 * B)] == [trig(u, B) for u in range(4 * B)]
 
 
 def test_rotate():
-    assert rotate((17, 42), 2) == (31, 32)
     assert rotate((40, -16), 0) == (40, -16)
-    assert rotate((40, -16), 8) == (-16, -40)
-    assert rotate((127, 127), 4) == (127, 0)
-    assert rotate((-128, 127), 28) == (-128, -1)
+    assert rotate((40, -16), B) == (-16, -40)
+
+    assert rotate((17, 42), 2, 7) == (34, 31)
+    assert rotate((127, 127), 3, 7) == (127, 20)
+    assert rotate((-128, 127), 25, 7) == (-128, 19)
+
+    assert rotate((17, 42), 2, 8) == (31, 32)
+    assert rotate((127, 127), 4, 8) == (127, 0)
+    assert rotate((-128, 127), 28, 8) == (-128, -1)
 
 
 # window
@@ -311,6 +403,20 @@ def built(case):
     return case, gen_cases.build(case)
 
 
+def replay(case):
+    """One core-reset segment of a case, with its register writes in place."""
+    model = Rxdsp()
+    events = sorted(case.events, key=lambda event: event[1])
+    position = 0
+    for index, word in enumerate(case.words):
+        while position < len(events) and events[position][1] == index:
+            assert events[position][0] == 1
+            model.axi_write(events[position][2], events[position][3])
+            position += 1
+        model.transfer(word)
+    return model
+
+
 def test_drift_points_recovered():
     case, result = built(gen_cases.case_drift())
     judged = [levels for levels in result.points if levels is not None]
@@ -321,32 +427,33 @@ def test_drift_points_recovered():
         for lane, (_, (y_i, y_q)) in enumerate(unpack_soft(output)):
             assert (slice_level(y_i), slice_level(y_q)) == levels[lane]
 
-    # the phase crosses quarter-turn boundaries in both directions and wraps at 0
-    model = Rxdsp()
-    for event in case.events:
-        model.axi_write(event[2], event[3])
-    for word in case.words:
-        model.transfer(word)
-    phases = [pair[1] for pair in model.segment.result()[1].phases]
-    assert {0, 31, 8, 16} <= set(phases)
+    # the phase crosses quarter-turn boundaries both ways and wraps through 0
+    phases = [pair[1] for pair in replay(case).segment.result()[1].phases]
+    assert {0, 4 * B - 1, B, 2 * B} <= set(phases)
     steps = {(after - before) % (4 * B) for before, after in zip(phases, phases[1:])}
     assert {1, 4 * B - 1} <= steps
+    up = {after for before, after in zip(phases, phases[1:])
+          if after % B == 0 and (after - before) % (4 * B) == 1}
+    down = {before for before, after in zip(phases, phases[1:])
+            if before % B == 0 and (before - after) % (4 * B) == 1}
+    assert 0 in up and 0 in down
+    assert (up & down) - {0}
 
 
-def test_window_case_holds_half_quarter():
+def test_window_case_holds_middle_phase(monkeypatch):
     case = gen_cases.case_window()
-    model = Rxdsp()
-    events = sorted(case.events, key=lambda event: event[1])
-    position = 0
-    for index, word in enumerate(case.words):
-        while position < len(events) and events[position][1] == index:
-            model.axi_write(events[position][2], events[position][3])
-            position += 1
-        model.transfer(word)
-    trace = model.segment.result()[1]
-    assert len(model.segment.window_schedule) > 8
+    model = replay(case)
+    outputs, trace = model.segment.result()
+    starts = [start for start, _ in model.segment.window_schedule]
+    assert len(starts) > 8
     assert all(picks[1] == B // 2 for picks in trace.picks if picks)
     assert all(phase[1] == B // 2 for phase in trace.phases[7:])
+
+    # A core that picks from partial windows must fail the case after a clear.
+    monkeypatch.setattr(rxdsp_model.Window, "full", property(lambda self: True))
+    eager = replay(case).segment.result()[0]
+    differ = [k for k, (held, early) in enumerate(zip(outputs, eager)) if held != early]
+    assert any(k >= starts[1] for k in differ)
 
 
 def test_case_sizes():

@@ -1,7 +1,7 @@
 package rxdsp_pkg;
 
   // test phases per polarization
-  localparam int B = 8;
+  localparam int B = 7;
 
   localparam int LANES = 8;
   localparam int SUMS = 2 * B;

@@ -264,18 +264,17 @@ package rxdsp_tables_pkg;
     endcase
   endfunction
 
-  // quarter-wave sine in Q6, m = 0 .. 8
+  // quarter-wave sine in Q6, m = 0 .. 7
   function automatic logic [6:0] quarter_sine(input int m);
     case (m)
       0: quarter_sine = 7'd0;
-      1: quarter_sine = 7'd12;
-      2: quarter_sine = 7'd24;
-      3: quarter_sine = 7'd36;
-      4: quarter_sine = 7'd45;
-      5: quarter_sine = 7'd53;
-      6: quarter_sine = 7'd59;
-      7: quarter_sine = 7'd63;
-      8: quarter_sine = 7'd64;
+      1: quarter_sine = 7'd14;
+      2: quarter_sine = 7'd28;
+      3: quarter_sine = 7'd40;
+      4: quarter_sine = 7'd50;
+      5: quarter_sine = 7'd58;
+      6: quarter_sine = 7'd62;
+      7: quarter_sine = 7'd64;
       default: quarter_sine = 7'd0;
     endcase
   endfunction

@@ -941,6 +941,13 @@ module rxdsp_tb;
     join_none
   endtask
 
+  task automatic launch_read(input logic [7:0] address);
+    read_busy = 1'b1;
+    fork
+      axi_read(address);
+    join_none
+  endtask
+
   // rst_n for its minimum length. With a commit offset above zero, a commit
   // is offered so that the slave can take it that many edges after the first
   // reset edge. The word offered in the first cycle after release must wait
@@ -988,10 +995,7 @@ module rxdsp_tb;
 
   // ID read in the first aclk cycle after aresetn, then the reset values
   task automatic check_after_axi_reset(input string where);
-    read_busy = 1'b1;
-    fork
-      axi_read(REG_ID);
-    join_none
+    launch_read(REG_ID);
     wait (!read_busy);
     if (read_abandoned || read_value !== ID_VALUE)
       fail($sformatf("ID read in the first cycle after %s gave %08h", where, read_value));
@@ -999,21 +1003,28 @@ module rxdsp_tb;
     expect_read(REG_TAP + 8'd4, 32'd16, 32'hFFF, {"TAP[1] after ", where});
   endtask
 
+  // A blocking fork in this large initial block loses its join when the
+  // simulator splits the generated code, so parallel work is started with
+  // join_none and waited for on a flag.
+  bit axi_reset_busy;
+
+  task automatic axi_reset_then_read();
+    hold_axi_reset(1'b1);
+    launch_read(REG_ID);
+    axi_reset_busy = 1'b0;
+  endtask
+
   // both resets from one rising aclk edge, at their minimum lengths
   task automatic both_resets(input int output_base, input int output_end, input int input_base);
     align_before_aclk();
     rst_n <= 1'b0;
     aresetn <= 1'b0;
+    axi_reset_busy = 1'b1;
     fork
-      begin
-        hold_axi_reset(1'b1);
-        read_busy = 1'b1;
-        fork
-          axi_read(REG_ID);
-        join_none
-      end
-      hold_core_reset(1'b1, 1'b1, 0);
-    join
+      axi_reset_then_read();
+    join_none
+    hold_core_reset(1'b1, 1'b1, 0);
+    wait (!axi_reset_busy);
     start_segment(output_base, output_end, input_base);
     wait (!read_busy);
     if (read_abandoned || read_value !== ID_VALUE)
@@ -1109,11 +1120,9 @@ module rxdsp_tb;
     logic [31:0] mask;
     old_value = tracked_value(address);
     if (readable(address)) begin
-      write_busy = 1'b1;
-      fork
-        axi_write(address, value);
-        axi_read(address);
-      join
+      launch_write(address, value);
+      launch_read(address);
+      wait (!write_busy && !read_busy);
       track_write(address, value);
       new_value = tracked_value(address);
       mask = compared_bits(address);

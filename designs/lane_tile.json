@@ -1,0 +1,84 @@
+{
+  "top": "lane_tile",
+  "files": [
+    "rtl/rxdsp_pkg.sv",
+    "rtl/rxdsp_tables_pkg.sv",
+    "rtl/tile_field.sv",
+    "rtl/tile_mimo.sv",
+    "rtl/tile_metric.sv",
+    "rtl/tile_hold.sv",
+    "rtl/tile_rotate.sv",
+    "rtl/lane_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": null,
+  "bench": {
+    "top": "rxdsp_tb",
+    "files": [
+      "rtl/axi_port.sv",
+      "rtl/reg_file.sv",
+      "rtl/rxdsp.sv",
+      "rtl/top_broadcast.sv",
+      "rtl/top_egress.sv",
+      "rtl/top_field_wrap.sv",
+      "rtl/top_flow.sv",
+      "rtl/top_ingress.sv",
+      "rtl/top_lane_sum.sv",
+      "rtl/top_pair_sum.sv",
+      "rtl/top_phase.sv",
+      "rtl/top_regs.sv",
+      "rtl/top_relay.sv",
+      "rtl/top_reset.sv",
+      "rtl/top_window.sv",
+      "rtl/window_sram.sv",
+      "tb/rxdsp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "instance": "dut.g_tile[0].u_tile",
+    "plusargs": [
+      "+test=workload",
+      "+test=stall_w4",
+      "+test=stall_w16",
+      "+test=window",
+      "+test=axi_reset",
+      "+test=ignore_ready",
+      "+test=drift",
+      "+test=taps",
+      "+test=saturate",
+      "+test=resets"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rxdsp_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/lane_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Hardware Implementation of a Digital Demodulator \"as a Whole\" of Coded Phase-Shift Keyed Signals",
+      "Controllable Current and Voltage Power Sources"
+    ]
+  }
+}

@@ -212,8 +212,8 @@ edge that loads the active set. The new set is used from word P - 8 on,
 in every lane. The window obeys a similar rule: after a clear at an edge
 with P words popped, word P - 19 is the first one in the new window. Both
 numbers follow from the pipeline below, and while the core is idle P is
-simply the number of words transferred. The clear zeroes the accumulators
-at that edge, so word P - 20, whose sum they held, belongs to no window and
+simply the number of words transferred. The clear empties the window
+at that edge, so word P - 20, whose sum the window held, belongs to no window and
 keeps the held phase. A commit or clear with P below 8 or 19 applies from
 word 0.
 

@@ -41,9 +41,9 @@ module top_flow
   localparam int COUNT_BITS = (BUFFER_DEPTH < 8) ? 3 : 4;
   localparam int FILL_BITS = 5;
 
-  // A register at position t holds a word of the current run only once
-  // t runs have passed since the core reset. The west wrap-around relay
-  // carries the word before, at position 9 of that word.
+  // A register at position t holds a word transferred after the core reset
+  // only once t runs have passed since the reset. The west wrap-around
+  // relay carries the word before, at position 9 of that word.
   localparam int FILL_ADD = POS_LANE_SUM + 1;
   localparam int FILL_WRAP = 9;
 

@@ -37,8 +37,9 @@ module top_window
   assign clear = window_length != length || (restart_pulse && !restart_seen);
 
   // fill state
-  // A clear between adds only marks the window as empty. The accumulators
-  // are zeroed by the next add, which needs no run edge of its own.
+  // A clear between adds only marks the window as empty, and the next add
+  // starts from zero. The accumulators are pipeline registers, so they
+  // must not move on a stall edge.
   logic       full;
   logic       pending;
   logic       fresh;
@@ -112,22 +113,18 @@ module top_window
 
   // accumulators
   // The SRAM word arrives late in the cycle, so the lane sum is added first
-  // and the oldest word meets only the final subtractor. A clear arrives
-  // late too, from the aclk registers through a wide fan-out, so it only
-  // selects the lane sum at the very end.
+  // and the SRAM word meets only the final subtractor. The fill state and a
+  // clear, which comes late from the aclk registers through a wide fan-out,
+  // only select among the results at the very end.
   logic [WINDOW_SUM_BITS-1:0] partial [SUMS];
-  logic [WINDOW_SUM_BITS-1:0] oldest [SUMS];
   logic [WINDOW_SUM_BITS-1:0] sliding [SUMS];
 
   always_comb begin
     for (int q = 0; q < SUMS; q++) begin
       partial[q] = window_sum[q*WINDOW_SUM_BITS +: WINDOW_SUM_BITS]
                  + WINDOW_SUM_BITS'(lane_sum[q*LANE_SUM_BITS +: LANE_SUM_BITS]);
-      oldest[q] = '0;
-      if (full) begin
-        oldest[q] = WINDOW_SUM_BITS'(read_data[(q/SLOTS)*SRAM_BITS + (q%SLOTS)*LANE_SUM_BITS +: LANE_SUM_BITS]);
-      end
-      sliding[q] = partial[q] - oldest[q];
+      sliding[q] = partial[q]
+                 - WINDOW_SUM_BITS'(read_data[(q/SLOTS)*SRAM_BITS + (q%SLOTS)*LANE_SUM_BITS +: LANE_SUM_BITS]);
     end
   end
 
@@ -136,8 +133,10 @@ module top_window
       for (int q = 0; q < SUMS; q++) begin
         if (fresh) begin
           window_sum[q*WINDOW_SUM_BITS +: WINDOW_SUM_BITS] <= WINDOW_SUM_BITS'(lane_sum[q*LANE_SUM_BITS +: LANE_SUM_BITS]);
-        end else begin
+        end else if (full) begin
           window_sum[q*WINDOW_SUM_BITS +: WINDOW_SUM_BITS] <= sliding[q];
+        end else begin
+          window_sum[q*WINDOW_SUM_BITS +: WINDOW_SUM_BITS] <= partial[q];
         end
       end
     end

@@ -1,0 +1,142 @@
+# Prasiolite-RXDSP implementation flow
+
+THREADS ?= 8
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+BUILD ?= build
+FLOW_DIR := $(CURDIR)/flow
+# Stages named here run again even when their inputs are unchanged
+FORCE ?=
+
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+# Sources
+PACKAGES := rtl/rxdsp_pkg.sv rtl/rxdsp_tables_pkg.sv
+TILE_RTL ?= $(PACKAGES) $(sort $(wildcard rtl/tile_*.sv)) rtl/lane_tile.sv
+TOP_RTL ?= $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/*.sv)))
+
+# Level settings
+lane_tile_RTL = $(TILE_RTL)
+lane_tile_BLACKBOXES =
+lane_tile_SDC = flow/lane_tile_func.sdc
+lane_tile_TOP_LAYER = M5
+lane_tile_DENSITY = 0.62
+lane_tile_CHAINS = clk 4
+lane_tile_BLOCK_CHAINS =
+lane_tile_MACRO_LEFS =
+lane_tile_MACRO_LIBS_SS =
+lane_tile_MACRO_LIBS_TT =
+lane_tile_MACRO_LIBS_FF =
+
+rxdsp_RTL = $(TOP_RTL)
+rxdsp_BLACKBOXES = lane_tile fakeregfile_32x46
+rxdsp_SDC = flow/rxdsp_func.sdc
+rxdsp_TOP_LAYER = M7
+rxdsp_DENSITY = 0.60
+rxdsp_CHAINS = clk 15 aclk 1
+rxdsp_BLOCK_CHAINS = $(BUILD)/lane_tile/scan_chains.tsv
+rxdsp_MACRO_LEFS = $(SRAM_LEF) $(BUILD)/lane_tile/lane_tile.lef
+rxdsp_MACRO_LIBS_SS = $(SRAM_LIB) $(BUILD)/lane_tile/lane_tile_ss.lib
+rxdsp_MACRO_LIBS_TT = $(SRAM_LIB) $(BUILD)/lane_tile/lane_tile_tt.lib
+rxdsp_MACRO_LIBS_FF = $(SRAM_LIB) $(BUILD)/lane_tile/lane_tile_ff.lib
+
+# Environment of every tool run for level $(1)
+level_env = LEVEL=$(1) OUT=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) CLOCK_PERIOD_PS=909 \
+  RTL_FILES="$($(1)_RTL)" BLACKBOXES="$($(1)_BLACKBOXES)" SDC=$($(1)_SDC) \
+  TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) SCAN_CHAINS="$($(1)_CHAINS)" \
+  BLOCK_CHAINS="$($(1)_BLOCK_CHAINS)" \
+  MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$(if $($(1)_MACRO_LIBS_SS),$(SRAM_LIB))" \
+  MACRO_LIBS_SS="$($(1)_MACRO_LIBS_SS)" MACRO_LIBS_TT="$($(1)_MACRO_LIBS_TT)" \
+  MACRO_LIBS_FF="$($(1)_MACRO_LIBS_FF)"
+
+OPENROAD = openroad -no_init -no_splash -exit
+YOSYS = yosys -c
+
+# A stage runs when the hash of its input files and the settings it reads
+# differs from its stamp, so touching a file without changing it costs nothing.
+# $(call stage,LEVEL,STAGE,INPUTS,COMMAND)
+stage_settings = $(foreach name,$(stage_$(2)_settings),$(name)=$($(1)_$(name)))
+stage_synth_settings = RTL BLACKBOXES
+stage_floorplan_settings = MACRO_LEFS
+stage_pdn_settings = MACRO_LEFS
+stage_gplace_settings = SDC TOP_LAYER DENSITY MACRO_LIBS_SS
+stage_stitch_settings = CHAINS BLOCK_CHAINS
+stage_place_settings = SDC TOP_LAYER MACRO_LIBS_SS
+stage_report_settings = SDC MACRO_LIBS_SS
+stage_abstract_settings = SDC
+stage_congestion_settings = TOP_LAYER MACRO_LEFS
+stage_image_settings =
+
+define stage
+	@mkdir -p $(BUILD)/$(1)
+	@hash=$$({ sha256sum $(3) && echo '$(call stage_settings,$(1),$(2))'; } | sha256sum | cut -c1-64) && \
+	stamp=$(BUILD)/$(1)/$(2).stamp && \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ] && [ -z "$(filter $(2),$(FORCE))" ]; then \
+	  echo "$(1) $(2): up to date"; \
+	else \
+	  rm -f $$stamp && echo "$(1) $(2): running, log $(BUILD)/$(1)/$(2).log" && start=$$(date +%s) && \
+	  { $(call level_env,$(1)) $(4) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }; } && \
+	  echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s" && echo $$hash > $$stamp; \
+	fi
+endef
+
+COMMON_TCL := flow/platform.tcl
+
+.PHONY: all place ci-place clean
+all: place
+place: lane_tile-place lane_tile-abstract rxdsp-place
+
+# lane_tile
+.PHONY: lane_tile-synth lane_tile-floorplan lane_tile-pdn lane_tile-gplace lane_tile-place lane_tile-report lane_tile-abstract
+lane_tile-synth:
+	$(call stage,lane_tile,synth,flow/synth.tcl $(TILE_RTL),$(YOSYS) flow/synth.tcl)
+lane_tile-floorplan: lane_tile-synth
+	$(call stage,lane_tile,floorplan,$(COMMON_TCL) flow/floorplan.tcl flow/scan.tcl flow/lane_tile.floorplan.tcl $(BUILD)/lane_tile/synth.v,$(OPENROAD) flow/floorplan.tcl)
+lane_tile-pdn: lane_tile-floorplan
+	$(call stage,lane_tile,pdn,$(COMMON_TCL) flow/pdn.tcl flow/lane_tile.pdn.tcl $(BUILD)/lane_tile/floorplan.odb,$(OPENROAD) flow/pdn.tcl)
+lane_tile-gplace: lane_tile-pdn
+	$(call stage,lane_tile,gplace,$(COMMON_TCL) flow/gplace.tcl flow/lane_tile_func.sdc $(BUILD)/lane_tile/pdn.odb,$(OPENROAD) flow/gplace.tcl)
+	$(call stage,lane_tile,stitch,$(COMMON_TCL) flow/stitch.tcl flow/scan.tcl $(BUILD)/lane_tile/gplace.odb,$(OPENROAD) flow/stitch.tcl)
+lane_tile-place: lane_tile-gplace
+	$(call stage,lane_tile,place,$(COMMON_TCL) flow/place.tcl flow/lane_tile_func.sdc $(BUILD)/lane_tile/stitch.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,lane_tile,report,$(COMMON_TCL) flow/report.tcl flow/lane_tile_func.sdc $(BUILD)/lane_tile/place.odb,STAGE=place $(OPENROAD) flow/report.tcl)
+	$(call stage,lane_tile,image,flow/image.tcl $(BUILD)/lane_tile/place.odb,STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
+	$(call stage,lane_tile,congestion,$(COMMON_TCL) flow/congestion.tcl $(BUILD)/lane_tile/place.odb,$(OPENROAD) flow/congestion.tcl)
+lane_tile-abstract: lane_tile-place
+	$(call stage,lane_tile,abstract,$(COMMON_TCL) flow/abstract.tcl flow/lane_tile_func.sdc $(BUILD)/lane_tile/place.odb,\
+	  STAGE=place sh -c 'for corner in ss tt ff; do CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done')
+
+# rxdsp
+.PHONY: rxdsp-synth rxdsp-floorplan rxdsp-pdn rxdsp-gplace rxdsp-place
+rxdsp-synth:
+	$(call stage,rxdsp,synth,flow/synth.tcl $(TOP_RTL),$(YOSYS) flow/synth.tcl)
+rxdsp-floorplan: rxdsp-synth lane_tile-abstract
+	$(call stage,rxdsp,floorplan,$(COMMON_TCL) flow/floorplan.tcl flow/scan.tcl flow/rxdsp.floorplan.tcl $(BUILD)/rxdsp/synth.v $(rxdsp_MACRO_LEFS) $(rxdsp_MACRO_LIBS_SS),$(OPENROAD) flow/floorplan.tcl)
+rxdsp-pdn: rxdsp-floorplan
+	$(call stage,rxdsp,pdn,$(COMMON_TCL) flow/pdn.tcl flow/rxdsp.pdn.tcl $(BUILD)/rxdsp/floorplan.odb,$(OPENROAD) flow/pdn.tcl)
+rxdsp-gplace: rxdsp-pdn
+	$(call stage,rxdsp,gplace,$(COMMON_TCL) flow/gplace.tcl flow/rxdsp_func.sdc $(BUILD)/rxdsp/pdn.odb,$(OPENROAD) flow/gplace.tcl)
+	$(call stage,rxdsp,stitch,$(COMMON_TCL) flow/stitch.tcl flow/scan.tcl $(BUILD)/rxdsp/gplace.odb $(rxdsp_BLOCK_CHAINS),$(OPENROAD) flow/stitch.tcl)
+rxdsp-place: rxdsp-gplace
+	$(call stage,rxdsp,place,$(COMMON_TCL) flow/place.tcl flow/rxdsp_func.sdc $(BUILD)/rxdsp/stitch.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,rxdsp,report,$(COMMON_TCL) flow/report.tcl flow/rxdsp_func.sdc $(BUILD)/rxdsp/place.odb,STAGE=place $(OPENROAD) flow/report.tcl)
+	$(call stage,rxdsp,image,flow/image.tcl $(BUILD)/rxdsp/place.odb,STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
+	$(call stage,rxdsp,congestion,$(COMMON_TCL) flow/congestion.tcl $(BUILD)/rxdsp/place.odb,$(OPENROAD) flow/congestion.tcl)
+
+# Stage targets by level and stage name
+lane_tile: lane_tile-place
+rxdsp: rxdsp-place
+synth: lane_tile-synth rxdsp-synth
+floorplan: lane_tile-floorplan rxdsp-floorplan
+
+# CI: the tile through placement, held strictly to its constraints
+ci-place: lane_tile-gplace
+	@$(call level_env,lane_tile) STAGE=stitch STRICT=1 $(OPENROAD) flow/report.tcl > $(BUILD)/lane_tile/ci_report.log 2>&1 || \
+	  { tail -30 $(BUILD)/lane_tile/ci_report.log; exit 1; }
+	@grep -h "^level=" $(BUILD)/lane_tile/ci_report.log
+
+clean:
+	rm -rf $(BUILD)/lane_tile $(BUILD)/rxdsp

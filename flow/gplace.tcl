@@ -1,0 +1,14 @@
+# Global placement, timing-driven
+source $::env(FLOW_DIR)/platform.tcl
+read_db $out/pdn.odb
+apply_dont_use
+read_sdc_strict $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Timing-driven placement keeps the buffers it adds, and they need supplies
+global_connect
+
+write_db $out/gplace.odb

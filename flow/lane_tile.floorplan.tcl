@@ -1,0 +1,51 @@
+# lane_tile outline and pins
+
+# The tile spans the top's core height. Its width gives 58% utilization with
+# scan flops, rounded to 0.432 um so that sites and M5 tracks line up with the
+# top's.
+set target_utilization 58
+set die {0 0 61.776 110.16}
+set core {1.08 1.08 60.696 109.08}
+set macro_keepout_um2 0
+set row_halo {0 0}
+
+proc place_level_macros {} {}
+
+proc bus {name} {
+  set pins {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp "^${name}(\\\[(\\d+)\\\])?\$" [$bterm getName] -> - bit]} {
+      lappend pins [list [expr {$bit eq "" ? 0 : $bit}] [$bterm getName]]
+    }
+  }
+  if {![llength $pins]} {
+    error "floorplan: no port $name"
+  }
+  set names {}
+  foreach pin [lsort -integer -index 0 $pins] {
+    lappend names [lindex $pin 1]
+  }
+  return $names
+}
+
+# West and east fields face each other across a channel at the same height:
+# field_to_east meets the east tile's field_west, and field_to_west meets the
+# west tile's field_east.
+proc place_level_pins {} {
+  set_io_pin_constraint -region left:10-40 -group -order -pin_names [bus lane_in]
+  set_io_pin_constraint -region left:50-62 -group -order -pin_names [bus field_west]
+  set_io_pin_constraint -region left:70-82 -group -order -pin_names [bus field_to_west]
+  set_io_pin_constraint -region right:10-40 -group -order -pin_names [bus soft_out]
+  set_io_pin_constraint -region right:50-62 -group -order -pin_names [bus field_to_east]
+  set_io_pin_constraint -region right:70-82 -group -order -pin_names [bus field_east]
+  set_io_pin_constraint -region right:86-95 -group -order -pin_names [bus field_early]
+  set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+  set north_metric [format "top:%.2f-%.2f" [expr {0.02 * $width}] [expr {0.40 * $width}]]
+  set north_clock [format "top:%.2f-%.2f" [expr {0.43 * $width}] [expr {0.47 * $width}]]
+  set north_bcast [format "top:%.2f-%.2f" [expr {0.50 * $width}] [expr {0.98 * $width}]]
+  set_io_pin_constraint -region $north_metric -group -order -pin_names [bus metric]
+  set_io_pin_constraint -region $north_clock -pin_names [concat [bus clk] [bus run_next]]
+  set_io_pin_constraint -region $north_bcast -group -order -pin_names [bus bcast]
+  set_io_pin_constraint -region bottom:10-40 -pin_names [concat [bus scan_en] [bus scan_in] [bus scan_out]]
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks
+}

@@ -1,0 +1,128 @@
+# rxdsp outline, macros and pins
+
+# From west to east: west region, tiles 0 to 3, center region, tiles 4 to 7,
+# east region. The tiles span the core height, and the outline is 5:1.
+set target_utilization 52
+set margin 2.16
+set channel 3.456
+set west_width 17.28
+set center_width 23.328
+set east_width 16.416
+
+set tile_master [[ord::get_db] findMaster lane_tile]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+set core_width [expr {$west_width + 8 * $tile_width + 6 * $channel + $center_width + $east_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$tile_height + 2 * $margin}]
+set die [list 0 0 $die_width $die_height]
+set core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+puts [format "floorplan: die %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+
+# Halos: the SRAMs keep 2 um clear for their pin escapes and grid, the tiles
+# none beyond the row cut, so the channels keep their width
+set sram_halo 2.16
+set row_halo {0 0}
+set macro_keepout_um2 0
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      if {![regexp {(\d+)} [$inst getName] -> index]} {
+        error "floorplan: [$inst getName] has no index"
+      }
+      lappend found [list $index $inst]
+    }
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 $found] {
+    lappend ordered [lindex $item 1]
+  }
+  return $ordered
+}
+
+proc place_level_macros {} {
+  global margin channel west_width center_width tile_width tile_height sram_halo macro_keepout_um2
+  set block [ord::get_db_block]
+
+  # Tiles in one row, R0, tile i for lane i
+  set tiles [instances_of lane_tile]
+  if {[llength $tiles] != 8} {
+    error "floorplan: [llength $tiles] lane tiles, not 8"
+  }
+  set x [expr {$margin + $west_width}]
+  set lane 0
+  foreach tile $tiles {
+    place_macro -macro_name [$tile getName] -location [list $x $margin] -orientation R0
+    set gap [expr {$lane == 3 ? $center_width : $channel}]
+    set x [expr {$x + $tile_width + $gap}]
+    incr lane
+  }
+
+  # SRAMs in one column at the die's center line, R0, so that their pins on
+  # the west edge face the window logic between them and tile 3
+  set srams [instances_of fakeregfile_32x46]
+  set sram_master [[lindex $srams 0] getMaster]
+  set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+  set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+  set pitch [expr {$sram_height + 2 * $sram_halo}]
+  set column_height [expr {[llength $srams] * $pitch}]
+  set die_center [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 2.0}]
+  set sram_x [expr {round(($die_center - $sram_width / 2.0) / 0.432) * 0.432}]
+  set y [expr {$margin + round(($tile_height - $column_height) / 2.0 / 2.16) * 2.16 + $sram_halo}]
+  foreach sram $srams {
+    place_macro -macro_name [$sram getName] -location [list $sram_x $y] -orientation R0
+    # Soft, so that the end caps of the rows cut at the SRAM may stand in it
+    set blockage [odb::dbBlockage_create $block \
+      [ord::microns_to_dbu [expr {$sram_x - $sram_halo}]] [ord::microns_to_dbu [expr {$y - $sram_halo}]] \
+      [ord::microns_to_dbu [expr {$sram_x + $sram_width + $sram_halo}]] [ord::microns_to_dbu [expr {$y + $sram_height + $sram_halo}]]]
+    $blockage setSoft
+    set macro_keepout_um2 [expr {$macro_keepout_um2 + ($sram_width + 2 * $sram_halo) * $pitch - $sram_width * $sram_height}]
+    set y [expr {$y + $pitch}]
+  }
+}
+
+proc bus {name} {
+  set pins {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp "^${name}(\\\[(\\d+)\\\])?\$" [$bterm getName] -> - bit]} {
+      lappend pins [list [expr {$bit eq "" ? 0 : $bit}] [$bterm getName]]
+    }
+  }
+  if {![llength $pins]} {
+    error "floorplan: no port $name"
+  }
+  set names {}
+  foreach pin [lsort -integer -index 0 $pins] {
+    lappend names [lindex $pin 1]
+  }
+  return $names
+}
+
+# Lane 0 sits at the south end of the west and east edges. The AXI pins take
+# the north edge over the west region and tile 0, and clk, rst_n and the scan
+# pins sit at the center, where the SRAMs and the flow controller are.
+proc place_level_pins {} {
+  global margin tile_height
+  set block [ord::get_db_block]
+  set width [ord::dbu_to_microns [[$block getDieArea] dx]]
+  set center [expr {$width / 2.0}]
+  set low [expr {$margin + 2}]
+  set high [expr {$margin + $tile_height - 2}]
+  set_io_pin_constraint -region left:$low-$high -group -order \
+    -pin_names [concat [bus stokes_data] [bus stokes_valid] [bus stokes_ready]]
+  set_io_pin_constraint -region right:$low-$high -group -order \
+    -pin_names [concat [bus soft_data] [bus soft_valid] [bus soft_ready]]
+  set axi {}
+  foreach bterm [$block getBTerms] {
+    if {[string match s_axi_* [$bterm getName]]} {
+      lappend axi [$bterm getName]
+    }
+  }
+  set_io_pin_constraint -region top:4-70 -pin_names [concat aclk aresetn [lsort -dictionary $axi]]
+  set_io_pin_constraint -region top:[expr {$center - 10}]-[expr {$center + 10}] -pin_names {clk rst_n}
+  set_io_pin_constraint -region bottom:[expr {$center - 30}]-[expr {$center + 30}] \
+    -pin_names [concat scan_en [bus scan_in] [bus scan_out]]
+  place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks
+}

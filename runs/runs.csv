@@ -1,0 +1,8 @@
+level,run,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area um2,cells
+lane_tile,002,place,61.9,0,-8.1,0,not run,4213.3,32414
+lane_tile,003,place,61.7,0,-9.8,not run,not run,4027.5,30845
+rxdsp,004,stitch (detailed placement failed),-517.9,-53765.5,-5.9,not run,not run,5200.4,33519
+lane_tile,005,place,45.9,0,-10.2,0,not run,3719.7,28386
+rxdsp,005,place,-159.1,-4867.0,-5.8,not finished,not run,4129.2,23589
+rxdsp,006,place (detailed placement failed),-121.2,-7309.3,not run,not run,not run,not run,not run
+lane_tile,006,stitch (ci-place),47.4,0,-10.4,not run,not run,3719.6,28385

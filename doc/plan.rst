@@ -162,12 +162,14 @@ Window storage
 Sum index ``q = pB + b`` goes to SRAM ``q / 4`` in bits ``11(q%4)+10 : 11(q%4)``.
 Unused bits are written as zero. Each run cycle that adds a real word
 writes its lane sums at the write pointer and advances the pointer, modulo
-32. The value W words old is read one cycle ahead: the read port is
-enabled in every cycle at address ``wptr_next - W``, where ``wptr_next`` is
-the pointer after the coming edge if that edge is a run edge. A stall
-therefore reads the same word again, and the read data is never lost.
-Read and write never meet on one address, because W is 4 to 16 and the
-depth is 32. The SRAM's read data is unknown when its read port is not
+32. The value W words old is read two cycles ahead and registered once
+after the SRAM, because the SRAM's access time leaves too little of the
+cycle for the add and subtract that follow. The read port is enabled in
+every cycle at address ``wptr + run + run_next - W``, where ``wptr`` is the
+pointer now, ``run`` says that the coming edge is a run edge and
+``run_next`` that the edge after it is one too. A stall therefore reads the
+same word again, and the read data is never lost. Read and write never
+meet on one address, because W is 4 to 16 and the depth is 32. The SRAM's read data is unknown when its read port is not
 enabled, and its contents are unknown after power-up, so the fill rule
 above keeps both out of the sums.
 
@@ -210,12 +212,12 @@ on a commit. Its reset value is the identity. Let P be the number of words
 taken into the pipeline (popped from the input buffer) before the ``clk``
 edge that loads the active set. The new set is used from word P - 8 on,
 in every lane. The window obeys a similar rule: after a clear at an edge
-with P words popped, word P - 19 is the first one in the new window. Both
+with P words popped, word P - 20 is the first one in the new window. Both
 numbers follow from the pipeline below, and while the core is idle P is
 simply the number of words transferred. The clear empties the window
-at that edge, so word P - 20, whose sum the window held, belongs to no window and
-keeps the held phase. A commit or clear with P below 8 or 19 applies from
-word 0.
+at that edge, so word P - 21, whose sum the window held, belongs to no
+window and keeps the held phase. A commit or clear with P below 8 or 20
+applies from word 0.
 
 Pipeline
 --------
@@ -284,22 +286,26 @@ number of run cycles after the word left the input buffer.
      - top, channel
      - pair sums (tiles 0+1, 2+3, 4+5, 6+7), 9 bits
    * - 18
+     - top, beside the center
+     - half sums (tiles 0 to 3 west of the center, 4 to 7 east of it), 10
+       bits
+   * - 19
      - top, center
      - lane sums, 11 bits
-   * - 19
+   * - 20
      - top, center
      - window accumulators, 15 bits; the lane sum is written to the SRAM at
        the same edge
-   * - 20
-     - top, center
-     - pick
    * - 21
      - top, center
-     - unwrap
+     - pick
    * - 22
      - top, center
+     - unwrap
+   * - 23
+     - top, center
      - cosine and sine
-   * - 23 to 25
+   * - 24, 25
      - top, center
      - pad registers
    * - 26
@@ -323,11 +329,13 @@ number of run cycles after the word left the input buffer.
 
 The phase loop runs from the tile's metric register (16) to the same tile's
 broadcast input register (27): 11 register-to-register steps for every
-tile, with three pad registers making up the count. The hold delays the
+tile, with two pad registers making up the count. The hold delays the
 MIMO output by the metric depth (4) plus the loop (11), 15 registers, so
 the symbol of word k meets the phase from the window ending at word k. A
 relay added later on the loop replaces a pad, and the tile does not
-change.
+change. The half sums at 18 are such a relay: the first placement of the
+top missed the pair-sum to lane-sum path by 89 ps (a wire of about 200 um
+and a four-operand add in one cycle), so one pad moved there.
 
 The taps in the broadcast input register feed the MIMO products at
 position 10 of the word behind, which is where the P - 8 rule of the taps
@@ -372,15 +380,15 @@ because the tile and the top are built separately.
      - in
      - west
      - S0, S1, S2, S3 from the low byte up (position 2)
-   * - ``field_west[17:0]``, ``field_east[17:0]``
+   * - ``field_west[16:0]``, ``field_east[16:0]``
      - in
      - west, east
      - neighbour fields (position 9)
-   * - ``field_to_west[17:0]``, ``field_to_east[17:0]``
+   * - ``field_to_west[16:0]``, ``field_to_east[16:0]``
      - out
      - west, east
      - late copy F2, one register driving both ports
-   * - ``field_early[17:0]``
+   * - ``field_early[16:0]``
      - out
      - east
      - early copy F0
@@ -403,7 +411,8 @@ because the tile and the top are built separately.
      - south
      - scan, stitched after synthesis (outputs low in the RTL)
 
-A field packs x in bits 5:0, y_i in bits 11:6 and y_q in bits 17:12.
+A field packs x in bits 4:0, y_i in bits 10:5 and y_q in bits 16:11. x
+needs only five bits because it is never negative.
 
 Stall and flow control
 ----------------------

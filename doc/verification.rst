@@ -67,7 +67,7 @@ before input word ``index`` is transferred:
 
 The model applies kind 1 and 2 with the rules of ``plan.rst``: with P words
 transferred, a commit takes effect from word P - 8 and a window clear from
-word P - 19.
+word P - 20.
 
 Runs
 ----

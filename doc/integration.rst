@@ -1,0 +1,67 @@
+Integration notes
+=================
+
+Prasiolite-RXDSP is one hard macro that the chip carries four times, once
+per wavelength. Each copy sits between the transmit DSP to its north and
+the next wavelength's receive core to its south, with the converter
+interface abutting its west edge and the FEC decoder on its east edge.
+Ports and registers are specified in ``interface.rst``. This page lists what
+the chip top must provide and what it can rely on.
+
+Clocks
+------
+
+``clk`` runs at 1.1 GHz and ``aclk`` at 550 MHz, divided from ``clk`` outside
+the macro so that every rising edge of ``aclk`` coincides with a rising edge
+of ``clk``. The macro times the paths between the two domains as one
+synchronous system with 40 ps of inter-clock uncertainty, so the two pins
+must arrive within 30 ps of each other at every corner. Larger skew between
+the pins is not covered by the macro's sign-off, and the Liberty view does
+not show these internal paths. There is no other clock and no asynchronous
+input.
+
+Resets
+------
+
+Both resets are synchronous and active low. ``rst_n`` must be held for at
+least 16 ``clk`` cycles and ``aresetn`` for at least 8 ``aclk`` cycles. They
+may be asserted alone or together, in any order. After ``rst_n`` the macro
+refuses Stokes words for 4 cycles. After a core reset, software commits the
+taps again, because the active set returns to the identity.
+
+Data ports
+----------
+
+The converter must honour ``stokes_ready``. A word presented while
+``stokes_ready`` is low must be held, with ``stokes_data`` unchanged, until it
+is taken. A converter that ignores ``stokes_ready`` loses words whenever the
+FEC decoder applies backpressure, and the macro counts them in
+``LOST_COUNT``.
+
+The pipeline moves only when a new word enters it, so output word k leaves
+once input word k + 31 has entered. A source that needs every word out,
+for example at the end of a test burst, sends 31 more words after its
+last one.
+
+Both data ports carry one word per ``clk`` cycle at full rate. Input and
+output budgets are 380 ps (Stokes) and 450 ps (soft symbols) of the 909 ps
+period, counted from the mean clock arrival at the port registers, and
+900 ps of 1,818 ps on the AXI port.
+
+Pins and power
+--------------
+
+Stokes pins are on the west edge, soft symbol pins on the east edge, the
+AXI pins with ``aclk`` and ``aresetn`` on the north edge at the west end,
+``clk`` and ``rst_n`` on the north edge at the center, and the scan pins on
+the south edge at the center. Signals use M1 to M7. Power and ground are
+brought in on an M8 and M9 mesh. The static IR drop budget of 2% per rail is
+shared as 1.3% in the top and 0.6% in each tile, measured from the bump
+sites that the top's sign-off configuration names.
+
+Scan
+----
+
+``scan_en`` high selects shift mode, in which both clocks run at up to
+100 MHz. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``. Scan flops
+have inverting outputs, so a chain may invert the shifted data.

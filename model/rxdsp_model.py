@@ -3,7 +3,7 @@
 The core is modelled one core-reset segment at a time. Inputs and register
 events are recorded against the number of words transferred so far, and the
 outputs of a segment are computed from that record, because a commit or a
-window clear reaches back to words that were already transferred (8 and 19
+window clear reaches back to words that were already transferred (8 and 20
 words, from the pipeline positions of the taps and the window).
 """
 
@@ -31,7 +31,7 @@ W_MIN = 4
 W_MAX = 16
 WORDS_BEHIND = 31
 TAP_LAG = 8
-WINDOW_LAG = 19
+WINDOW_LAG = 20
 
 REG_CTRL = 0x04
 REG_WINDOW = 0x08
@@ -216,7 +216,7 @@ def rotate(symbol, u, phases=B):
 
 
 class Window:
-    """Running sums of 2B lane sums over the last W words since a clear."""
+    """Running sums of B lane sums of one polarization over the last W words since a clear."""
 
     def __init__(self, length):
         self.clear(length)
@@ -224,15 +224,16 @@ class Window:
     def clear(self, length):
         self.length = length
         self.history = []
-        self.sums = [[0] * B for _ in range(2)]
+        self.sums = [0] * B
 
     def add(self, lane_sums):
-        old = self.history[-self.length] if len(self.history) >= self.length else None
-        for p in range(2):
-            for b in range(B):
-                self.sums[p][b] += lane_sums[p][b] - (old[p][b] if old else 0)
+        if len(self.history) >= self.length:
+            old = self.history[-self.length]
+            self.sums = [total + new - gone for total, new, gone in zip(self.sums, lane_sums, old)]
+            del self.history[0]
+        else:
+            self.sums = [total + new for total, new in zip(self.sums, lane_sums)]
         self.history.append(lane_sums)
-        del self.history[:-self.length]
 
     @property
     def full(self):
@@ -244,73 +245,105 @@ class Trace:
 
     def __init__(self):
         self.taps = []
+        self.symbols = []
+        self.metrics = []
         self.full = []
         self.picks = []
         self.phases = []
 
 
-def run_segment(words, tap_schedule, window_schedule):
-    """Outputs for words 0 .. len(words)-2, since word k needs lane 0 of word k+1.
+def front_end(words, tap_schedule):
+    """Taps, MIMO outputs and lane metrics of words 0 .. len(words)-2.
 
-    tap_schedule and window_schedule hold (first word, value) entries in
-    event order, with non-decreasing first words. A later entry with the
-    same first word replaces an earlier one.
+    Word k needs lane 0 of word k+1, so the last word gives no output.
+    tap_schedule holds (first word, registers) entries in event order, with
+    non-decreasing first words. A later entry with the same first word
+    replaces an earlier one.
     """
     fields = [rebuild_field(*lane) for word in words for lane in unpack_stokes(word)]
-    trace = Trace()
-    outputs = []
+    taps_of_words = []
+    symbols_of_words = []
+    metrics_of_words = []
 
-    tap_entry = 0
-    window_entry = 0
-    window = Window(window_schedule[0][1])
-    phases = [0, 0]
-
-    # A clear zeroes the accumulators while the word before the new window
-    # still waits for its pick, so that word keeps the held phase.
-    undecided = {start - 1 for start, _ in window_schedule[1:] if start > 0}
-
+    entry = 0
     for k in range(len(words) - 1):
-        # taps of this word
-        while tap_entry + 1 < len(tap_schedule) and tap_schedule[tap_entry + 1][0] <= k:
-            tap_entry += 1
-        registers = tap_schedule[tap_entry][1]
+        while entry + 1 < len(tap_schedule) and tap_schedule[entry + 1][0] <= k:
+            entry += 1
+        registers = tap_schedule[entry][1]
         taps = [tap_value(register) for register in registers]
 
-        # MIMO and metrics
         symbols = []
-        lane_sums = [[0] * B for _ in range(2)]
+        lane_metrics = []
         for lane in range(LANES):
             n = LANES * k + lane
             previous = fields[n - 1] if n > 0 else ZERO_FIELD
             pair = mimo(taps, (previous, fields[n], fields[n + 1]))
             symbols.append(pair)
-            for p in range(2):
-                for b, value in enumerate(metrics(pair[p])):
-                    lane_sums[p][b] += value
+            lane_metrics.append((metrics(pair[0]), metrics(pair[1])))
 
-        # window, pick and unwrap
+        taps_of_words.append(tuple(registers))
+        symbols_of_words.append(symbols)
+        metrics_of_words.append(lane_metrics)
+    return taps_of_words, symbols_of_words, metrics_of_words
+
+
+def lane_sums(lane_metrics, p):
+    return [sum(column) for column in zip(*(pair[p] for pair in lane_metrics))]
+
+
+def decisions(sums, window_schedule):
+    """Window fill, pick and unwrapped phase of one polarization, word by word.
+
+    sums holds the B lane sums of each word. window_schedule holds (first
+    word, W) entries like the tap schedule.
+    """
+    # A clear zeroes the accumulators while the word before the new window
+    # still waits for its pick, so that word keeps the held phase.
+    undecided = {start - 1 for start, _ in window_schedule[1:] if start > 0}
+
+    entry = 0
+    window = Window(window_schedule[0][1])
+    phase = 0
+    for k, row in enumerate(sums):
         cleared = False
-        while window_entry + 1 < len(window_schedule) and window_schedule[window_entry + 1][0] <= k:
-            window_entry += 1
+        while entry + 1 < len(window_schedule) and window_schedule[entry + 1][0] <= k:
+            entry += 1
             cleared = True
         if cleared:
-            window.clear(window_schedule[window_entry][1])
-        window.add(lane_sums)
-        picks = None
+            window.clear(window_schedule[entry][1])
+        window.add(row)
+
+        choice = None
         if window.full and k not in undecided:
-            picks = tuple(pick(window.sums[p]) for p in range(2))
-            phases = [unwrap(phases[p], picks[p]) for p in range(2)]
+            choice = pick(window.sums)
+            phase = unwrap(phase, choice)
+        yield window.full, choice, phase
 
-        # rotation
-        lanes = [(rotate(x_symbol, phases[0]), rotate(y_symbol, phases[1]))
-                 for x_symbol, y_symbol in symbols]
-        outputs.append(pack_soft(lanes))
 
-        trace.taps.append(tuple(registers))
-        trace.full.append(window.full)
-        trace.picks.append(picks)
-        trace.phases.append(tuple(phases))
+def follow(sums, window_schedule):
+    full, picks, phases = zip(*decisions(sums, window_schedule)) if sums else ((), (), ())
+    return list(full), list(picks), list(phases)
 
+
+def rotate_word(symbols, phases):
+    return pack_soft([(rotate(x_symbol, phases[0]), rotate(y_symbol, phases[1]))
+                      for x_symbol, y_symbol in symbols])
+
+
+def run_segment(words, tap_schedule, window_schedule):
+    """Outputs for words 0 .. len(words)-2, and their trace."""
+    trace = Trace()
+    trace.taps, trace.symbols, trace.metrics = front_end(words, tap_schedule)
+
+    decided = [follow([lane_sums(row, p) for row in trace.metrics], window_schedule)
+               for p in range(2)]
+    trace.full = decided[0][0]
+    for k in range(len(trace.full)):
+        both = (decided[0][1][k], decided[1][1][k])
+        trace.picks.append(None if both[0] is None else both)
+        trace.phases.append((decided[0][2][k], decided[1][2][k]))
+
+    outputs = [rotate_word(symbols, phases) for symbols, phases in zip(trace.symbols, trace.phases)]
     return outputs, trace
 
 

@@ -14,9 +14,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases  # noqa: E402
 import rxdsp_model  # noqa: E402
 from rxdsp_model import (  # noqa: E402
-    B, IDENTITY_TAPS, QUARTER, REG_CTRL, REG_TAP, REG_WINDOW, RSQRT, Rxdsp, Window, metric,
-    metrics, mimo, pack_stokes, pick, quarter_wave, read_phase_count, rebuild_field, rotate,
-    slice_level, tap_value, trig, unpack_soft, unwrap,
+    B, IDENTITY_TAPS, LANES, QUARTER, REG_CTRL, REG_TAP, REG_WINDOW, RSQRT, Rxdsp, Window,
+    decisions, lane_sums, metric, metrics, mimo, pack_stokes, pick, quarter_wave,
+    read_phase_count, rebuild_field, rotate, slice_level, tap_value, trig, unpack_soft, unwrap,
 )
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -250,16 +250,14 @@ def test_window_fill_and_slide():
     window = Window(4)
     history = []
     for k in range(10):
-        sums = [[k + b for b in range(B)], [2 * k + 1] * B]
+        sums = [3 * k + b for b in range(B)]
         history.append(sums)
         window.add(sums)
         assert window.full == (k >= 3)
-        for p in range(2):
-            for b in range(B):
-                assert window.sums[p][b] == sum(row[p][b] for row in history[-4:])
+        assert window.sums == [sum(row[b] for row in history[-4:]) for b in range(B)]
     window.clear(5)
     assert not window.full
-    assert window.sums == [[0] * B, [0] * B]
+    assert window.sums == [0] * B
 
 
 # events
@@ -308,17 +306,17 @@ def test_window_clear_lag():
     model.axi_write(REG_CTRL, 2)
     for word in random_words(40, 4):
         model.transfer(word)
-    assert first_words_of_windows(model) == [(0, 8), (81, 8)]
+    assert first_words_of_windows(model) == [(0, 8), (80, 8)]
     trace = model.segment.result()[1]
-    assert trace.full[80]
-    assert not any(trace.full[81:88])
-    assert trace.full[88]
+    assert trace.full[79]
+    assert not any(trace.full[80:87])
+    assert trace.full[87]
 
-    # word 80 sits in the accumulators at the clear and is never decided
-    assert trace.picks[79] is not None
-    assert trace.picks[80] is None
-    assert trace.picks[87] is None
-    assert trace.picks[88] is not None
+    # word 79 sits in the accumulators at the clear and is never decided
+    assert trace.picks[78] is not None
+    assert trace.picks[79] is None
+    assert trace.picks[86] is None
+    assert trace.picks[87] is not None
 
 
 def test_window_writes():
@@ -345,7 +343,7 @@ def test_axi_reset():
         model.transfer(word)
     model.axi_reset()
     assert model.window_register == 8
-    assert model.segment.window_schedule[-1] == (31, 8)
+    assert model.segment.window_schedule[-1] == (30, 8)
 
 
 def test_core_reset():
@@ -461,7 +459,266 @@ def test_case_sizes():
     for case in gen_cases.all_cases():
         total += len(case.words)
         assert 300 <= len(case.words) <= 2000
-    assert total <= 15000
+    assert total <= 20000
+
+
+# restarts
+
+def expected_words(case):
+    """Expected output words of a case, as soft.hex holds them."""
+    model = Rxdsp()
+    words = []
+    events = sorted(case.events, key=lambda event: event[1])
+    position = 0
+    for index, word in enumerate(case.words + [None]):
+        while position < len(events) and events[position][1] == index:
+            kind, _, address, data = events[position]
+            if kind == 1:
+                model.axi_write(address, data)
+            elif kind == 2:
+                model.axi_reset()
+            else:
+                words.extend(model.segment.expected())
+                model.core_reset()
+            position += 1
+        if word is not None:
+            model.transfer(word)
+    words.extend(model.segment.expected())
+    return words if case.expected_outputs else []
+
+
+def is_restart(event):
+    return event[0] == 1 and event[2] & 0xFC == REG_CTRL and event[3] & 2
+
+
+@pytest.mark.parametrize("make", [gen_cases.case_drift,
+                                  lambda: gen_cases.case_stall("stall_w4", 102, 4),
+                                  lambda: gen_cases.case_stall("stall_w16", 103, 16)])
+def test_every_restart_is_seen(make):
+    # A core that drops any one of these restarts gives other output words.
+    case = make()
+    reference = expected_words(case)
+    restarts = [number for number, event in enumerate(case.events) if is_restart(event)]
+    assert restarts
+    for number in restarts:
+        case = make()
+        del case.events[number]
+        assert expected_words(case) != reference
+
+
+def test_ignored_restart_changes_cases(monkeypatch):
+    cases = {case.name: case for case in gen_cases.all_cases()}
+    reference = {name: expected_words(case) for name, case in cases.items()}
+
+    write = Rxdsp.axi_write
+
+    def without_restart(self, address, data):
+        if address & 0xFC == REG_CTRL:
+            data &= ~2
+        write(self, address, data)
+
+    monkeypatch.setattr(Rxdsp, "axi_write", without_restart)
+    changed = {name for name, case in cases.items() if expected_words(case) != reference[name]}
+    assert {"drift", "stall_w4", "stall_w16"} <= changed
+
+
+@pytest.mark.parametrize("lag", [rxdsp_model.WINDOW_LAG - 1, rxdsp_model.WINDOW_LAG + 1])
+def test_clear_lag_is_seen(monkeypatch, lag):
+    # A core that starts the new window one word early or late fails these cases.
+    cases = [gen_cases.case_drift(), gen_cases.case_stall("stall_w4", 102, 4)]
+    reference = [expected_words(case) for case in cases]
+    monkeypatch.setattr(rxdsp_model, "WINDOW_LAG", lag)
+    for case, words in zip(cases, reference):
+        assert expected_words(case) != words, case.name
+
+
+def test_held_words_not_judged():
+    case, result = built(gen_cases.case_drift())
+    model = replay(case)
+    starts = model.segment.window_schedule[1:]
+    assert len(starts) >= 6
+    for first, length in starts:
+        assert first + length < len(result.points)
+        assert all(levels is None for levels in result.points[first - 1:first + length - 1])
+        assert result.points[first + length] is not None
+
+
+# injected metric faults
+
+PRODUCTS = ("z_i c", "z_q s", "z_q c", "z_i s")
+
+
+def faulty_metric(symbol, b, product=None, square=None):
+    """metric() with one bit of one test rotation product or one square inverted."""
+    cos = QUARTER[B - b]
+    sin = QUARTER[b]
+    z_i, z_q = symbol
+    terms = [z_i * cos, z_q * sin, z_q * cos, z_i * sin]
+    if product is not None:
+        terms[product[0]] ^= 1 << product[1]
+    r_i = (terms[0] + terms[1] + 32) >> 6
+    r_q = (terms[2] - terms[3] + 32) >> 6
+    e_i = r_i - slice_level(r_i)
+    e_q = r_q - slice_level(r_q)
+    squares = [e_i * e_i, e_q * e_q]
+    if square is not None:
+        squares[square[0]] ^= 1 << square[1]
+    return min((squares[0] + squares[1]) >> 4, 255)
+
+
+def rail_can_change(b, product):
+    """Whether a flipped product bit moves the rounded rail for some symbol.
+
+    Every table value is even at B = 7, so a flipped bit 0 of most products
+    never reaches the rail, and no stimulus can show it.
+    """
+    index, bit = product
+    cos = QUARTER[B - b]
+    sin = QUARTER[b]
+    own = (cos, sin, cos, sin)[index]
+    partner = (sin, cos, -sin, cos)[index]
+    rests = {(z * partner + 32) % 64 for z in range(-128, 128)}
+    for z in range(-128, 128):
+        term = z * own
+        change = (term ^ (1 << bit)) - term
+        if index == 3:
+            term = -term
+            change = -change
+        for rest in rests:
+            if not 0 <= (term + rest) % 64 + change < 64:
+                return True
+    return False
+
+
+def metric_faults():
+    """(family, polarization, phase, lane, faulty metric of (symbol, good metric), product)."""
+    faults = []
+    for p in range(2):
+        for b in range(B):
+            variants = []
+            for offset in (1, -1, 2, -2, 16, -16):
+                variants.append((f"metric {offset:+d}",
+                                 lambda symbol, value, offset=offset: (value + offset) & 0xFF, None))
+            for level in (0, 1):
+                variants.append((f"metric bit 0 stuck at {level}",
+                                 lambda symbol, value, level=level: value & ~1 | level, None))
+            for index in range(4):
+                for bit in (0, 2, 4, 6):
+                    variants.append((f"product bit {bit}",
+                                     lambda symbol, value, b=b, index=index, bit=bit:
+                                     faulty_metric(symbol, b, product=(index, bit)),
+                                     (index, bit)))
+            for index in range(2):
+                for bit in (3, 6):
+                    variants.append((f"square bit {bit}",
+                                     lambda symbol, value, b=b, index=index, bit=bit:
+                                     faulty_metric(symbol, b, square=(index, bit)), None))
+            for number, (family, change, product) in enumerate(variants):
+                faults.append((family, p, b, (p * B + b + number) % LANES, change, product))
+    return faults
+
+
+def case_segments(case):
+    """Fault-free segments of a case, each with its number of expected words."""
+    model = Rxdsp()
+    segments = []
+    events = sorted(case.events, key=lambda event: event[1])
+    position = 0
+    for index, word in enumerate(case.words + [None]):
+        while position < len(events) and events[position][1] == index:
+            kind, _, address, data = events[position]
+            if kind == 1:
+                model.axi_write(address, data)
+            elif kind == 2:
+                model.axi_reset()
+            else:
+                segments.append(model.segment)
+                model.core_reset()
+            position += 1
+        if word is not None:
+            model.transfer(word)
+    segments.append(model.segment)
+    if not case.expected_outputs:
+        return []
+    prepared = []
+    for segment in segments:
+        count = len(segment.expected())
+        if count == 0:
+            continue
+        trace = segment.result()[1]
+        sums = [[lane_sums(row, p) for row in trace.metrics] for p in range(2)]
+        prepared.append((segment, trace, sums, count))
+    return prepared
+
+
+def catches(prepared, fault):
+    """Whether an expected output word differs with the fault in place."""
+    _, p, b, lane, change, _ = fault
+    for segment, trace, sums, count in prepared:
+        faulty = []
+        for k in range(count):
+            symbol = trace.symbols[k][lane][p]
+            value = trace.metrics[k][lane][p][b]
+            row = sums[p][k]
+            wrong = change(symbol, value)
+            if wrong != value:
+                row = list(row)
+                row[b] += wrong - value
+            faulty.append(row)
+        for k, (_, _, phase) in enumerate(decisions(faulty, segment.window_schedule)):
+            good = trace.phases[k][p]
+            if phase != good and any(rotate(pair[p], phase) != rotate(pair[p], good)
+                                     for pair in trace.symbols[k]):
+                return True
+    return False
+
+
+def fault_table():
+    """Faults caught by each case, counted by family."""
+    faults = metric_faults()
+    table = {}
+    for case in gen_cases.all_cases():
+        prepared = case_segments(case)
+        table[case.name] = [catches(prepared, fault) for fault in faults]
+    return faults, table
+
+
+@pytest.fixture(scope="module")
+def fault_results():
+    return fault_table()
+
+
+def test_fault_free_replay_matches(fault_results):
+    # The fault simulation must see exactly the model's phases without a fault.
+    case = gen_cases.case_stall("stall_w4", 102, 4)
+    for segment, trace, sums, count in case_segments(case):
+        for p in range(2):
+            phases = [phase for _, _, phase in decisions(sums[p], segment.window_schedule)]
+            assert phases == [pair[p] for pair in trace.phases]
+
+
+def visible(fault):
+    return fault[5] is None or rail_can_change(fault[2], fault[5])
+
+
+def test_rail_change_search():
+    # exhaustive over every symbol for a few product faults
+    for b, product in ((0, (0, 4)), (0, (3, 6)), (1, (0, 0)), (1, (3, 0)), (3, (0, 2)), (5, (1, 2))):
+        changes = any(faulty_metric((z_i, z_q), b, product=product) != metric((z_i, z_q), b)
+                      for z_i in range(-128, 128) for z_q in range(-128, 128))
+        assert rail_can_change(b, product) == changes, (b, product)
+
+
+def test_metric_faults_reach_the_ports(fault_results):
+    # Every fault that can change a metric at all must move a pick. Each
+    # stall case carries the tie stimulus and must show nearly all of them.
+    faults, table = fault_results
+    shown = [visible(fault) for fault in faults]
+    assert sum(shown) > 0.8 * len(faults)
+    for number, fault in enumerate(faults):
+        assert any(caught[number] for caught in table.values()) == shown[number], fault[:4]
+    for name in ("stall_w4", "stall_w16"):
+        assert sum(table[name]) >= 0.99 * sum(shown)
 
 
 # files

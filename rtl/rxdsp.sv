@@ -44,7 +44,6 @@ module rxdsp
   localparam int WORD_BITS = LANES * LANE_BITS;
   localparam int HALF_BITS = WORD_BITS / 2;
   localparam int PAIRS = LANES / 2;
-  localparam int PAIR_SUM_BITS = LANE_SUM_BITS - 2;
   localparam int TAP_FIELD_BITS = TAPS * TAP_BITS;
 
   // core reset
@@ -199,17 +198,38 @@ module rxdsp
     );
   end
 
-  // lane sums, position 18
+  // half sums beside the center, position 18
+  logic [SUMS*HALF_SUM_BITS-1:0] half_west;
+  logic [SUMS*HALF_SUM_BITS-1:0] half_east;
+
+  top_half_sum u_half_sum_west (
+    .clk        (clk),
+    .run_next   (run_next),
+    .pair_outer (pair_sum[0]),
+    .pair_inner (pair_sum[1]),
+    .half_sum   (half_west)
+  );
+
+  top_half_sum u_half_sum_east (
+    .clk        (clk),
+    .run_next   (run_next),
+    .pair_outer (pair_sum[3]),
+    .pair_inner (pair_sum[2]),
+    .half_sum   (half_east)
+  );
+
+  // lane sums, position 19
   logic [SUMS*LANE_SUM_BITS-1:0] lane_sum;
 
   top_lane_sum u_lane_sum (
-    .clk      (clk),
-    .run      (run_center),
-    .pair_sum (pair_sum),
-    .lane_sum (lane_sum)
+    .clk       (clk),
+    .run       (run_center),
+    .half_west (half_west),
+    .half_east (half_east),
+    .lane_sum  (lane_sum)
   );
 
-  // window, position 19
+  // window, position 20
   logic [4:0]                        window_length;
   logic                              restart_pulse;
   logic [SUMS*WINDOW_SUM_BITS-1:0]   window_sum;
@@ -219,6 +239,8 @@ module rxdsp
   top_window u_window (
     .clk           (clk),
     .reset         (reset_center),
+    .run_next      (run_next),
+    .run           (run_center),
     .add           (add),
     .window_length (window_length),
     .restart_pulse (restart_pulse),
@@ -228,7 +250,7 @@ module rxdsp
     .locked        (locked)
   );
 
-  // pick, unwrap and trig, positions 20 to 22
+  // pick, unwrap and trig, positions 21 to 23
   logic [31:0]           trig;
   logic [PHASE_BITS-1:0] phase_x;
   logic [PHASE_BITS-1:0] phase_y;
@@ -244,7 +266,7 @@ module rxdsp
     .phase_y     (phase_y)
   );
 
-  // taps and broadcast, positions 23 to 26
+  // taps and broadcast, positions 24 to 26
   logic [TAP_FIELD_BITS-1:0] shadow_taps;
   logic                      commit_pulse;
 

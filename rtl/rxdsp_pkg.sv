@@ -9,13 +9,15 @@ package rxdsp_pkg;
 
   // word formats
   localparam int LANE_BITS = 32;
-  localparam int FIELD_BITS = 18;
+  localparam int FIELD_BITS = 17;
   localparam int METRIC_BITS = 8 * SUMS;
   localparam int TAP_BITS = 12;
   localparam int TAPS = 12;
   localparam int BCAST_BITS = TAPS * TAP_BITS + 32;
 
   // window
+  localparam int PAIR_SUM_BITS = 9;
+  localparam int HALF_SUM_BITS = 10;
   localparam int LANE_SUM_BITS = 11;
   localparam int WINDOW_SUM_BITS = 15;
   localparam int WINDOW_DEPTH = 32;
@@ -26,7 +28,7 @@ package rxdsp_pkg;
 
   // pipeline positions, counted in run cycles from the pop
   localparam int POS_METRIC = 16;
-  localparam int POS_LANE_SUM = 18;
+  localparam int POS_LANE_SUM = 19;
   localparam int POS_BCAST_TILE = 27;
   localparam int POS_EGRESS = 31;
 

@@ -134,7 +134,7 @@ module tile_field
 
   always_ff @(posedge clk) begin
     if (run) begin
-      field_6 <= {saturate_6(y_q_scaled), saturate_6(y_i_scaled), 1'b0, x_next};
+      field_6 <= {saturate_6(y_q_scaled), saturate_6(y_i_scaled), x_next};
       field_7 <= field_6;
       field_8 <= field_7;
       field_9 <= field_8;

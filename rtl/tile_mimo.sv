@@ -27,7 +27,7 @@ module tile_mimo
 
   // field rails of symbols n-1, n, n+1
   logic        [FIELD_BITS-1:0] fields [3];
-  logic signed [6:0]            x    [3];
+  logic signed [5:0]            x    [3];
   logic signed [5:0]            y_i  [3];
   logic signed [5:0]            y_q  [3];
 
@@ -36,9 +36,9 @@ module tile_mimo
   assign fields[2] = east;
 
   for (genvar j = 0; j < 3; j++) begin : g_rails
-    assign x[j] = signed'({1'b0, fields[j][5:0]});
-    assign y_i[j] = fields[j][11:6];
-    assign y_q[j] = fields[j][17:12];
+    assign x[j] = signed'({1'b0, fields[j][4:0]});
+    assign y_i[j] = fields[j][10:5];
+    assign y_q[j] = fields[j][16:11];
   end
 
   // position 10: products, output o takes paths 2o (from x) and 2o+1 (from y)

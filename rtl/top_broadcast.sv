@@ -1,5 +1,5 @@
 // Active taps, commit, pad registers and the broadcast register, positions
-// 23 to 26. The active set is loaded at the clk edge after the commit's aclk
+// 24 to 26. The active set is loaded at the clk edge after the commit's aclk
 // edge whether the core runs or not, and travels to the tiles with the
 // phase. A commit on a run edge also goes straight into the broadcast
 // register, so the new set starts at the same word whether that edge runs
@@ -44,21 +44,20 @@ module top_broadcast
 
   assign taps = commit ? shadow_taps : active;
 
-  // pad registers, positions 23 to 25
-  logic [31:0] pad [3];
+  // pad registers, positions 24 and 25
+  logic [31:0] pad [2];
 
   always_ff @(posedge clk) begin
     if (run) begin
       pad[0] <= trig;
       pad[1] <= pad[0];
-      pad[2] <= pad[1];
     end
   end
 
   // broadcast register, position 26
   always_ff @(posedge clk) begin
     if (run) begin
-      bcast <= {pad[2], taps};
+      bcast <= {pad[1], taps};
     end
   end
 

@@ -98,14 +98,17 @@ module top_egress
     if (reset) begin
       pop_notice <= 1'b0;
       transferred <= 1'b0;
-      out_count <= '0;
     end else begin
       pop_notice <= pop;
       transferred <= soft_valid && soft_ready;
-      if (transferred) begin
-        out_count <= out_count + 32'd1;
-      end
     end
   end
+
+  top_count u_out_count (
+    .clk   (clk),
+    .reset (reset),
+    .step  (transferred),
+    .count (out_count)
+  );
 
 endmodule

@@ -145,7 +145,6 @@ module top_ingress
     if (reset) begin
       lost <= 1'b0;
       lost_count <= '0;
-      in_count <= '0;
     end else begin
       if (port_lost) begin
         lost <= 1'b1;
@@ -153,10 +152,14 @@ module top_ingress
       if (port_lost && lost_count != '1) begin
         lost_count <= lost_count + 16'd1;
       end
-      if (port_transfer) begin
-        in_count <= in_count + 32'd1;
-      end
     end
   end
+
+  top_count u_in_count (
+    .clk   (clk),
+    .reset (reset),
+    .step  (port_transfer),
+    .count (in_count)
+  );
 
 endmodule

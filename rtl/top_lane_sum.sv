@@ -1,31 +1,19 @@
-// Lane sums at the center, the four pair sums of each test phase added
+// Lane sums at the center, the west and east half sums added
 module top_lane_sum
   import rxdsp_pkg::*;
-#(
-  localparam int PAIRS = LANES / 2,
-  localparam int PAIR_SUM_BITS = LANE_SUM_BITS - 2
-) (
+(
   input  logic                            clk,
   input  logic                            run,
-  input  logic [SUMS*PAIR_SUM_BITS-1:0]   pair_sum [PAIRS],
+  input  logic [SUMS*HALF_SUM_BITS-1:0]   half_west,
+  input  logic [SUMS*HALF_SUM_BITS-1:0]   half_east,
   output logic [SUMS*LANE_SUM_BITS-1:0]   lane_sum
 );
-
-  logic [LANE_SUM_BITS-1:0] total [SUMS];
-
-  always_comb begin
-    for (int q = 0; q < SUMS; q++) begin
-      total[q] = '0;
-      for (int k = 0; k < PAIRS; k++) begin
-        total[q] = total[q] + LANE_SUM_BITS'(pair_sum[k][q*PAIR_SUM_BITS +: PAIR_SUM_BITS]);
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (run) begin
       for (int q = 0; q < SUMS; q++) begin
-        lane_sum[q*LANE_SUM_BITS +: LANE_SUM_BITS] <= total[q];
+        lane_sum[q*LANE_SUM_BITS +: LANE_SUM_BITS] <= LANE_SUM_BITS'(half_west[q*HALF_SUM_BITS +: HALF_SUM_BITS])
+                                                    + LANE_SUM_BITS'(half_east[q*HALF_SUM_BITS +: HALF_SUM_BITS]);
       end
     end
   end

@@ -1,9 +1,7 @@
 // Pair sums of two neighbouring tiles' metrics, in the channel between them
 module top_pair_sum
   import rxdsp_pkg::*;
-#(
-  localparam int PAIR_SUM_BITS = LANE_SUM_BITS - 2
-) (
+(
   input  logic                            clk,
   input  logic                            run_next,
   input  logic [METRIC_BITS-1:0]          metric_west,

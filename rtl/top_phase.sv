@@ -1,4 +1,4 @@
-// Pick, unwrap and trig for both polarizations, positions 20 to 22. The pick
+// Pick, unwrap and trig for both polarizations, positions 21 to 23. The pick
 // takes the lowest window sum of each polarization, the lowest index on
 // ties, and only a full window moves the phase. The phase index u is kept
 // as its quadrant and its offset within the quadrant, so the unwrap needs
@@ -65,7 +65,7 @@ module top_phase
     endcase
   endfunction
 
-  // pick, position 20
+  // pick, position 21
   logic [OFFSET_BITS-1:0] pick [POLARIZATIONS];
   logic                   pick_valid;
 
@@ -85,7 +85,7 @@ module top_phase
     end
   end
 
-  // unwrap, position 21
+  // unwrap, position 22
   // The new offset is always the pick. The quadrant moves up when the pick
   // wraps past the old offset, and down when the step exceeds half a
   // quadrant, so a step of exactly B/2 goes forward.
@@ -125,7 +125,7 @@ module top_phase
   assign phase_x = PHASE_BITS'(quadrant[0]) * PHASE_BITS'(B) + PHASE_BITS'(offset[0]);
   assign phase_y = PHASE_BITS'(quadrant[1]) * PHASE_BITS'(B) + PHASE_BITS'(offset[1]);
 
-  // cosine and sine, position 22
+  // cosine and sine, position 23
   always_ff @(posedge clk) begin
     if (reset) begin
       trig <= {8'd0, 8'd64, 8'd0, 8'd64};

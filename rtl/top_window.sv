@@ -1,14 +1,16 @@
 // Sliding window of W words over the lane sums, one accumulator for each
-// polarization and test phase. Every added word is written to the SRAMs,
-// and the word W adds older is read one cycle ahead and subtracted in the
-// same step. A clear (core reset, new W, restart) drops the window that
-// waits for its pick and starts the next one at the following add, and
-// nothing is subtracted until that window has filled.
+// polarization and test phase. Every added word is written to the SRAMs, and
+// the word W adds older is read two cycles ahead, registered once and
+// subtracted in the same step as the add. A clear (core reset, new W,
+// restart) drops the window that waits for its pick and starts the next one
+// at the following add, and nothing is subtracted until that window is full.
 module top_window
   import rxdsp_pkg::*;
 (
   input  logic                              clk,
   input  logic                              reset,
+  input  logic                              run_next,
+  input  logic                              run,
   input  logic                              add,
   input  logic [4:0]                        window_length,
   input  logic                              restart_pulse,
@@ -41,29 +43,43 @@ module top_window
   // starts from zero. The accumulators are pipeline registers, so they
   // must not move on a stall edge.
   logic       full;
+  logic       full_next;
   logic       pending;
   logic       fresh;
   logic [4:0] count;
 
   assign fresh = clear || pending;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pending <= 1'b1;
-      full <= 1'b0;
-      count <= '0;
-    end else if (add) begin
-      pending <= 1'b0;
+  always_comb begin
+    full_next = full;
+    if (add) begin
       if (fresh) begin
-        full <= 1'b0;
-        count <= 5'd1;
+        full_next = 1'b0;
       end else if (!full) begin
-        full <= count == length - 5'd1;
-        count <= count + 5'd1;
+        full_next = count == length - 5'd1;
       end
     end else if (clear) begin
-      pending <= 1'b1;
+      full_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       full <= 1'b0;
+      pending <= 1'b1;
+      count <= '0;
+    end else begin
+      full <= full_next;
+      if (add) begin
+        pending <= 1'b0;
+        if (fresh) begin
+          count <= 5'd1;
+        end else if (!full) begin
+          count <= count + 5'd1;
+        end
+      end else if (clear) begin
+        pending <= 1'b1;
+      end
     end
   end
 
@@ -73,8 +89,10 @@ module top_window
   assign locked = full;
 
   // SRAM pointers
-  // The read address is the one that the next add needs, so it already
-  // counts the coming edge when that edge adds.
+  // The word read now is subtracted two edges later at the earliest, so the
+  // address counts the pointer moves of both edges in between. Once the
+  // first real word has reached the window every run edge adds, and the
+  // read of an earlier edge is never used.
   logic [ADDRESS_BITS-1:0] write_address;
   logic [ADDRESS_BITS-1:0] read_address;
 
@@ -86,7 +104,7 @@ module top_window
     end
   end
 
-  assign read_address = write_address + ADDRESS_BITS'(add) - length;
+  assign read_address = write_address + ADDRESS_BITS'(run) + ADDRESS_BITS'(run_next) - length;
 
   // SRAMs, four lane sums to a word
   logic [SRAMS*SRAM_BITS-1:0] write_data;
@@ -111,20 +129,40 @@ module top_window
     );
   end
 
+  // oldest lane sums
+  // The read data is registered in every cycle, and it is forced to zero
+  // unless the window will be full at the next edge. The accumulators then
+  // subtract it without looking at the fill state, and neither unknown
+  // SRAM contents nor a word from before a clear can reach them. The reset
+  // is left out of the gate, because the first add after it starts afresh.
+  logic [LANE_SUM_BITS-1:0] oldest [SUMS];
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < SUMS; q++) begin
+      oldest[q] <= read_data[(q/SLOTS)*SRAM_BITS + (q%SLOTS)*LANE_SUM_BITS +: LANE_SUM_BITS]
+                 & {LANE_SUM_BITS{full_next}};
+    end
+  end
+
   // accumulators
-  // The SRAM word arrives late in the cycle, so the lane sum is added first
-  // and the SRAM word meets only the final subtractor. The fill state and a
-  // clear, which comes late from the aclk registers through a wide fan-out,
-  // only select among the results at the very end.
-  logic [WINDOW_SUM_BITS-1:0] partial [SUMS];
+  // The add and the subtract share one carry-save step, so only a single
+  // carry-propagate adder lies between the registers. The subtract is the
+  // inverted oldest sum plus the carry-in of one at bit 0.
+  logic [WINDOW_SUM_BITS-1:0] previous [SUMS];
+  logic [WINDOW_SUM_BITS-1:0] newest [SUMS];
+  logic [WINDOW_SUM_BITS-1:0] removed [SUMS];
+  logic [WINDOW_SUM_BITS-1:0] save_sum [SUMS];
+  logic [WINDOW_SUM_BITS-1:0] save_carry [SUMS];
   logic [WINDOW_SUM_BITS-1:0] sliding [SUMS];
 
   always_comb begin
     for (int q = 0; q < SUMS; q++) begin
-      partial[q] = window_sum[q*WINDOW_SUM_BITS +: WINDOW_SUM_BITS]
-                 + WINDOW_SUM_BITS'(lane_sum[q*LANE_SUM_BITS +: LANE_SUM_BITS]);
-      sliding[q] = partial[q]
-                 - WINDOW_SUM_BITS'(read_data[(q/SLOTS)*SRAM_BITS + (q%SLOTS)*LANE_SUM_BITS +: LANE_SUM_BITS]);
+      previous[q] = window_sum[q*WINDOW_SUM_BITS +: WINDOW_SUM_BITS];
+      newest[q] = WINDOW_SUM_BITS'(lane_sum[q*LANE_SUM_BITS +: LANE_SUM_BITS]);
+      removed[q] = ~WINDOW_SUM_BITS'(oldest[q]);
+      save_sum[q] = previous[q] ^ newest[q] ^ removed[q];
+      save_carry[q] = (previous[q] & newest[q]) | (previous[q] & removed[q]) | (newest[q] & removed[q]);
+      sliding[q] = save_sum[q] + {save_carry[q][WINDOW_SUM_BITS-2:0], 1'b1};
     end
   end
 
@@ -132,11 +170,9 @@ module top_window
     if (add) begin
       for (int q = 0; q < SUMS; q++) begin
         if (fresh) begin
-          window_sum[q*WINDOW_SUM_BITS +: WINDOW_SUM_BITS] <= WINDOW_SUM_BITS'(lane_sum[q*LANE_SUM_BITS +: LANE_SUM_BITS]);
-        end else if (full) begin
-          window_sum[q*WINDOW_SUM_BITS +: WINDOW_SUM_BITS] <= sliding[q];
+          window_sum[q*WINDOW_SUM_BITS +: WINDOW_SUM_BITS] <= newest[q];
         end else begin
-          window_sum[q*WINDOW_SUM_BITS +: WINDOW_SUM_BITS] <= partial[q];
+          window_sum[q*WINDOW_SUM_BITS +: WINDOW_SUM_BITS] <= sliding[q];
         end
       end
     end

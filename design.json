@@ -13,9 +13,11 @@
     "rtl/reg_file.sv",
     "rtl/rxdsp.sv",
     "rtl/top_broadcast.sv",
+    "rtl/top_count.sv",
     "rtl/top_egress.sv",
     "rtl/top_field_wrap.sv",
     "rtl/top_flow.sv",
+    "rtl/top_half_sum.sv",
     "rtl/top_ingress.sv",
     "rtl/top_lane_sum.sv",
     "rtl/top_pair_sum.sv",
@@ -23,6 +25,7 @@
     "rtl/top_regs.sv",
     "rtl/top_relay.sv",
     "rtl/top_reset.sv",
+    "rtl/top_reset_region.sv",
     "rtl/top_window.sv",
     "rtl/window_sram.sv"
   ],

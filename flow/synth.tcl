@@ -33,12 +33,13 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $level
 
-# The stall replicas (registers named run) hold equal values by design, and
-# synthesis would merge them into one flop whose output spans the die. Keep
-# them apart.
+# The stall replicas (registers named run) and the regional reset registers
+# hold equal values by design, and synthesis would merge each group into one
+# flop whose output spans the die. Keep them apart.
 yosys proc
 flatten
 setattr -set keep 1 w:*run {%ci1:+$dff[Q]} {t:$dff} %i
+setattr -set keep 1 w:*region_reset {%ci1:+$dff[Q]} {t:$dff} %i
 
 # Coarse synthesis, flat
 synth -flatten -top $level -run :fine -noabc \

@@ -12,10 +12,23 @@ module top_reset (
     reset_pin <= !rst_n;
   end
 
-  always_ff @(posedge clk) begin
-    reset_west <= reset_pin;
-    reset_center <= reset_pin;
-    reset_east <= reset_pin;
-  end
+  // regional copies, kept apart in synthesis
+  top_reset_region u_west (
+    .clk          (clk),
+    .reset_pin    (reset_pin),
+    .region_reset (reset_west)
+  );
+
+  top_reset_region u_center (
+    .clk          (clk),
+    .reset_pin    (reset_pin),
+    .region_reset (reset_center)
+  );
+
+  top_reset_region u_east (
+    .clk          (clk),
+    .reset_pin    (reset_pin),
+    .region_reset (reset_east)
+  );
 
 endmodule

@@ -67,7 +67,7 @@ stage_stitch_settings = CHAINS BLOCK_CHAINS
 stage_place_settings = SDC TOP_LAYER MACRO_LIBS_SS
 stage_report_settings = SDC MACRO_LIBS_SS
 stage_abstract_settings = SDC
-stage_congestion_settings = TOP_LAYER MACRO_LEFS
+stage_groute_settings = TOP_LAYER MACRO_LEFS
 stage_image_settings =
 
 define stage
@@ -85,12 +85,13 @@ endef
 
 COMMON_TCL := flow/platform.tcl
 
-.PHONY: all place ci-place clean
-all: place
+.PHONY: all place groute ci-place clean
+all: place groute
 place: lane_tile-place lane_tile-abstract rxdsp-place
+groute: lane_tile-groute rxdsp-groute
 
 # lane_tile
-.PHONY: lane_tile-synth lane_tile-floorplan lane_tile-pdn lane_tile-gplace lane_tile-place lane_tile-report lane_tile-abstract
+.PHONY: lane_tile-synth lane_tile-floorplan lane_tile-pdn lane_tile-gplace lane_tile-place lane_tile-groute lane_tile-abstract
 lane_tile-synth:
 	$(call stage,lane_tile,synth,flow/synth.tcl $(TILE_RTL),$(YOSYS) flow/synth.tcl)
 lane_tile-floorplan: lane_tile-synth
@@ -104,13 +105,14 @@ lane_tile-place: lane_tile-gplace
 	$(call stage,lane_tile,place,$(COMMON_TCL) flow/place.tcl flow/lane_tile_func.sdc $(BUILD)/lane_tile/stitch.odb,$(OPENROAD) flow/place.tcl)
 	$(call stage,lane_tile,report,$(COMMON_TCL) flow/report.tcl flow/lane_tile_func.sdc $(BUILD)/lane_tile/place.odb,STAGE=place $(OPENROAD) flow/report.tcl)
 	$(call stage,lane_tile,image,flow/image.tcl $(BUILD)/lane_tile/place.odb,STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
-	$(call stage,lane_tile,congestion,$(COMMON_TCL) flow/congestion.tcl $(BUILD)/lane_tile/place.odb,$(OPENROAD) flow/congestion.tcl)
+lane_tile-groute: lane_tile-place
+	$(call stage,lane_tile,groute,$(COMMON_TCL) flow/groute.tcl $(BUILD)/lane_tile/place.odb,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/groute.tcl)
 lane_tile-abstract: lane_tile-place
 	$(call stage,lane_tile,abstract,$(COMMON_TCL) flow/abstract.tcl flow/lane_tile_func.sdc $(BUILD)/lane_tile/place.odb,\
 	  STAGE=place sh -c 'for corner in ss tt ff; do CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done')
 
 # rxdsp
-.PHONY: rxdsp-synth rxdsp-floorplan rxdsp-pdn rxdsp-gplace rxdsp-place
+.PHONY: rxdsp-synth rxdsp-floorplan rxdsp-pdn rxdsp-gplace rxdsp-place rxdsp-groute
 rxdsp-synth:
 	$(call stage,rxdsp,synth,flow/synth.tcl $(TOP_RTL),$(YOSYS) flow/synth.tcl)
 rxdsp-floorplan: rxdsp-synth lane_tile-abstract
@@ -124,7 +126,9 @@ rxdsp-place: rxdsp-gplace
 	$(call stage,rxdsp,place,$(COMMON_TCL) flow/place.tcl flow/rxdsp_func.sdc $(BUILD)/rxdsp/stitch.odb,$(OPENROAD) flow/place.tcl)
 	$(call stage,rxdsp,report,$(COMMON_TCL) flow/report.tcl flow/rxdsp_func.sdc $(BUILD)/rxdsp/place.odb,STAGE=place $(OPENROAD) flow/report.tcl)
 	$(call stage,rxdsp,image,flow/image.tcl $(BUILD)/rxdsp/place.odb,STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
-	$(call stage,rxdsp,congestion,$(COMMON_TCL) flow/congestion.tcl $(BUILD)/rxdsp/place.odb,$(OPENROAD) flow/congestion.tcl)
+
+rxdsp-groute: rxdsp-place
+	$(call stage,rxdsp,groute,$(COMMON_TCL) flow/groute.tcl $(BUILD)/rxdsp/place.odb,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/groute.tcl)
 
 # Stage targets by level and stage name
 lane_tile: lane_tile-place
@@ -132,11 +136,54 @@ rxdsp: rxdsp-place
 synth: lane_tile-synth rxdsp-synth
 floorplan: lane_tile-floorplan rxdsp-floorplan
 
-# CI: the tile through placement, held strictly to its constraints
+# Floorplan and scan targets on each level's newest placed database
+.PHONY: check-floorplan
+check_floorplan = db=$$(ls -t $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/stitch.odb 2>/dev/null | head -1) && \
+  echo "$(1): $${db:-no placed database}" && \
+  $(call level_env,$(1)) DB=$${db:-$(BUILD)/$(1)/place.odb} $(OPENROAD) flow/check_floorplan.tcl
+check-floorplan:
+	@status=0; \
+	{ $(call check_floorplan,lane_tile); } || status=1; \
+	{ $(call check_floorplan,rxdsp); } || status=1; \
+	exit $$status
+
+# CI: the tile through global placement, held strictly to its constraints
+.PHONY: ci ci-signoff ci-early ci-floorplan ci-model
 ci-place: lane_tile-gplace
 	@$(call level_env,lane_tile) STAGE=stitch STRICT=1 $(OPENROAD) flow/report.tcl > $(BUILD)/lane_tile/ci_report.log 2>&1 || \
 	  { tail -30 $(BUILD)/lane_tile/ci_report.log; exit 1; }
 	@grep -h "^level=" $(BUILD)/lane_tile/ci_report.log
+
+SIGNOFF = signoff run
+ci-signoff:
+	$(SIGNOFF) signoff/rxdsp.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci-rxdsp
+
+# Constraints and taps of the placed tile, and of the top's netlist
+ci-early: ci-place rxdsp-synth
+	@status=0; \
+	$(SIGNOFF) signoff/lane_tile.toml --early $(BUILD)/lane_tile/stitch.odb --out $(BUILD)/signoff/ci-lane_tile-early || status=1; \
+	$(SIGNOFF) signoff/rxdsp.toml --early $(BUILD)/rxdsp/synth.v --out $(BUILD)/signoff/ci-rxdsp-early || status=1; \
+	exit $$status
+
+# The check's own bad cases include top-level faults, so the top is placed
+# through scan stitching too
+ci-floorplan: ci-place rxdsp-gplace
+	$(call level_env,lane_tile) DB=$(BUILD)/lane_tile/stitch.odb $(OPENROAD) flow/check_floorplan.tcl
+	BUILD=$(BUILD) tests/cases/floorplan/run_bad.sh
+
+ci-model:
+	python3 -m pytest -q model
+
+# Every step runs, and any failure fails the target
+ci:
+	@status=0; failed=; \
+	for step in ci-signoff ci-place ci-early ci-floorplan ci-model; do \
+	  echo "== $$step"; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || { status=1; failed="$$failed $$step"; }; \
+	  echo "== $$step: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "ci: failed:$$failed"; else echo "ci: passed"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/lane_tile $(BUILD)/rxdsp

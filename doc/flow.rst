@@ -23,9 +23,15 @@ Running it
      - the top, which needs the tile's views
    * - ``make place``
      - both levels in order: tile, its views, top
+   * - ``make lane_tile-groute``, ``make rxdsp-groute``, ``make groute``
+     - global route of a placed level, with its congestion report and map
+   * - ``make check-floorplan``
+     - the floorplan and scan check on each level's newest placed database
    * - ``make ci-place``
      - the tile through global placement and scan stitching, held strictly
        to its constraints
+   * - ``make ci``
+     - what CI runs on every landing (below)
    * - ``make clean``
      - removes ``build/lane_tile`` and ``build/rxdsp``
 
@@ -64,8 +70,12 @@ Stages
      - ``place.tcl``
      - ``place.odb``
    * - reports
-     - ``report.tcl``, ``image.tcl``, ``congestion.tcl``
+     - ``report.tcl``, ``image.tcl``
      - ``reports/``, ``place.png``
+   * - global route
+     - ``groute.tcl``
+     - ``groute.odb``, ``reports/groute_congestion.rpt``,
+       ``groute_congestion.png``
    * - tile views
      - ``abstract.tcl``
      - ``lane_tile.lef``, ``lane_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``
@@ -107,13 +117,19 @@ each chain inverts at every stage. ``scan_chains.tsv`` lists the chains.
      - chain k on ``scan_in[k]`` and ``scan_out[k]``, the ``aclk`` chain
        on index 15
 
-Placement is timing driven at SS with the functional SDC, then
+Placement is timing driven at SS with the functional SDC. Then
 ``repair_design`` fixes slew, capacitance and fanout on the placed wires,
-and detailed placement legalizes. Setup repair is not part of this stage
-yet, because detailed placement then failed its check at the SRAM column. The report stage reads the database
-again and writes setup and hold paths, ``check_setup``, electrical
-violators, macro and supply checks and a one-line summary. Global routing
-is run once on the placed database for its overflow and usage.
+``repair_timing -setup`` sizes, swaps flavours and buffers the failing
+paths, and detailed placement legalizes. The report stage reads the
+database again and writes setup and hold paths, ``check_setup``, electrical
+violators, macro and supply checks and a one-line summary.
+
+Global routing is a stage of its own on the placed database. It stops
+after ten extra iterations with whatever overflow is left, because a
+placement that is routable clears it in a few and one that is not would
+otherwise run for an hour. The congestion map shows the level's upper
+horizontal layer (M6 at the top, M4 in the tile), since the tiles' views
+block M1 to M5 and those layers read full over every tile.
 
 Constraints
 -----------
@@ -182,26 +198,33 @@ line up with the top's. The figures below are for B = 7.
    * - tile cells after scan swap, with taps (A_t)
      - 3,719 um2
    * - top cells after scan swap, with taps (A_top)
-     - about 4,006 um2
+     - 4,094 um2
    * - tile outline
      - 61.776 x 110.16 um, core inset 1.08 um, 400 rows
    * - top outline
-     - 576.288 x 114.48 um (5.03:1), margin 2.16 um
+     - 578.016 x 114.48 um (5.05:1), margin 2.16 um
    * - channels between tiles
      - 3.456 um, six of them
    * - west, center, east regions
-     - 17.280, 23.328 and 16.416 um
+     - 18.144, 23.328 and 17.280 um
    * - SRAM halo
      - 2.16 um on every side (soft blockage)
 
 From west to east the core holds the west region, tiles 0 to 3, the center
 region, tiles 4 to 7 and the east region. The tiles sit in R0 from the
 core's bottom edge to its top. The four SRAMs stand in one column on the
-die's center line in R0, so their pins on the west edge face the window
-logic between them and tile 3. Rows are cut at the macro edges with no
-halo, because a halo on the tiles would eat the channels. The SRAMs' halo
-is a soft placement blockage, in which the end caps of the cut rows can
-stand.
+die's center line, mirrored (MY) so that their pins face east. The read
+data registers and window accumulators then sit between the column and
+tile 4, which is also the wider side of the center region (10.0 um against
+7.2 um). Each SRAM's bottom edge is on a multiple of 2.16 um, which is a
+row boundary and an M4 track for its pins at once, so the column pitch is
+21.6 um. Rows are cut at the macro edges with no halo, because a halo on
+the tiles would eat the channels. The SRAMs' halo is a soft placement
+blockage, in which the end caps of the cut rows can stand.
+
+Note that the detailed placer rounds a macro to the nearest row when it
+checks padding. An SRAM whose edge lies inside a row is then taken to
+cover the row above it, and a legal cell there fails the check (DPL-0011).
 
 .. list-table::
    :header-rows: 1
@@ -211,10 +234,10 @@ stand.
      - Pins
    * - tile
      - west (M4)
-     - ``lane_in`` 10 to 40 um, ``field_west`` 50 to 62, ``field_to_west`` 70 to 82
+     - ``lane_in`` 10 to 40 um, ``field_west`` from 50.028, ``field_to_west`` from 70.032
    * - tile
      - east (M4)
-     - ``soft_out`` 10 to 40 um, ``field_to_east`` 50 to 62, ``field_east`` 70 to 82, ``field_early`` 86 to 95
+     - ``soft_out`` 10 to 40 um, ``field_to_east`` from 50.028, ``field_east`` from 70.032, ``field_early`` 86 to 95
    * - tile
      - north (M5)
      - ``metric`` over the west 40%, ``clk`` and ``run_next`` near the middle, ``bcast`` over the east half
@@ -232,11 +255,14 @@ stand.
      - ``aclk``, ``aresetn``, ``s_axi_*`` over the first 70 um, ``clk`` and ``rst_n`` at the center
    * - top
      - south (M7)
-     - ``scan_en``, ``scan_in``, ``scan_out`` at the center
+     - ``scan_en``, ``scan_in``, ``scan_out`` over the center region, 1 um
+       clear of tiles 3 and 4
 
-The tile's field pins on its two sides sit at the same heights, so
-``field_to_east`` of one tile faces ``field_west`` of the next across a
-channel.
+The tile's field pins are placed one by one, bit i of each pair on the
+same M4 track on both edges, 0.672 um (14 tracks) apart. So
+``field_to_east[i]`` of one tile faces ``field_west[i]`` of the next across
+a channel, and ``field_to_west[i]`` faces the west neighbour's
+``field_east[i]``, and each bit crosses on a straight M4 wire.
 
 Power grid
 ----------
@@ -249,7 +275,10 @@ via stacks, so M6 and M7 stay free for the buses over the tiles. The SRAMs
 get M5 straps at 1.08 um across their M4 supply bars, tied to M8 the same
 way. The connections above M5 take wider cut pitches (0.078 um up to M8,
 0.114 um from M8 to M9) than pdngen's defaults, which break the deck's via
-spacing. The power grid stage fails if any supply pin has no net, and runs
+spacing. The M5 to M8 stacks have two rows of cuts. A full array under a
+1.6 um M8 strap covers 25 M6 tracks, and since every M5 strap gets a stack,
+no M6 wire could pass under an M8 strap. That took 30% of the M6 tracks
+over the tiles, where M6 is the only horizontal layer. The power grid stage fails if any supply pin has no net, and runs
 ``check_power_grid`` on both nets.
 
 Tile views
@@ -262,10 +291,44 @@ OCV and its tree drives the pin. They rest on an ideal clock inside the
 tile, so the top's timing across tile ports is an estimate until the
 tile's tree is built.
 
+Continuous integration
+----------------------
+
+``make ci`` is what ``.ci/run`` calls on every landing. Its steps run in
+order, each one runs even when an earlier one failed, and any failure fails
+the target. On a clean build it takes about 16 minutes, five of them in
+the mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it runs
+   * - ``ci-signoff``
+     - ``signoff run signoff/rxdsp.toml --only lock,design,bench,mutants,coverage -j 8``
+   * - ``ci-place``
+     - the tile through scan stitching, then the report in strict mode, which
+       fails on an unconstrained endpoint, a constraint that matches nothing,
+       an illegal macro or an unconnected supply pin
+   * - ``ci-early``
+     - ``signoff run --early`` on the tile's ``stitch.odb`` and on the top's
+       ``synth.v`` (the tiles and SRAMs are black boxes there)
+   * - ``ci-floorplan``
+     - ``check_floorplan.tcl`` on the tile's ``stitch.odb``, and the check's
+       bad cases in ``tests/cases/floorplan/run_bad.sh``, two of which need
+       the top placed, so the tile's views are built and the top is taken
+       through scan stitching
+   * - ``ci-model``
+     - ``python3 -m pytest -q model``
+
+Note that ``signoff run`` exits 0 for SIGNOFF PARTIAL and OPEN and 1 for
+FAIL, so a partial run passes CI.
+
 Not done yet
 ------------
 
-Clock tree synthesis, timing repair, routing, fill and the hand-off views
-are not part of this flow yet. Shift mode is constrained but not reported
-by the flow, because OpenSTA passes no edge through a clock gate whose SE
-is held at 1. The PDN via spacing above M5 has not been through DRC.
+Clock tree synthesis, hold repair, detailed routing, fill and the hand-off
+views are not part of this flow yet. Shift mode is constrained but not
+reported by the flow, because OpenSTA passes no edge through a clock gate
+whose SE is held at 1. The PDN via spacing above M5 has not been through
+DRC, and the IR drop of the two-row M5 to M8 stacks has not been analysed.

@@ -235,14 +235,19 @@ if {$level eq "rxdsp"} {
     list [expr {[llength $srams] == 4 && ![llength $details]}] [llength $srams] $details
   }
 
-  # R0 puts the SRAM pins on its west edge. The cells on its signal nets
-  # (clock and tie nets left out) must lie mostly on that side.
-  item sram_orientation "R0 with pins facing their logic" {
+  # The SRAM pins lie on one vertical edge (west in R0, east in MY), and all
+  # four SRAMs share one orientation. The cells on their signal nets (clock
+  # and tie nets left out) must lie mostly on the pin side.
+  item sram_orientation "one orientation, pins facing their logic" {
     set details {}
     set fractions {}
+    set orientations [lsort -unique [lmap sram $srams {$sram getOrient}]]
+    if {[llength $orientations] > 1} {
+      lappend details "orientations [join $orientations {, }]"
+    }
     foreach sram $srams {
-      if {[$sram getOrient] ne "R0"} {
-        lappend details "[plain_name $sram] is [$sram getOrient]"
+      if {[$sram getOrient] ni {R0 MY}} {
+        lappend details "[plain_name $sram] is [$sram getOrient], with its pins off a vertical edge"
       }
       set box [$sram getBBox]
       set middle [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -445,8 +450,15 @@ if {$level eq "lane_tile"} {
   item field_heights "equal heights across the channel" {
     set details {}
     set pairs 0
+    set bits 0
+    while {[$block findBTerm "field_west\[$bits\]"] ne "NULL"} {
+      incr bits
+    }
+    if {!$bits} {
+      error "no field_west port"
+    }
     foreach {west east} {field_west field_to_east field_to_west field_east} {
-      for {set bit 0} {$bit < 18} {incr bit} {
+      for {set bit 0} {$bit < $bits} {incr bit} {
         set west_pin [$block findBTerm "$west\[$bit\]"]
         set east_pin [$block findBTerm "$east\[$bit\]"]
         if {$west_pin eq "NULL" || $east_pin eq "NULL"} {

@@ -28,16 +28,32 @@ proc bus {name} {
   return $names
 }
 
-# West and east fields face each other across a channel at the same height:
-# field_to_east meets the east tile's field_west, and field_to_west meets the
-# west tile's field_east.
+# Neighbour fields at fixed heights, one M4 track per bit and the same track on
+# both edges: field_to_east meets the east tile's field_west straight across
+# the channel, and field_to_west meets the west tile's field_east.
+proc place_field_pins {west_bus east_bus low high} {
+  set west_pins [bus $west_bus]
+  set east_pins [bus $east_bus]
+  if {[llength $west_pins] != [llength $east_pins]} {
+    error "floorplan: $west_bus and $east_bus differ in width"
+  }
+  set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+  set track 0.048
+  set offset 0.012
+  set step [expr {floor(double($high - $low) / [llength $west_pins] / $track) * $track}]
+  set y [expr {ceil(($low - $offset) / $track) * $track + $offset}]
+  foreach west_pin $west_pins east_pin $east_pins {
+    place_pin -pin_name $west_pin -layer M4 -location [list 0.042 $y] -pin_size {0.084 0.024}
+    place_pin -pin_name $east_pin -layer M4 -location [list [expr {$width - 0.042}] $y] -pin_size {0.084 0.024}
+    set y [expr {$y + $step}]
+  }
+}
+
 proc place_level_pins {} {
+  place_field_pins field_west field_to_east 50 62
+  place_field_pins field_to_west field_east 70 82
   set_io_pin_constraint -region left:10-40 -group -order -pin_names [bus lane_in]
-  set_io_pin_constraint -region left:50-62 -group -order -pin_names [bus field_west]
-  set_io_pin_constraint -region left:70-82 -group -order -pin_names [bus field_to_west]
   set_io_pin_constraint -region right:10-40 -group -order -pin_names [bus soft_out]
-  set_io_pin_constraint -region right:50-62 -group -order -pin_names [bus field_to_east]
-  set_io_pin_constraint -region right:70-82 -group -order -pin_names [bus field_east]
   set_io_pin_constraint -region right:86-95 -group -order -pin_names [bus field_early]
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
   set north_metric [format "top:%.2f-%.2f" [expr {0.02 * $width}] [expr {0.40 * $width}]]

@@ -5,7 +5,7 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Scan on
+# Scan enable is held high for the whole shift mode
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads

@@ -6,9 +6,10 @@ read_sdc_strict $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
-# Electrical repair on the placed wires
+# Electrical repair, then setup repair, on the placed wires
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # Legal placement, without the padding that global placement spread cells with
 set_placement_padding -global -left 0 -right 0

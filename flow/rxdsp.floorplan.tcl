@@ -5,9 +5,9 @@
 set target_utilization 52
 set margin 2.16
 set channel 3.456
-set west_width 17.28
+set west_width 18.144
 set center_width 23.328
-set east_width 16.416
+set east_width 17.28
 
 set tile_master [[ord::get_db] findMaster lane_tile]
 set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
@@ -60,25 +60,29 @@ proc place_level_macros {} {
     incr lane
   }
 
-  # SRAMs in one column at the die's center line, R0, so that their pins on
-  # the west edge face the window logic between them and tile 3
+  # SRAMs in one column at the die's center line, mirrored (MY) so that their
+  # pins face east, where the read data registers and window accumulators sit.
+  # Each SRAM's bottom edge sits on a multiple of 2.16 um, which is both a row
+  # boundary and an M4 track for its pins. Off the row grid, the detailed
+  # placer rounds the macro to the nearest row when it checks padding, and
+  # then counts a legal cell in the row above the SRAM as a violation.
   set srams [instances_of fakeregfile_32x46]
   set sram_master [[lindex $srams 0] getMaster]
   set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
   set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
-  set pitch [expr {$sram_height + 2 * $sram_halo}]
+  set pitch [expr {ceil(($sram_height + 2 * $sram_halo) / 2.16) * 2.16}]
   set column_height [expr {[llength $srams] * $pitch}]
   set die_center [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 2.0}]
   set sram_x [expr {round(($die_center - $sram_width / 2.0) / 0.432) * 0.432}]
   set y [expr {$margin + round(($tile_height - $column_height) / 2.0 / 2.16) * 2.16 + $sram_halo}]
   foreach sram $srams {
-    place_macro -macro_name [$sram getName] -location [list $sram_x $y] -orientation R0
+    place_macro -macro_name [$sram getName] -location [list $sram_x $y] -orientation MY
     # Soft, so that the end caps of the rows cut at the SRAM may stand in it
     set blockage [odb::dbBlockage_create $block \
       [ord::microns_to_dbu [expr {$sram_x - $sram_halo}]] [ord::microns_to_dbu [expr {$y - $sram_halo}]] \
       [ord::microns_to_dbu [expr {$sram_x + $sram_width + $sram_halo}]] [ord::microns_to_dbu [expr {$y + $sram_height + $sram_halo}]]]
     $blockage setSoft
-    set macro_keepout_um2 [expr {$macro_keepout_um2 + ($sram_width + 2 * $sram_halo) * $pitch - $sram_width * $sram_height}]
+    set macro_keepout_um2 [expr {$macro_keepout_um2 + ($sram_width + 2 * $sram_halo) * ($sram_height + 2 * $sram_halo) - $sram_width * $sram_height}]
     set y [expr {$y + $pitch}]
   }
 }
@@ -122,7 +126,12 @@ proc place_level_pins {} {
   }
   set_io_pin_constraint -region top:4-70 -pin_names [concat aclk aresetn [lsort -dictionary $axi]]
   set_io_pin_constraint -region top:[expr {$center - 10}]-[expr {$center + 10}] -pin_names {clk rst_n}
-  set_io_pin_constraint -region bottom:[expr {$center - 30}]-[expr {$center + 30}] \
+
+  # Scan pins stay over the center region, 1 um clear of tiles 3 and 4
+  set tiles [instances_of lane_tile]
+  set center_west [expr {[ord::dbu_to_microns [[[lindex $tiles 3] getBBox] xMax]] + 1}]
+  set center_east [expr {[ord::dbu_to_microns [[[lindex $tiles 4] getBBox] xMin]] - 1}]
+  set_io_pin_constraint -region bottom:$center_west-$center_east \
     -pin_names [concat scan_en [bus scan_in] [bus scan_out]]
   place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks
 }

@@ -10,16 +10,19 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# The deck wants wider cut pitches above M5 than pdngen's default arrays give
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The deck wants wider cut pitches above M5 than pdngen's default arrays give.
+# A full M5 to M8 stack under a 1.6 um strap covers 25 M6 tracks, and with a
+# stack on every M5 strap the M6 wires cannot pass the strap at all. Two rows
+# of cuts leave those tracks to the buses over the tiles.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Tiles: the mesh drops onto their M5 power pins
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells lane_tile -halo {0 0 0 0}
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 
 # SRAMs: M5 straps across their M4 supply bars, tied up to the mesh
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {2.16 2.16 2.16 2.16}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2

@@ -18,7 +18,7 @@ set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -hold 40
 set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -setup 40
 set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -hold 40
 
-# Scan off in scan shift
+# Scan enable is held high for the whole shift mode
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads

@@ -6,3 +6,6 @@ lane_tile,005,place,45.9,0,-10.2,0,not run,3719.7,28386
 rxdsp,005,place,-159.1,-4867.0,-5.8,not finished,not run,4129.2,23589
 rxdsp,006,place (detailed placement failed),-121.2,-7309.3,not run,not run,not run,not run,not run
 lane_tile,006,stitch (ci-place),47.4,0,-10.4,not run,not run,3719.6,28385
+lane_tile,007,place and global route,70.7,0,-10.0,0,not run,3749.1,28610
+rxdsp,007,global route (placement diverged),-147.4,-324.1,-6.0,84723,not run,4164.6,22649
+rxdsp,008,global route (placement diverged),-10.8,-40.2,-6.4,106548 (97440 with M6 and M7 at 0.10),not run,4207.1,23106

@@ -45,8 +45,8 @@ the test or run that covers it. Bench runs are those of
      - The read port is enabled in every cycle at the address that the next
        run cycle needs. The project's SRAM model returns unknown data when
        the read port is off, so a design that relied on held data fails.
-     - ``+test=stall_w4`` and ``+test=stall_w16`` on RTL, and on netlists
-       in gate simulation.
+     - ``+test=stall_w4`` and ``+test=stall_w16`` on RTL. Gate simulation
+       of the netlists has not been run yet.
    * - R4
      - Channel relay registers had no stall replica. A free-running relay
        between stalled stages loses one word and repeats the next.
@@ -100,7 +100,8 @@ the test or run that covers it. Bench runs are those of
      - high
      - Pair sums in the channels cut the metrics from 512 to 288 wires, and
        the shadow taps sit at the center. About 850 wires remain.
-     - Global-route congestion of the top, not run yet.
+     - Global route of the top, run 008: still open, with 106,548
+       overflow, 99,375 of it on M6 over the tiles.
    * - R11
      - An outline of 470 by 94 um had no room for channels, and the top's
        area was undercounted.

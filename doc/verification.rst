@@ -85,8 +85,9 @@ Runs
    * - ``+test=stall_w4``, ``+test=stall_w16``
      - Stalls at every window phase for W = 4 and W = 16.
    * - ``+test=window``
-     - W written while the pick sits in the middle of the quarter turn (b = 3 at B = 7), and W writes of 3, 4, 16 and
-       17, with the clamped read-back.
+     - W written while the pick sits in the middle of the quarter turn
+       (b = 3 at B = 7), and W writes of 3, 4, 16 and 17, with the clamped
+       read-back.
    * - ``+test=axi_reset``
      - AXI reset in mid-traffic with W not at its default.
    * - ``+test=ignore_ready``
@@ -104,3 +105,18 @@ Runs
        length, from a random start state, in each ``clk`` cycle of a
        transfer between ``clk`` and ``aclk``, and an access in the first
        cycle after each reset ends.
+
+The stall cases also carry restarts placed over phase steps and stretches
+of exact window-sum ties between neighbouring test phases, where a change
+of one count in one lane's metric moves the pick. Without them, no case
+showed a lost restart or a one-bit error in a metric.
+
+Results
+-------
+
+On the RTL of commit fbca7e2, ``signoff run signoff/rxdsp.toml --only
+lock,design,bench,mutants,coverage`` passes every run of the bench, catches
+30 of 30 mutants and 20 of 20 in control logic, and covers 99.7% of the
+lines and 99.5% of the branches. The two lines not reached are the carry
+of the upper half of a 32-bit count, which no short run can reach. Gate
+simulation of the netlists has not been run yet.

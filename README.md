@@ -48,7 +48,11 @@ are estimates.
 
 - The top's global route overflows on M6 over the tiles (run 008), and its
   global placement does not converge. This must be solved before detailed
-  routing.
+  routing. The M6 map is saturated even over tiles 0 and 7, where few buses
+  pass, and the router counts about 4.8 M6 tracks per routing cell against
+  8.9 in the track grid. The tile's abstract has no M6 shapes, and the power
+  grid puts only 15 um2 of metal on M6, so the lost capacity is not
+  explained yet.
 - Clock trees, routing, GDS, the hand-off views (GDS, LEF, Liberty, netlist,
   SPEF, SDC) and a whole `signoff` run of each level are not built yet.
 - The project's own scan flush, four-state reset simulation and flat timing

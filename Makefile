@@ -171,13 +171,19 @@ ci-floorplan: ci-place rxdsp-gplace
 	$(call level_env,lane_tile) DB=$(BUILD)/lane_tile/stitch.odb $(OPENROAD) flow/check_floorplan.tcl
 	BUILD=$(BUILD) tests/cases/floorplan/run_bad.sh
 
+# Four-state simulation of the control outputs after each reset, and its bad input
+.PHONY: reset-sim
+reset-sim:
+	tests/reset/run.sh
+	tests/reset/run_bad.sh
+
 ci-model:
 	python3 -m pytest -q model
 
 # Every step runs, and any failure fails the target
 ci:
 	@status=0; failed=; \
-	for step in ci-signoff ci-place ci-early ci-floorplan ci-model; do \
+	for step in ci-signoff ci-place ci-early ci-floorplan ci-model reset-sim; do \
 	  echo "== $$step"; start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$step || { status=1; failed="$$failed $$step"; }; \
 	  echo "== $$step: $$(( $$(date +%s) - start )) s"; \

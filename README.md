@@ -55,9 +55,10 @@ are estimates.
   explained yet.
 - Clock trees, routing, GDS, the hand-off views (GDS, LEF, Liberty, netlist,
   SPEF, SDC) and a whole `signoff` run of each level are not built yet.
-- The project's own scan flush, four-state reset simulation and flat timing
-  across the hierarchy are not written yet. They stand in
-  `signoff/pending`.
+- The project's own scan flush and flat timing across the hierarchy are
+  not written yet. They stand in `signoff/pending`. The four-state reset
+  simulation (`tests/reset/run.sh`, Icarus) passes, and fails as it should
+  when the reset of `soft_valid` is removed.
 
 ## Layout of the repository
 
@@ -87,6 +88,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run` with lock, design, bench, coverage and mutants on the
 top, the tile's flow through global placement and scan stitching, `signoff
 run --early` on both levels, the floorplan and scan check with its bad
-inputs, and the model's tests. `make place` builds both levels through
+inputs, the model's tests, and the four-state reset simulation with its
+bad input. `make place` builds both levels through
 placement, and `make check-floorplan` holds them to the floorplan and scan
 targets. `build/` holds every result and can be a link to a cache folder.

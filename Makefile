@@ -23,6 +23,8 @@ lane_tile_BLACKBOXES =
 lane_tile_SDC = flow/lane_tile_func.sdc
 lane_tile_TOP_LAYER = M5
 lane_tile_DENSITY = 0.62
+lane_tile_PAD = 1
+lane_tile_GPL_ARGS =
 lane_tile_CHAINS = clk 4
 lane_tile_BLOCK_CHAINS =
 lane_tile_MACRO_LEFS =
@@ -34,19 +36,31 @@ rxdsp_RTL = $(TOP_RTL)
 rxdsp_BLACKBOXES = lane_tile fakeregfile_32x46
 rxdsp_SDC = flow/rxdsp_func.sdc
 rxdsp_TOP_LAYER = M7
+# Timing-driven placement of the top diverges when it keeps the buffers of
+# its trial repairs, so it keeps none. Repair after placement adds them.
 rxdsp_DENSITY = 0.60
+rxdsp_PAD = 1
+rxdsp_GPL_ARGS = -keep_resize_below_overflow 0
 rxdsp_CHAINS = clk 15 aclk 1
 rxdsp_BLOCK_CHAINS = $(BUILD)/lane_tile/scan_chains.tsv
-rxdsp_MACRO_LEFS = $(SRAM_LEF) $(BUILD)/lane_tile/lane_tile.lef
-rxdsp_MACRO_LIBS_SS = $(SRAM_LIB) $(BUILD)/lane_tile/lane_tile_ss.lib
-rxdsp_MACRO_LIBS_TT = $(SRAM_LIB) $(BUILD)/lane_tile/lane_tile_tt.lib
-rxdsp_MACRO_LIBS_FF = $(SRAM_LIB) $(BUILD)/lane_tile/lane_tile_ff.lib
+# The top is placed against the placed tile's views, and its clock tree and
+# routing use the routed tile's
+rxdsp_MACRO_LEFS = $(SRAM_LEF) $(BUILD)/lane_tile/place_views/lane_tile.lef
+rxdsp_MACRO_LIBS_SS = $(SRAM_LIB) $(BUILD)/lane_tile/place_views/lane_tile_ss.lib
+rxdsp_MACRO_LIBS_TT = $(SRAM_LIB) $(BUILD)/lane_tile/place_views/lane_tile_tt.lib
+rxdsp_MACRO_LIBS_FF = $(SRAM_LIB) $(BUILD)/lane_tile/place_views/lane_tile_ff.lib
+rxdsp_ROUTE_LIBS_SS = $(SRAM_LIB) $(BUILD)/lane_tile/views/lane_tile_ss.lib
+rxdsp_ROUTE_LIBS_TT = $(SRAM_LIB) $(BUILD)/lane_tile/views/lane_tile_tt.lib
+rxdsp_ROUTE_LIBS_FF = $(SRAM_LIB) $(BUILD)/lane_tile/views/lane_tile_ff.lib
+lane_tile_ROUTE_LIBS_SS =
+lane_tile_ROUTE_LIBS_TT =
+lane_tile_ROUTE_LIBS_FF =
 
 # Environment of every tool run for level $(1)
 level_env = LEVEL=$(1) OUT=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) CLOCK_PERIOD_PS=909 \
   RTL_FILES="$($(1)_RTL)" BLACKBOXES="$($(1)_BLACKBOXES)" SDC=$($(1)_SDC) \
-  TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) SCAN_CHAINS="$($(1)_CHAINS)" \
+  TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) PLACE_PAD=$($(1)_PAD) GPL_ARGS="$($(1)_GPL_ARGS)" SCAN_CHAINS="$($(1)_CHAINS)" \
   BLOCK_CHAINS="$($(1)_BLOCK_CHAINS)" \
   MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$(if $($(1)_MACRO_LIBS_SS),$(SRAM_LIB))" \
   MACRO_LIBS_SS="$($(1)_MACRO_LIBS_SS)" MACRO_LIBS_TT="$($(1)_MACRO_LIBS_TT)" \
@@ -62,13 +76,20 @@ stage_settings = $(foreach name,$(stage_$(2)_settings),$(name)=$($(1)_$(name)))
 stage_synth_settings = RTL BLACKBOXES
 stage_floorplan_settings = MACRO_LEFS
 stage_pdn_settings = MACRO_LEFS
-stage_gplace_settings = SDC TOP_LAYER DENSITY MACRO_LIBS_SS
+stage_gplace_settings = SDC TOP_LAYER DENSITY PAD GPL_ARGS MACRO_LIBS_SS
 stage_stitch_settings = CHAINS BLOCK_CHAINS
 stage_place_settings = SDC TOP_LAYER MACRO_LIBS_SS
 stage_report_settings = SDC MACRO_LIBS_SS
 stage_abstract_settings = SDC
 stage_groute_settings = TOP_LAYER MACRO_LEFS
 stage_image_settings =
+stage_cts_settings = SDC TOP_LAYER ROUTE_LIBS_SS
+stage_grt_settings = SDC TOP_LAYER ROUTE_LIBS_SS
+stage_drt_settings = TOP_LAYER
+stage_finish_settings = SDC ROUTE_LIBS_SS
+stage_gds_settings = MACRO_LEFS
+stage_image_final_settings =
+stage_views_settings = SDC ROUTE_LIBS_SS ROUTE_LIBS_TT ROUTE_LIBS_FF
 
 define stage
 	@mkdir -p $(BUILD)/$(1)
@@ -109,7 +130,7 @@ lane_tile-groute: lane_tile-place
 	$(call stage,lane_tile,groute,$(COMMON_TCL) flow/groute.tcl $(BUILD)/lane_tile/place.odb,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/groute.tcl)
 lane_tile-abstract: lane_tile-place
 	$(call stage,lane_tile,abstract,$(COMMON_TCL) flow/abstract.tcl flow/lane_tile_func.sdc $(BUILD)/lane_tile/place.odb,\
-	  STAGE=place sh -c 'for corner in ss tt ff; do CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done')
+	  STAGE=place VIEWS=$(BUILD)/lane_tile/place_views sh -c 'for corner in ss tt ff; do CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done')
 
 # rxdsp
 .PHONY: rxdsp-synth rxdsp-floorplan rxdsp-pdn rxdsp-gplace rxdsp-place rxdsp-groute
@@ -129,6 +150,39 @@ rxdsp-place: rxdsp-gplace
 
 rxdsp-groute: rxdsp-place
 	$(call stage,rxdsp,groute,$(COMMON_TCL) flow/groute.tcl $(BUILD)/rxdsp/place.odb,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/groute.tcl)
+
+# Clock tree to GDS and views, the same for both levels
+route_env = MACRO_LIBS_SS="$($(1)_ROUTE_LIBS_SS)" MACRO_LIBS_TT="$($(1)_ROUTE_LIBS_TT)" MACRO_LIBS_FF="$($(1)_ROUTE_LIBS_FF)"
+ASAP7_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+lane_tile_GDS = $(ASAP7_GDS)
+rxdsp_GDS = $(ASAP7_GDS) $(BUILD)/lane_tile/final.gds
+lane_tile_ROUTE_DEPS =
+rxdsp_ROUTE_DEPS = lane_tile-views lane_tile-gds
+STD_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+GDS_TOOLS = $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+define back_end
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-image $(1)-views
+$(1)-cts: $(1)-place $($(1)_ROUTE_DEPS)
+	$$(call stage,$(1),cts,$(COMMON_TCL) flow/cts.tcl flow/repair.tcl $$($(1)_SDC) $(BUILD)/$(1)/place.odb $$($(1)_ROUTE_LIBS_SS),$$(call route_env,$(1)) $(OPENROAD) flow/cts.tcl)
+$(1)-route: $(1)-cts
+	$$(call stage,$(1),grt,$(COMMON_TCL) flow/route_global.tcl flow/repair.tcl $$($(1)_SDC) $(BUILD)/$(1)/cts.odb,$$(call route_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route_global.tcl)
+	$$(call stage,$(1),drt,$(COMMON_TCL) flow/route_detail.tcl $(BUILD)/$(1)/grt.odb,$$(call route_env,$(1)) $(OPENROAD) flow/route_detail.tcl)
+$(1)-final: $(1)-route
+	$$(call stage,$(1),finish,$(COMMON_TCL) flow/finish.tcl $$($(1)_SDC) $(BUILD)/$(1)/route.odb,$$(call route_env,$(1)) $(OPENROAD) flow/finish.tcl)
+$(1)-gds: $(1)-final
+	$$(call stage,$(1),gds,flow/gds.sh $(BUILD)/$(1)/final.def $$($(1)_GDS) $(GDS_TOOLS),\
+	  GDS_FILES="$$($(1)_GDS)" LEFS="$(STD_LEFS) $$($(1)_MACRO_LEFS)" PYTHON_EXE=$(PYTHON_EXE) flow/gds.sh)
+$(1)-image: $(1)-final
+	$$(call stage,$(1),image_final,flow/image.tcl $(BUILD)/$(1)/final.odb,STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
+$(1)-views: $(1)-final
+	$$(call stage,$(1),views,$(COMMON_TCL) flow/abstract.tcl $$($(1)_SDC) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_ss.spef,\
+	  $$(call route_env,$(1)) STAGE=final VIEWS=$(BUILD)/$(1)/views sh -c 'for corner in ss tt ff; do CORNER=$$$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done')
+endef
+$(eval $(call back_end,lane_tile))
+$(eval $(call back_end,rxdsp))
 
 # Stage targets by level and stage name
 lane_tile: lane_tile-place
@@ -191,5 +245,42 @@ ci:
 	if [ $$status -ne 0 ]; then echo "ci: failed:$$failed"; else echo "ci: passed"; fi; \
 	exit $$status
 
+# Hand-off views of the top, with the tile's netlist and parasitics that its
+# netlist and SPEF refer to
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: rxdsp-gds rxdsp-views lane_tile-final
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(BUILD)/rxdsp/final.gds $(HANDOFF)/rxdsp.gds
+	cp $(BUILD)/rxdsp/views/rxdsp.lef $(HANDOFF)/rxdsp.lef
+	cp $(BUILD)/rxdsp/views/rxdsp_ss.lib $(BUILD)/rxdsp/views/rxdsp_ff.lib $(HANDOFF)/
+	cat $(BUILD)/lane_tile/final.v $(BUILD)/rxdsp/final.v > $(HANDOFF)/rxdsp.v
+	for corner in ss ff; do \
+	  cp $(BUILD)/rxdsp/final_$$corner.spef $(HANDOFF)/rxdsp_$$corner.spef && \
+	  cp $(BUILD)/lane_tile/final_$$corner.spef $(HANDOFF)/lane_tile_$$corner.spef || exit 1; \
+	done
+	cp flow/rxdsp_func.sdc flow/rxdsp_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# Every level to GDS, the sign-off command on each, and the project's own
+# checks. Every step runs, and any failure fails the target.
+OWN_CHECKS = scan-flush flat-timing check-targets reset-sim
+.PHONY: signoff
+signoff:
+	@status=0; failed=; \
+	for step in lane_tile-gds lane_tile-views rxdsp-gds rxdsp-views handoff; do \
+	  $(MAKE) --no-print-directory $$step || { status=1; failed="$$failed $$step"; }; \
+	done; \
+	for level in lane_tile rxdsp; do \
+	  $(SIGNOFF) signoff/$$level.toml --record -j 8 --out $(BUILD)/signoff/$$level || { status=1; failed="$$failed signoff-$$level"; }; \
+	done; \
+	for step in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || { status=1; failed="$$failed $$step"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: failed:$$failed"; else echo "signoff: passed"; fi; \
+	exit $$status
+
+-include flow/scan_flush.mk flow/flat_timing.mk flow/check_targets.mk
+
 clean:
-	rm -rf $(BUILD)/lane_tile $(BUILD)/rxdsp
+	rm -rf $(BUILD)/lane_tile $(BUILD)/rxdsp $(HANDOFF)

@@ -25,6 +25,15 @@ Running it
      - both levels in order: tile, its views, top
    * - ``make lane_tile-groute``, ``make rxdsp-groute``, ``make groute``
      - global route of a placed level, with its congestion report and map
+   * - ``make LEVEL-cts``, ``-route``, ``-final``, ``-gds``, ``-views``
+     - clock tree, global and detailed route, fill and extraction, GDS, and
+       the level's LEF and Liberty at SS, TT and FF from the final database
+   * - ``make handoff``
+     - the top's hand-off views in ``build/handoff``
+   * - ``make signoff``
+     - both levels from their sources to GDS, ``signoff run`` on each, and
+       the project's own checks (``scan-flush``, ``flat-timing``,
+       ``check-targets``, ``reset-sim``)
    * - ``make check-floorplan``
      - the floorplan and scan check on each level's newest placed database
    * - ``make ci-place``
@@ -76,9 +85,29 @@ Stages
      - ``groute.tcl``
      - ``groute.odb``, ``reports/groute_congestion.rpt``,
        ``groute_congestion.png``
-   * - tile views
+   * - placed tile views
      - ``abstract.tcl``
-     - ``lane_tile.lef``, ``lane_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``place_views/lane_tile.lef``, ``lane_tile_ss.lib``, ``_tt.lib``,
+       ``_ff.lib``
+   * - clock tree and repair
+     - ``cts.tcl``, ``repair.tcl``
+     - ``cts.odb``
+   * - global route and repair
+     - ``route_global.tcl``, ``repair.tcl``
+     - ``grt.odb``
+   * - detailed route
+     - ``route_detail.tcl``
+     - ``route.odb``, ``reports/route_drc.rpt``
+   * - fill, netlist, extraction
+     - ``finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final_ss.spef``,
+       ``_tt.spef``, ``_ff.spef``
+   * - GDS
+     - ``gds.sh``
+     - ``final.gds``
+   * - views
+     - ``abstract.tcl``
+     - ``views/LEVEL.lef``, ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
 
 Synthesis runs at the slow corner with LVT as the base flavour and SLVT
 allowed. The adder map is left out and the coarse ``synth`` runs with
@@ -242,8 +271,8 @@ cover the row above it, and a legal cell there fails the check (DPL-0011).
      - north (M5)
      - ``metric`` over the west 40%, ``clk`` and ``run_next`` near the middle, ``bcast`` over the east half
    * - tile
-     - south (M5)
-     - ``scan_en``, ``scan_in``, ``scan_out``
+     - south (M3)
+     - ``scan_en``, ``scan_in``, ``scan_out`` from 20.025 um, 0.432 um apart
    * - top
      - west (M6)
      - ``stokes_data``, ``stokes_valid``, ``stokes_ready``, lane 0 at the south
@@ -281,15 +310,63 @@ no M6 wire could pass under an M8 strap. That took 30% of the M6 tracks
 over the tiles, where M6 is the only horizontal layer. The power grid stage fails if any supply pin has no net, and runs
 ``check_power_grid`` on both nets.
 
-Tile views
-----------
+Clock tree to GDS
+-----------------
 
-The LEF comes from the placed tile with its occupied layers (M1 to M5)
-blocked. The Liberty models are written one corner a session, with the
-clock pin undriven and without derates, because the top applies its own
-OCV and its tree drives the pin. They rest on an ideal clock inside the
-tile, so the top's timing across tile ports is an estimate until the
-tile's tree is built.
+Placement reads the functional SDC as sign-off does, with ``scan_en`` held
+at 0. Repair skips constant nets, so ``place.tcl`` lifts that case
+analysis for ``repair_design`` alone, which gives ``scan_en`` its buffer
+tree. Setup repair with ``scan_en`` free would chase the paths from that
+port to every SE pin, which sign-off never times at speed.
+
+The clock tree stage builds one tree per clock with BUFx4 to BUFx12f, on
+wires estimated at M5's resistance (the platform's clock estimate is for a
+much thinner layer). At the top, the SRAMs' clock pins come off the clock
+net for the tree builder, which would otherwise put them on the macro tree
+with the tiles and clock them far ahead of the flops beside them. They then
+join the leaf net of the nearest register that is buffered from the same
+root. The tiles count as sinks with the insertion delay of their views
+(``max_clock_tree_path``, 221 ps at SS). ``aclk`` is divided from ``clk``
+outside the macro with coincident rising edges, and data crosses both
+ways, so the stage compares the mean register arrivals of the two clocks
+and puts buffers at the port of the earlier one until they agree within
+15 ps at SS.
+
+The SDC is then read again with ``clock_tree_built`` set, so that port
+budgets count from the built tree's mean arrival. The clock tree and
+global route stages load SS and FF together and run ``repair_design``,
+setup repair and hold repair (10 ps margin) at both corners. Hold repair
+runs a second time with ``scan_en`` at 1, because the paths from each scan
+flop to the next one's scan input are short and fail hold first at FF.
+
+Global routing runs without ``-allow_congestion``, so any overflow that
+is left after 30 iterations stops the run, and detailed routing only ever
+starts from a clean global route. Detailed routing uses M2 to M5 in the
+tile and M2 to M7 at the top. ``finish.tcl`` fills every row with the
+filler of each flavour, writes the final database, the DEF and the netlist
+(without taps and fill), extracts parasitics with the kit's OpenRCX rules
+and reports timing at SS. The kit has one set of rules, so the SS, TT and
+FF SPEF files are the same. ``gds.sh`` streams the DEF out with KLayout and
+merges the cells' layouts and, at the top, the tile's GDS. The SRAM views
+have no layout and stay empty.
+
+Views
+-----
+
+The tile's views for the top come from its final database, one corner a
+session, with the clock pin undriven and without derates, because the top
+applies its own OCV and its tree drives the pin. The LEF blocks M1 to M5,
+except that its M5 obstruction only covers the 0.54 um strip of the north
+pins. The global router takes about half of the M6 capacity above an
+instance's topmost obstruction, so the top instead puts a routing blockage
+on M5 over the rest of each tile (``rxdsp.pdn.tcl``, run 009). The top is
+placed against views written from the placed tile (``place_views/``),
+since only their timing differs, and builds its tree against the routed
+tile's.
+
+The top's own views for the chip are written the same way. ``make handoff``
+collects them with the GDS, the netlists of both levels, the SPEF of both
+levels at SS and FF and the two SDC files.
 
 Continuous integration
 ----------------------
@@ -327,8 +404,5 @@ FAIL, so a partial run passes CI.
 Not done yet
 ------------
 
-Clock tree synthesis, hold repair, detailed routing, fill and the hand-off
-views are not part of this flow yet. Shift mode is constrained but not
-reported by the flow, because OpenSTA passes no edge through a clock gate
-whose SE is held at 1. The PDN via spacing above M5 has not been through
-DRC, and the IR drop of the two-row M5 to M8 stacks has not been analysed.
+Shift mode is constrained and signed off, but the flow itself reports only
+the functional mode. The PDN's IR drop is measured by sign-off only.

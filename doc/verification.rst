@@ -120,3 +120,82 @@ lock,design,bench,mutants,coverage`` passes every run of the bench, catches
 lines and 99.5% of the branches. The two lines not reached are the carry
 of the upper half of a 32-bit count, which no short run can reach. Gate
 simulation of the netlists has not been run yet.
+
+Reset simulation
+----------------
+
+``make reset-sim`` runs ``tests/reset/reset_tb.sv`` in Icarus on the RTL
+with every register starting at X. It applies each reset alone and both
+together at their minimum length, and fails if a control output
+(``stokes_ready``, ``soft_valid``, ``scan_out``, and the AXI ready, valid
+and response outputs) is X or Z in any of the 50 checks after a reset ends.
+``tests/reset/run_bad.sh`` removes the reset of ``soft_valid`` in a copy of
+the RTL and must see the run fail.
+
+Scan shift simulation
+---------------------
+
+``make scan-flush`` shifts a pattern through every scan chain of the final
+netlists, first the tile and then the top with the tile's netlist and the
+testbench's SRAM model. ``scan_en`` is held high, both resets are
+deasserted, and ``clk`` and ``aclk`` share one 10 ns clock. Every chain gets
+its own LFSR sequence (x^31 + x^28 + 1) of twice the longest chain plus 100
+cycles, and passes when its ``scan_out`` repeats it delayed by exactly the
+flop count in ``scan_chains.tsv``, never X or Z from then on. Every SDFH
+drives the next scan input from QN, so a chain of odd length returns the
+complement. Combinational cells use the kit's models, and the scan flop and
+clock gate have zero-delay models written from the Liberty. The tile runs in
+Icarus (under a minute). The top runs in Verilator (about 2.5 minutes), which
+has two states, so an undriven net there breaks the pattern instead of
+showing X. ``tests/cases/scan_bad/run_bad.sh`` cuts chain 0, crosses
+``scan_out[0]`` and ``scan_out[2]`` and inserts an inverter in chain 1 of
+copies of the tile netlist, and each must fail on exactly those chains.
+
+Targets outside the sign-off command
+------------------------------------
+
+``make check-targets`` measures the targets that ``signoff`` does not, on the
+final database, netlist and sign-off report of each level, and writes
+``build/targets/summary.txt``. A missing input, a crash or a time-out fails.
+``make check-targets-bad`` runs every check on a bad copy of its input from
+``tests/cases/targets_bad/`` and expects each to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measurement
+   * - Utilization
+     - every standard cell of the floorplan, taps and end caps included,
+       over the core less macros and halos, 58% and 52% within 1 point
+   * - Channels
+     - gap between neighbouring tiles with no SRAM between them, at most
+       12 um
+   * - SLVT
+     - ``_SL`` cells over all standard cells except fill, decap, tap and
+       end cap, at most 28% at each level
+   * - IR drop
+     - ``drop/VDD`` and ``drop/VSS`` of both levels' ``ir`` check added per
+       rail, under 2%
+   * - Phase loop
+     - register steps from each metric bit to the phase bits of the same
+       tile and back, 11 for every tile
+   * - Lane paths
+     - top-level registers on every bit of each lane's input, soft output
+       and metric path, one count for all lanes (R1)
+   * - Clock gates
+     - every relay, pair-sum and half-sum register behind a clock gate whose
+       enable is a stall replica (R4)
+   * - Outline
+     - die width over height within 5.0 +- 0.25
+   * - Pin sides
+     - every port group of both levels on the edge and span of the
+       floorplan table
+   * - Clock slew
+     - measured at every clock-tree pin per corner and mode where an SDC
+       limits it, and no SDC does
+
+The netlist checks read both netlists in Yosys with the kit's cells as
+black boxes and follow data pins only, so clock, scan and clock-gate pins end
+a path. The four phase bits that are tied low at B = 7 (bit 0 of each cosine
+and sine) are left out of the loop count and listed.

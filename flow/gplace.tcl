@@ -6,7 +6,8 @@ read_sdc_strict $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+set pad $::env(PLACE_PAD)
+global_placement -timing_driven {*}$::env(GPL_ARGS) -density $::env(PLACE_DENSITY) -pad_left $pad -pad_right $pad
 
 # Timing-driven placement keeps the buffers it adds, and they need supplies
 global_connect

@@ -7,6 +7,11 @@ file mkdir $reports
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
+# M6 and M7 at the top carry only the buses over the tiles, with no cell
+# pins to reach, so they keep less in reserve
+if {$top_layer eq "M7"} {
+  set_global_routing_layer_adjustment M6-M7 0.10
+}
 
 # A routable placement clears its overflow in a few extra iterations. Stop
 # after ten and report what is left rather than grind on for an hour.

@@ -62,6 +62,14 @@ proc place_level_pins {} {
   set_io_pin_constraint -region $north_metric -group -order -pin_names [bus metric]
   set_io_pin_constraint -region $north_clock -pin_names [concat [bus clk] [bus run_next]]
   set_io_pin_constraint -region $north_bcast -group -order -pin_names [bus bcast]
-  set_io_pin_constraint -region bottom:10-40 -pin_names [concat [bus scan_en] [bus scan_in] [bus scan_out]]
+
+  # Scan pins on M3, so that the only M5 pins are on the north edge. The top
+  # then blocks M5 over the rest of the tile itself, and its global router
+  # keeps the full M6 capacity there.
+  set x 20.025
+  foreach pin_name [concat [bus scan_en] [bus scan_in] [bus scan_out]] {
+    place_pin -pin_name $pin_name -layer M3 -location [list $x 0.042] -pin_size {0.018 0.084}
+    set x [expr {$x + 0.432}]
+  }
   place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks
 }

@@ -27,4 +27,9 @@ if {$unconnected} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Level blockages that must not shape the grid
+if {[info procs after_grid] ne ""} {
+  after_grid
+}
+
 write_db $out/pdn.odb

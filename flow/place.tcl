@@ -6,14 +6,19 @@ read_sdc_strict $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
-# Electrical repair, then setup repair, on the placed wires
+# Electrical repair, then setup repair, on the placed wires. Repair skips
+# constant nets, so scan_en gets its buffer tree with the case analysis lifted.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 
-# Legal placement, without the padding that global placement spread cells with
+# Legal placement, without the padding that global placement spread cells with.
+# Repair can leave a buffer over the middle of a tile at the top, 31 um from
+# the nearest row, so the search reaches 1,200 sites (65 um).
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+detailed_placement -max_displacement {1200 100}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -13,21 +13,34 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# Timing views of one corner (SS unless told otherwise)
+# Timing views of one corner (SS unless told otherwise), or of several for
+# the repair stages, which set corners before sourcing this file
 if {![info exists corner]} {
   set corner ss
 }
-set corner_tag [dict get {ss SS ff FF tt TT} $corner]
+if {![info exists corners]} {
+  set corners [list $corner]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 set lib_dir $platform/lib/NLDM
 source $platform/liberty_suppressions.tcl
-foreach flavour {LVT SLVT} {
-  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${flavour}_${corner_tag}_nldm_2*.lib*]] {
-    read_liberty $lib
+foreach timing_corner $corners {
+  set corner_tag [dict get {ss SS ff FF tt TT} $timing_corner]
+  set libs {}
+  foreach flavour {LVT SLVT} {
+    lappend libs {*}[lsort [glob $lib_dir/asap7sc7p5t_*_${flavour}_${corner_tag}_nldm_2*.lib*]]
   }
-}
-read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_${corner_tag}_nldm_220123.lib
-foreach lib $::env(MACRO_LIBS_$corner_tag) {
-  read_liberty $lib
+  lappend libs $lib_dir/asap7sc7p5t_SEQ_RVT_${corner_tag}_nldm_220123.lib
+  lappend libs {*}$::env(MACRO_LIBS_$corner_tag)
+  foreach lib $libs {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $timing_corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 
 # Cells kept out of repair: the platform's own list, DFFHQx4 (no scan twin) and

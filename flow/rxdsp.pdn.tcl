@@ -26,3 +26,24 @@ define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_32x4
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
+
+# M5 over the tiles
+# The tile's view keeps its M5 obstruction only in the strip of its north
+# pins. The global router takes about half of the M6 capacity above an
+# instance's topmost obstruction, which left the buses over the tiles with
+# four M6 tracks per routing cell instead of eight. A routing blockage of the
+# top covers the rest of each tile on M5 and costs M6 nothing.
+proc block_tiles_on_m5 {} {
+  set block [ord::get_db_block]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set strip [ord::microns_to_dbu 0.54]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lane_tile"} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $strip}]
+  }
+}
+
+proc after_grid {} {
+  block_tiles_on_m5
+}

@@ -23,7 +23,12 @@ set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -hold 40
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set clock_ports [get_ports {clk aclk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] $clock_ports]
+# The timing model leaves the clock pins undriven, because the chip's tree drives them.
+if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_ports
+}
 set_load 5 [all_outputs]
 
 # Port groups

@@ -270,7 +270,20 @@ proc stitch_scan_chains {chain_counts report {block_chains ""}} {
           odb::dbNet_destroy $old
         }
       }
-      $out_port connect $net
+
+      # A port buffer, so that scan_out is not driven by the flop itself
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+      set port_net [odb::dbNet_create $block "scan_out_$chain"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      $out_port connect $port_net
+      set pin_box [$out_port getBBox]
+      set core [$block getCoreArea]
+      set master [$buffer getMaster]
+      set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
       puts $handle "$chain\t$domain\t$flops\t[llength $members]"
       incr chain
     }

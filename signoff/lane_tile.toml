@@ -6,6 +6,11 @@ synth = "build/lane_tile/synth.v"
 odb = "build/lane_tile/final.odb"
 gds = "build/lane_tile/final.gds"
 
+# The bench runs the whole macro, SRAMs included
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/lane_tile_func.sdc"]

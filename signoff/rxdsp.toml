@@ -24,9 +24,9 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "lane_tile"
-lef = "build/lane_tile/lane_tile.lef"
+lef = "build/lane_tile/views/lane_tile.lef"
 gds = "build/lane_tile/final.gds"
-lib = { slow = "build/lane_tile/lane_tile_ss.lib", typical = "build/lane_tile/lane_tile_tt.lib", fast = "build/lane_tile/lane_tile_ff.lib" }
+lib = { slow = "build/lane_tile/views/lane_tile_ss.lib", typical = "build/lane_tile/views/lane_tile_tt.lib", fast = "build/lane_tile/views/lane_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

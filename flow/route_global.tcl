@@ -1,0 +1,41 @@
+# Global route of the clock-tree database, with repair on the routed estimates
+# Hold is repaired at both corners, since the fast one is where it fails
+set corners {ss ff}
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/repair.tcl
+read_db $out/cts.odb
+apply_dont_use
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+set_propagated_clock [all_clocks]
+load_rc
+set top_layer $::env(TOP_LAYER)
+set reports $out/reports
+file mkdir $reports
+
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+# M6 and M7 at the top carry only the buses over the tiles, with no cell
+# pins to reach, so they keep less in reserve
+if {$top_layer eq "M7"} {
+  set_global_routing_layer_adjustment M6-M7 0.10
+}
+# Without -allow_congestion the router stops on any overflow that is left,
+# so detailed routing only ever starts from a clean global route
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $reports/grt_congestion.rpt
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_all_timing 10
+detailed_placement -max_displacement {1200 100}
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $out/grt.odb

@@ -1,0 +1,15 @@
+name,figure,value
+lane_tile,bench_cycles,4097
+lane_tile,bench_symbols_per_cycle,8
+lane_tile,cell_area_um2,3959.61
+lane_tile,core_area_um2,6438.53
+lane_tile,die_area_um2,6805.24
+lane_tile,excepted_endpoints,0
+lane_tile,exceptions,2
+lane_tile,hold_slack_ns,0.005615
+lane_tile,period_ns,0.909
+lane_tile,power_mw,6.6026
+lane_tile,setup_slack_ns,0.048282
+lane_tile,synth_cells,28270
+lane_tile,timed_endpoints,10152
+lane_tile,wire_length_um,114880

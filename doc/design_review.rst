@@ -25,8 +25,9 @@ the test or run that covers it. Bench runs are those of
      - high
      - Every lane input, soft output and metric path has the same register
        count (positions 1 and 30, pair sums at 17), padded in the top.
-     - ``+test=workload`` bit for bit against the model. A netlist count of
-       the registers on each lane path is not written yet.
+     - ``+test=workload`` bit for bit against the model, and the lane path
+       count of ``make check-targets`` on the netlists (4 input, 3 soft and
+       3 metric registers at the top on every lane, on the placed top).
    * - R2
      - The hold was sized to an 8-step loop. One relay added at placement
        makes every symbol meet the previous window's phase and forces a new
@@ -36,7 +37,8 @@ the test or run that covers it. Bench runs are those of
        with three pad registers at the center. The hold is the metric depth
        plus 11, 15 registers.
      - ``+test=drift``, where an off-by-one rotation fails the bit-exact
-       check. A netlist count of the loop is not written yet.
+       check, and the loop count of ``make check-targets`` on the netlists
+       (11 for every tile, on the placed top).
    * - R3
      - SRAM read data does not survive a stall. With the read port off in a
        stall, the read data is unknown and corrupts the window sum until a
@@ -45,16 +47,17 @@ the test or run that covers it. Bench runs are those of
      - The read port is enabled in every cycle at the address that the next
        run cycle needs. The project's SRAM model returns unknown data when
        the read port is off, so a design that relied on held data fails.
-     - ``+test=stall_w4`` and ``+test=stall_w16`` on RTL. Gate simulation
-       of the netlists has not been run yet.
+     - ``+test=stall_w4`` and ``+test=stall_w16`` on RTL, and the sign-off
+       gate simulation of the tile's netlists (run 010).
    * - R4
      - Channel relay registers had no stall replica. A free-running relay
        between stalled stages loses one word and repeats the next.
      - high
      - Each channel with relay or pair-sum registers has its own stall
        replica, and no pipeline register is clocked without one.
-     - Stall runs and ``+test=workload``. A netlist trace of every
-       register's clock-gate enable is not written yet.
+     - Stall runs and ``+test=workload``, and the clock-gate check of
+       ``make check-targets`` (every relay, pair-sum and half-sum register
+       behind a gate enabled by a stall replica, on the placed top).
    * - R5
      - B/2 SRAMs is a fraction for odd B, and above B = 8 the SRAMs no longer
        fit one column.
@@ -100,8 +103,10 @@ the test or run that covers it. Bench runs are those of
      - high
      - Pair sums in the channels cut the metrics from 512 to 288 wires, and
        the shadow taps sit at the center. About 850 wires remain.
-     - Global route of the top, run 008: still open, with 106,548
-       overflow, 99,375 of it on M6 over the tiles.
+     - Global route of the top. Run 008 showed 106,548 overflow, which run
+       009 traced to the router's capacity model rather than the buses. With
+       that fixed, M6 is at 42.5% with 133 overflow left before the extra
+       iterations of the routing stage.
    * - R11
      - An outline of 470 by 94 um had no room for channels, and the top's
        area was undercounted.

@@ -17,6 +17,11 @@ four SRAMs and all shared logic. The ports and registers are specified in
 ``interface.rst``, and the Python model in ``model/`` is the bit-exact
 reference for everything below.
 
+The RTL is frozen at commit fbca7e2. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and is recorded in
+``runs/``. The areas and the outline at freeze are in
+``runs/011_rtl_freeze.rst``.
+
 Sizing parameter
 ----------------
 

@@ -81,7 +81,7 @@ foreach item $sram_clocks {
 }
 
 repair_clock_nets
-detailed_placement -max_displacement {1200 100}
+detailed_placement -max_displacement {100 40}
 
 # Port budgets follow the built tree, so the SDC is read again
 set ::clock_tree_built 1
@@ -89,28 +89,104 @@ read_sdc_strict $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Related clocks
-# aclk is divided from clk outside the macro, with coincident rising edges,
-# and data crosses both ways. The tree builder balances each clock on its
-# own, so the earlier one gets buffers at its port until the mean register
-# arrivals of the two agree within 15 ps at SS.
-if {[llength [get_clocks -quiet aclk]]} {
-  set core [$block getCoreArea]
-  for {set step 0} {$step < 30} {incr step} {
-    set gap [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival aclk ss]}]
-    puts [format "cts: clk arrives %.1f ps after aclk" $gap]
-    if {abs($gap) <= 15} {
-      break
+# Branch balance at the top
+# The tree builder balances the branches behind the clock gates, the
+# ungated branch of each clock and the tiles only coarsely (270 ps apart),
+# and aclk, which is divided from clk outside the macro with coincident
+# rising edges, gets a tree of its own. Each branch's mean
+# register arrival at SS is brought within 20 ps of the latest one with
+# buffers at the branch's root: a gate's clock pin, the input of the buffer
+# that drives a clock's register tree (CTS names its net CLOCK_regs), or a
+# tile's clock pin, where the tile's own tree counts on top of the arrival.
+proc branch_root {net} {
+  for {set depth 0} {$depth < 60} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
-    set early [expr {$gap > 0 ? "aclk" : "clk"}]
-    set port [$block findBTerm $early]
-    set pin_box [$port getBBox]
-    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 1000)}]
-    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 1000)}]
-    insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
-      -buffer_name ${early}_balance_$step -net_name ${early}_balance_$step \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    estimate_parasitics -placement
+    if {$driver eq ""} {
+      error "cts: clock net [$net getName] has no gate or register tree above it"
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return [$driver findITerm CLK]
+    }
+    if {[regexp {^[a-z]+_regs$} [$net getName]]} {
+      return [$driver findITerm A]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "cts: no root for clock net [$net getName]"
+}
+
+# The clock tree inside a hardened block, from its SS view
+proc block_insertion {master} {
+  foreach lib $::env(MACRO_LIBS_SS) {
+    if {[file rootname [file tail $lib]] ne "${master}_ss"} continue
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $text -> value]} {
+      return $value
+    }
+  }
+  error "cts: no clock insertion delay for $master"
+}
+
+proc branch_means {} {
+  set arrivals {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set root [branch_root [[sta::sta_to_db_pin $pin] getNet]]
+      dict lappend arrivals $root [sta::time_sta_ui [dict get $corners ss]]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$inst findITerm clk] eq "NULL"} continue
+    set pin [sta::get_port_pin_error pin [$inst getName]/clk]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {clock corners} $arrival {
+      set time [expr {[sta::time_sta_ui [dict get $corners ss]] + [block_insertion [$master getName]]}]
+      dict lappend arrivals [$inst findITerm clk] $time
+    }
+  }
+  set means {}
+  dict for {root times} $arrivals {
+    dict set means $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+# The tile's single tree is within 30 ps of itself and needs none of this
+set delays 0
+set rounds [expr {[llength [::clock_arrival::macros]] ? 8 : 0}]
+if {$rounds} {
+  set target [tcl::mathfunc::max {*}[dict values [branch_means]]]
+}
+for {set round 0} {$round < $rounds} {incr round} {
+  set means [branch_means]
+  set early 0
+  dict for {root mean} $means {
+    if {$mean > $target - 20} continue
+    set inst [$root getInst]
+    set box [$root getBBox]
+    puts [format "cts: %s/%s %.1f ps early" [$inst getName] [[$root getMTerm] getName] [expr {$target - $mean}]]
+    # A BUFx4 adds about 24 ps here
+    set count [expr {max(1, int(($target - $mean) / 30))}]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      insert_buffer -net [[$root getNet] getName] -load_pins [list [$inst getName]/[[$root getMTerm] getName]] \
+        -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clock_delay_$delays -net_name clock_delay_$delays \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+      incr delays
+    }
+    incr early
+  }
+  estimate_parasitics -placement
+  puts [format "cts: round %d, target %.1f ps, latest branch %.1f ps, %d branches delayed" $round $target [tcl::mathfunc::max {*}[dict values $means]] $early]
+  if {!$early} {
+    break
   }
 }
 report_clock_skew -digits 1
@@ -119,7 +195,7 @@ report_clock_skew -digits 1
 repair_all_timing 10
 
 set_placement_padding -global -left 0 -right 0
-detailed_placement -max_displacement {1200 100}
+detailed_placement -max_displacement {100 40}
 optimize_mirroring
 check_placement -verbose
 global_connect

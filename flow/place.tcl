@@ -16,9 +16,9 @@ repair_timing -setup
 
 # Legal placement, without the padding that global placement spread cells with.
 # Repair can leave a buffer over the middle of a tile at the top, 31 um from
-# the nearest row, so the search reaches 1,200 sites (65 um).
+# the nearest row, so the search reaches 100 um.
 set_placement_padding -global -left 0 -right 0
-detailed_placement -max_displacement {1200 100}
+detailed_placement -max_displacement {100 40}
 optimize_mirroring
 check_placement -verbose
 global_connect

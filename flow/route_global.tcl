@@ -29,7 +29,7 @@ global_route -congestion_iterations 30 -verbose \
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_all_timing 10
-detailed_placement -max_displacement {1200 100}
+detailed_placement -max_displacement {100 40}
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
 global_connect
 

@@ -7,10 +7,11 @@ file mkdir $reports
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-# M6 and M7 at the top carry only the buses over the tiles, with no cell
-# pins to reach, so they keep less in reserve
+# M6 and M7 at the top carry the buses over the tiles as long straight
+# wires with no cell pins to reach, so they keep nothing in reserve. With
+# 0.10 the clock-tree database still had 208 overflow after 30 iterations.
 if {$top_layer eq "M7"} {
-  set_global_routing_layer_adjustment M6-M7 0.10
+  set_global_routing_layer_adjustment M6-M7 0
 }
 
 # A routable placement clears its overflow in a few extra iterations. Stop

@@ -7,4 +7,7 @@ read_db $out/gplace.odb
 
 stitch_scan_chains $::env(SCAN_CHAINS) $out/scan_chains.tsv $::env(BLOCK_CHAINS)
 
+# The port buffers of the chains need their supplies
+global_connect
+
 write_db $out/stitch.odb

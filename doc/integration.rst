@@ -56,8 +56,9 @@ AXI pins with ``aclk`` and ``aresetn`` on the north edge at the west end,
 ``clk`` and ``rst_n`` on the north edge at the center, and the scan pins on
 the south edge at the center. Signals use M1 to M7. Power and ground are
 brought in on an M8 and M9 mesh. The static IR drop budget of 2% per rail is
-shared as 1.3% in the top and 0.6% in each tile, measured from the bump
-sites that the top's sign-off configuration names.
+shared as 1.3% in the top and 0.6% in each tile. The tile's own drop is
+0.28% (fed at its M5 straps). The top's configuration names no bump sites
+yet, so its drop is fed at every M9 pin, which reads low.
 
 Scan
 ----
@@ -65,3 +66,16 @@ Scan
 ``scan_en`` high selects shift mode, in which both clocks run at up to
 100 MHz. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``. Scan flops
 have inverting outputs, so a chain may invert the shifted data.
+
+Views
+-----
+
+``make handoff`` collects the views in ``build/handoff``: the GDS with the
+tiles merged in, the LEF, Liberty at SS and FF, the netlists of both levels
+in one file, the SPEF of both levels at SS and FF (the tile's to be read
+with ``-path`` for each of the eight instances) and the two SDC files. The
+Liberty views are written one corner a session from the final database
+with extracted parasitics, with the clock pins undriven and without
+derates, so the chip applies its own OCV. Their ``max_clock_tree_path`` is
+the macro's clock insertion delay, about 0.7 ns at SS, against which the
+chip's tree balances the macro.

@@ -10,10 +10,13 @@
 # buffering all of them overfills the west region until legalization fails.
 # Reaching the cap stops a pass with RSZ-0060, and the rest is left to
 # sign-off, where every miss is reported.
-proc repair_all_timing {hold_margin} {
+proc repair_all_timing {hold_margin {hold 1}} {
   set hold_buffers $::env(HOLD_BUFFERS)
   repair_design
   repair_timing -setup -repair_tns 100
+  if {!$hold} {
+    return
+  }
   foreach scan_enable {0 1} {
     set_case_analysis $scan_enable [get_ports scan_en]
     if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffers} message]} {

@@ -29,7 +29,10 @@ global_route -congestion_iterations 30 -verbose \
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_all_timing 10
+# At the top, hold repair on the routed estimates ran for more than 20
+# minutes without finishing a pass, so there it is left to the clock tree
+# stage (GRT_HOLD)
+repair_all_timing 10 $::env(GRT_HOLD)
 detailed_placement -max_displacement {100 40}
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
 global_connect

@@ -70,3 +70,27 @@ the thousand. Cloning each gate for every 65 um column made it worse
 Hold repair at the top is capped at 5% of the cells (``rxdsp_HOLD_BUFFERS``),
 which left -161 ps, because buffering every path overfilled the west region
 until legalization failed on 101 cells.
+
+Global route
+------------
+
+With M6 and M7 at a layer adjustment of 0.10 the clock-tree database kept
+208 overflow (176 on M6) after 30 iterations, and the router suggested less
+reserve. With none on M6 and M7 it routed without overflow in 12 iterations
+(M6 at 44.4%, M7 at 14.8%). Hold repair on the routed estimates ran for more
+than 20 minutes without finishing its first pass and was stopped; at the top
+hold repair now happens only in the clock tree stage.
+
+Setup repair on the routed estimates reached -11.3 ps, but legalization then
+moved cells by up to 97.8 um (HPWL +9%), and the database left the stage at
+-393.7 ps (TNS -9,709 ps) and -116.1 ps of hold at SS::
+
+    g_tile[6].u_tile/metric[72] (lane_tile)   38.2 fF  457.1 ps
+    _18401_/Y (MAJx2)                         33.6 fF   96.5 ps
+    g_pair[3].u_pair_sum.pair_sum[89]_reg/D   slack -393.7
+
+Repair places its buffers where the wire wants them, which at the top is
+often over a tile, and legalization then carries them to the nearest
+channel. The pair sums, lane sums, window sums and the broadcast to tiles 6
+and 7 fail that way. That is the next work on the top, together with the
+hold misses above.

@@ -9,3 +9,9 @@ lane_tile,006,stitch (ci-place),47.4,0,-10.4,not run,not run,3719.6,28385
 lane_tile,007,place and global route,70.7,0,-10.0,0,not run,3749.1,28610
 rxdsp,007,global route (placement diverged),-147.4,-324.1,-6.0,84723,not run,4164.6,22649
 rxdsp,008,global route (placement diverged),-10.8,-40.2,-6.4,106548 (97440 with M6 and M7 at 0.10),not run,4207.1,23106
+rxdsp,009,global route of the run-009 placement (tile view with M5 strip),-161.5,-1117.4,-6.4,2550,not run,4323.0,23456
+lane_tile,010,GDS and whole sign-off (first),50.7,0,-4.2,0,0,3961.4,28020
+lane_tile,010,GDS and whole sign-off (SIGNOFF PASS),48.3,0,5.6,0,0,3959.6,28020
+rxdsp,012,placement (keep_resize_below_overflow 0),-108.7,-722.7,-7.9,not run,not run,4669.1,22822
+rxdsp,012,clock tree with branch balance,-1.4,-1.4,-161.1,not run,not run,not run,not run
+rxdsp,012,global route after repair (estimate),-393.7,-9709.1,-116.1,0,not run,not run,not run

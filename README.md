@@ -10,55 +10,65 @@ window held in four SRAMs, picks and unwraps the phase of each
 polarization and broadcasts cosine, sine and the active taps back to the
 tiles.
 
-![Placed top level](runs/008_rxdsp_place.png)
+![Routed lane tile](runs/010_lane_tile_final.png)
 
-The design is **not signed off**. Both levels are synthesized and placed
-at full size. Clock trees, routing, GDS and the hand-off views are not
-built yet, so no `signoff` run beyond RTL and bench checks has been made.
+The design is **not signed off**. The lane tile is routed to GDS and its
+whole `signoff run` passes (run 010). The top is placed, its clock tree is
+built and balanced by branch, and its global route is clean, but it misses
+setup by 394 ps and hold by 116 ps on the routed estimates (run 012), so
+its sign-off run fails on timing. The top's detailed route, GDS and sign-off
+run are recorded in `runs/` as they finish.
+
+The RTL is frozen at commit fbca7e2 (`runs/011_rtl_freeze.rst`). A later
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named, on commit 5986d42 and the RTL of
-fbca7e2. Timing before the clock tree uses ideal clocks with scan flops,
-clock gates, 5% OCV and the specification's uncertainty. Top figures rest
-on the tile's Liberty model and on the SRAM's typical-only view, so they
-are estimates.
+Tile figures come from its whole sign-off run (run 010, `runs/signoff.csv`),
+with extracted parasitics at SS, TT and FF and 5% OCV. Top figures are from
+run 012 on global-route estimates and rest on the tile's Liberty views and
+the SRAM's typical-only view, so they are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, tile | 0.909 ns | WNS +70.7 ps after placement | run 007 |
-| core and AXI clocks at SS, top | 0.909 and 1.818 ns | WNS -10.8 ps after placement (7 endpoints) | run 008 |
-| hold at FF, skew across the hierarchy | met, at most 100 ps | not measured, no clock tree yet | |
-| port budgets, uncertainty, derates | as specified | early sign-off passes sdc, constrained, exceptions at both levels | `make ci` |
-| throughput | 8 symbols per cycle | 8.000 | bench `+test=workload` |
-| sustained workload with gaps and backpressure | bit for bit against the model | all ten runs pass | `signoff --only bench` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | `signoff --only coverage` |
-| placed cells, all levels | about 240,000 | 251,986 (8 x 28,610 + 23,106) at B = 7 | runs 007, 008 |
+| core clock at SS, tile | 0.909 ns | setup +48.3 ps SS, +161.2 ps FF | run 010 |
+| core and AXI clocks at SS, top | 0.909 and 1.818 ns | setup -393.7 ps after global route | run 012 |
+| hold, tile | met at SS and FF | +17.9 ps SS, +5.6 ps FF | run 010 |
+| hold, top | met at SS and FF | -116.1 ps at SS after global route, mostly scan paths | run 012 |
+| clock skew, tile | at most 100 ps across the hierarchy | 25.6 ps, port registers within 20.3 ps | run 010 |
+| clock branches, top | balanced | branch means within 20 ps of 692 ps at SS; within a branch up to 140 ps | run 012 |
+| flat timing, stall and broadcast | positive at SS and FF, no exception | tile alone: pass at both corners and modes; flat top not run | `make flat-timing` |
+| throughput | 8 symbols per cycle | 8.0 on every run | bench `+test=workload` |
+| sustained workload with gaps and backpressure | bit for bit against the model | all ten runs pass, RTL and tile gate level | `signoff` bench, gatesim |
+| mutants | 26 of 30, 14 of 20 in control | 100%, 100% | `signoff` mutants |
+| coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | `signoff` coverage |
+| cells, all levels | about 240,000 | 251,986 placed (8 x 28,610 + 23,106) at B = 7, run 008 | runs 007, 008 |
 | SRAMs | four | four | |
-| starting utilization | 58% tiles, 52% top | 58.3%, 52.0% | runs 007, 008 |
-| outline | 5:1 | 578.016 x 114.48 um, 5.05:1 | run 008 |
-| plain channels | at most 12 um | 3.456 um | `flow/check_floorplan.tcl` |
-| routing layers | tile M1 to M5, top M1 to M7 | as set; not routed yet | `flow/check_floorplan.tcl` |
-| SLVT share | at most 28% of cells | 19.3% tile, 13.8% top | runs 007, 008 |
-| global route of the top | no overflow | 106,548, of it 99,375 on M6 | run 008 |
-| static IR drop | under 2% per rail | not measured | |
+| starting utilization | 58% tiles, 52% top | 58.3%, 52.0% | run 011, `make check-targets` |
+| outline | 5:1 | 578.016 x 114.48 um, 5.05:1 | run 011 |
+| plain channels | at most 12 um | 3.456 um | `make check-targets` |
+| SLVT share | at most 28% of cells | 19.6% tile, 14.3% top (placed) | `make check-targets` |
+| phase loop | 11 steps | 11 for every tile (placed netlists) | `make check-targets` |
+| global route of the top | no overflow | 0 after the clock tree | run 012 |
+| DRC and LVS, tile | clean | 0 DRC, LVS traced clean | run 010 |
+| static IR drop | under 2% per rail | tile 0.28%; top not measured | run 010 |
+| power, tile | | 6.6 mW at TT with the workload | run 010 |
 
 ## What is open
 
-- The top's global route overflows on M6 over the tiles (run 008), and its
-  global placement does not converge. This must be solved before detailed
-  routing. The M6 map is saturated even over tiles 0 and 7, where few buses
-  pass, and the router counts about 4.8 M6 tracks per routing cell against
-  8.9 in the track grid. The tile's abstract has no M6 shapes, and the power
-  grid puts only 15 um2 of metal on M6, so the lost capacity is not
-  explained yet.
-- Clock trees, routing, GDS, the hand-off views (GDS, LEF, Liberty, netlist,
-  SPEF, SDC) and a whole `signoff` run of each level are not built yet.
-- The project's own scan flush and flat timing across the hierarchy are
-  not written yet. They stand in `signoff/pending`. The four-state reset
-  simulation (`tests/reset/run.sh`, Icarus) passes, and fails as it should
-  when the reset of `soft_valid` is removed.
+- Top timing. Repair buffers placed over the tiles are carried up to 98 um
+  by legalization, and setup ends at -394 ps on the pair sums, lane sums,
+  window sums and the broadcast to tiles 6 and 7 (run 012).
+- Top hold. The registers behind one clock gate span up to 200 um and the
+  tree below a gate is uneven by up to 140 ps, so port registers sit far
+  from the mean arrival and scan paths between gates miss hold by up to
+  219 ps. Hold repair is capped at 5% of the cells.
+- The top's detailed route, GDS, hand-off views and whole sign-off run, the
+  flat timing of both levels and the scan flush of the top follow from
+  that database.
+- The IR drop is fed at every M9 pin of the top, not at bump sites, because
+  the configuration names none yet.
+- Each miss stands in `signoff/pending` with its figure.
 
 ## Layout of the repository
 
@@ -67,17 +77,18 @@ are estimates.
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | the self-checking testbench and the SRAM model |
 | `model/` | the bit-exact Python model, the case generator and its tests |
-| `tests/cases/` | generated bench cases and the floorplan check's bad inputs |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the SDC of each mode |
+| `tests/` | generated bench cases, the reset and scan simulations, and the bad inputs of every project check |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the SDC of each mode, and the project's own checks |
 | `signoff/` | sign-off configuration of each level, with the locked limits |
 | `doc/` | specification, interface, integration notes, flow, verification plan, design review |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, the sign-off figures, and a record of each run that decided something |
 
 ## Tools
 
-The project needs the `signoff` command of this machine, OpenROAD, Yosys
-with read_slang, Verilator, Python 3 with pytest, and the ASAP7 platform of
-OpenROAD-flow-scripts in `/opt/orfs/flow/platforms/asap7`.
+The project needs the `signoff` command of this machine, OpenROAD and
+OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3
+with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
+`/opt/orfs/flow/platforms/asap7`.
 
 ## Running it
 
@@ -89,6 +100,13 @@ It runs `signoff run` with lock, design, bench, coverage and mutants on the
 top, the tile's flow through global placement and scan stitching, `signoff
 run --early` on both levels, the floorplan and scan check with its bad
 inputs, the model's tests, and the four-state reset simulation with its
-bad input. `make place` builds both levels through
-placement, and `make check-floorplan` holds them to the floorplan and scan
-targets. `build/` holds every result and can be a link to a cache folder.
+bad input.
+
+`make signoff` builds both levels from their sources to GDS, runs `signoff
+run` on each and then the project's own checks: `make scan-flush` (a shift
+through every scan chain of the final netlists), `make flat-timing` (both
+levels flat in OpenSTA at SS and FF in both modes), `make check-targets`
+(the targets that the command does not measure) and `make reset-sim`. It
+takes about two hours. `make handoff` collects the hand-off views (GDS,
+LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/handoff`. `build/`
+holds every result and can be a link to a cache folder.

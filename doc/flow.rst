@@ -406,3 +406,6 @@ Not done yet
 
 Shift mode is constrained and signed off, but the flow itself reports only
 the functional mode. The PDN's IR drop is measured by sign-off only.
+Detailed routing has no iteration limit, and at the top it stalled at 49
+violations after the 15th iteration (run 012). Repair at the top places
+buffers over the tiles, which legalization then moves up to 98 um.

@@ -118,8 +118,10 @@ On the RTL of commit fbca7e2, ``signoff run signoff/rxdsp.toml --only
 lock,design,bench,mutants,coverage`` passes every run of the bench, catches
 30 of 30 mutants and 20 of 20 in control logic, and covers 99.7% of the
 lines and 99.5% of the branches. The two lines not reached are the carry
-of the upper half of a 32-bit count, which no short run can reach. Gate
-simulation of the netlists has not been run yet.
+of the upper half of a 32-bit count, which no short run can reach. The
+tile's whole sign-off run (run 010) also passes the bench on the tile's
+synthesized and final netlists. Gate simulation of the top's netlists has
+not been run, because the top is not routed yet.
 
 Reset simulation
 ----------------
@@ -199,3 +201,26 @@ The netlist checks read both netlists in Yosys with the kit's cells as
 black boxes and follow data pins only, so clock, scan and clock-gate pins end
 a path. The four phase bits that are tied low at B = 7 (bit 0 of each cosine
 and sine) are left out of the loop count and listed.
+
+Flat timing
+-----------
+
+The stall and the phase broadcast cross both levels, so ``make flat-timing``
+also times the core flat in OpenSTA: both final netlists, the top's SPEF and
+the tile's SPEF on each of the eight instances, SS and FF, ``func`` and
+``shift``, with propagated clocks. Every path from or to a stall register
+(``u_flow.run_next_reg`` and each ``run_reg`` replica) or a broadcast
+register (``u_broadcast`` and each tile's ``broadcast`` input register) must
+have positive setup and hold slack, and no timing exception may reach them.
+A run also fails on a missing or unreadable file, more than 10 loaded
+drivers without parasitics, an unclocked register, a skew above 100 ps
+(mean of early and late latency per register) or an unexpected warning. In
+shift mode the script moves the SDC's ``scan_en`` value from the port to the
+scan flops' SE pins, because OpenSTA drops the rising clock arc of a clock
+gate whose SE is constant and would leave the gated registers unclocked.
+``build/flat_timing/summary.txt`` ends in ``flat_timing: PASS`` or ``FAIL``.
+``make flat-timing-bad`` shows that a short clock, an exception on the stall
+or broadcast and a missing, broken or sparse SPEF each fail it.
+``make flat-timing-tile`` times the tile alone, which passes at both corners
+in both modes on its final netlist. The flat run of both levels waits for
+the top's routed database.

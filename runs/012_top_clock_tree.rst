@@ -94,3 +94,19 @@ often over a tile, and legalization then carries them to the nearest
 channel. The pair sums, lane sums, window sums and the broadcast to tiles 6
 and 7 fail that way. That is the next work on the top, together with the
 hold misses above.
+
+Detailed route
+--------------
+
+Detailed routing of that database (8 threads) ran for 115 minutes and was
+stopped in its 19th iteration, before it wrote a database. The violations
+by iteration::
+
+    15650 3704 3297 818 496 357 317 294 182 146 132 109 84 64 51 49 49 76 49
+
+The first iteration took 21 minutes, and from the 15th on each took about
+two minutes without going below 49 (M4 shorts and spacing, M3 and M2
+spacing, a few cut spacing on V3 and V4, three on M6). The stage has no
+limit on iterations, so the next run caps them (``-droute_end_iter``) and
+clears what is left by an ECO on the routed database. No GDS, hand-off
+view or sign-off run of the top exists yet.

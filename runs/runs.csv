@@ -15,3 +15,4 @@ lane_tile,010,GDS and whole sign-off (SIGNOFF PASS),48.3,0,5.6,0,0,3959.6,28020
 rxdsp,012,placement (keep_resize_below_overflow 0),-108.7,-722.7,-7.9,not run,not run,4669.1,22822
 rxdsp,012,clock tree with branch balance,-1.4,-1.4,-161.1,not run,not run,not run,not run
 rxdsp,012,global route after repair (estimate),-393.7,-9709.1,-116.1,0,not run,not run,not run
+rxdsp,012,detailed route stopped in iteration 19,not run,not run,not run,0,49,not run,not run

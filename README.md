@@ -15,9 +15,10 @@ tiles.
 The design is **not signed off**. The lane tile is routed to GDS and its
 whole `signoff run` passes (run 010). The top is placed, its clock tree is
 built and balanced by branch, and its global route is clean, but it misses
-setup by 394 ps and hold by 116 ps on the routed estimates (run 012), so
-its sign-off run fails on timing. The top's detailed route, GDS and sign-off
-run are recorded in `runs/` as they finish.
+setup by 394 ps and hold by 116 ps on the routed estimates (run 012). Its
+detailed route came down to 49 violations and was stopped in the 19th
+iteration before it wrote a database, so the top has no GDS, hand-off
+views or sign-off run yet.
 
 The RTL is frozen at commit fbca7e2 (`runs/011_rtl_freeze.rst`). A later
 RTL change needs a reason from a report, a review or a failing test.
@@ -63,9 +64,10 @@ the SRAM's typical-only view, so they are estimates.
   tree below a gate is uneven by up to 140 ps, so port registers sit far
   from the mean arrival and scan paths between gates miss hold by up to
   219 ps. Hold repair is capped at 5% of the cells.
-- The top's detailed route, GDS, hand-off views and whole sign-off run, the
-  flat timing of both levels and the scan flush of the top follow from
-  that database.
+- The top's detailed route stalls at 49 violations (M4 shorts and spacing
+  among them) and has no iteration limit. The top's GDS, hand-off views and
+  whole sign-off run, the flat timing of both levels and the scan flush of
+  the top follow from that database.
 - The IR drop is fed at every M9 pin of the top, not at bump sites, because
   the configuration names none yet.
 - Each miss stands in `signoff/pending` with its figure.

@@ -26,3 +26,9 @@ ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M5"
+
+# outline at RTL freeze: 58% starting utilization of the frozen netlist after
+# scan swap, with its margin ring (6,805 um2 at freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 6950.0

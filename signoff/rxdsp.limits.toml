@@ -80,3 +80,10 @@ macro_mw = { fakeregfile_32x46 = 3.0 }
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 8.0
+
+# outline at RTL freeze: 52% starting utilization of the top's own frozen
+# netlist after scan swap and planned repeaters, the eight tiles, the SRAMs
+# with their halos and the margin ring (66,171 um2 at freeze without repeaters)
+[[goal]]
+figure = "die_area_um2"
+max = 68000.0

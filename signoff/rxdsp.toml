@@ -28,11 +28,14 @@ lef = "build/lane_tile/views/lane_tile.lef"
 gds = "build/lane_tile/final.gds"
 lib = { slow = "build/lane_tile/views/lane_tile_ss.lib", typical = "build/lane_tile/views/lane_tile_tt.lib", fast = "build/lane_tile/views/lane_tile_ff.lib" }
 
+# The RTL ties every tile's scan_in to zero, and the stitch hangs them on top
+# flops and on the tiles' own scan_out. They are held at zero like scan_en,
+# because a tile reads scan_in only in shift mode.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are stitched after global placement"
+reason = "scan flops and chains are stitched after global placement, through the tiles' own chains"
 
 # IR drop is measured from the chip's bump array (doc/integration.rst)
 [power]

@@ -142,7 +142,7 @@ lane_tile-abstract: lane_tile-place
 rxdsp-synth:
 	$(call stage,rxdsp,synth,flow/synth.tcl $(TOP_RTL),$(YOSYS) flow/synth.tcl)
 rxdsp-floorplan: rxdsp-synth lane_tile-abstract
-	$(call stage,rxdsp,floorplan,$(COMMON_TCL) flow/floorplan.tcl flow/scan.tcl flow/rxdsp.floorplan.tcl $(BUILD)/rxdsp/synth.v $(rxdsp_MACRO_LEFS) $(rxdsp_MACRO_LIBS_SS),$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,rxdsp,floorplan,$(COMMON_TCL) flow/floorplan.tcl flow/scan.tcl flow/rxdsp.floorplan.tcl flow/rxdsp.regions.tcl flow/rxdsp.repeaters.tcl $(BUILD)/rxdsp/synth.v $(rxdsp_MACRO_LEFS) $(rxdsp_MACRO_LIBS_SS),$(OPENROAD) flow/floorplan.tcl)
 rxdsp-pdn: rxdsp-floorplan
 	$(call stage,rxdsp,pdn,$(COMMON_TCL) flow/pdn.tcl flow/rxdsp.pdn.tcl $(BUILD)/rxdsp/floorplan.odb,$(OPENROAD) flow/pdn.tcl)
 rxdsp-gplace: rxdsp-pdn
@@ -169,11 +169,12 @@ STD_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/l
 GDS_TOOLS = $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 define back_end
-.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-image $(1)-views
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-image $(1)-views
 $(1)-cts: $(1)-place $($(1)_ROUTE_DEPS)
 	$$(call stage,$(1),cts,$(COMMON_TCL) flow/cts.tcl flow/repair.tcl $$($(1)_SDC) $(BUILD)/$(1)/place.odb $$($(1)_ROUTE_LIBS_SS),$$(call route_env,$(1)) $(OPENROAD) flow/cts.tcl)
-$(1)-route: $(1)-cts
+$(1)-grt: $(1)-cts
 	$$(call stage,$(1),grt,$(COMMON_TCL) flow/route_global.tcl flow/repair.tcl $$($(1)_SDC) $(BUILD)/$(1)/cts.odb,$$(call route_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route_global.tcl)
+$(1)-route: $(1)-grt
 	$$(call stage,$(1),drt,$(COMMON_TCL) flow/route_detail.tcl $(BUILD)/$(1)/grt.odb,$$(call route_env,$(1)) $(OPENROAD) flow/route_detail.tcl)
 	$$(call stage,$(1),cleanup,$(COMMON_TCL) flow/route_cleanup.tcl $(BUILD)/$(1)/drt.odb,$$(call route_env,$(1)) $(OPENROAD) flow/route_cleanup.tcl)
 $(1)-final: $(1)-route

@@ -25,6 +25,11 @@ tapcell -distance 25 \
 # Pins
 place_level_pins
 
+# Cells that the level places before global placement
+if {[llength [info procs place_level_cells]]} {
+  place_level_cells
+}
+
 # Utilization against the target
 set cell_area 0.0
 set macro_area 0.0

@@ -2,17 +2,21 @@
 
 # From west to east: west region, tiles 0 to 3, center region, tiles 4 to 7,
 # east region. The tiles span the core height, and the outline is 5:1.
+# Regions hold their logic at 52%. A pair channel holds its pair sum at 52%
+# and its repeater bank, a plain channel only repeaters. Widths are on the
+# 0.432 um grid of the tile's width, so that sites and M5 tracks line up.
 set target_utilization 52
 set margin 2.16
-set channel 3.456
-set west_width 18.144
-set center_width 23.328
-set east_width 17.28
+set west_width 19.008
+set center_width 34.56
+set east_width 15.984
+set pair_channel 3.24
+set plain_channel 2.592
 
 set tile_master [[ord::get_db] findMaster lane_tile]
 set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
-set core_width [expr {$west_width + 8 * $tile_width + 6 * $channel + $center_width + $east_width}]
+set core_width [expr {$west_width + 8 * $tile_width + 4 * $pair_channel + 2 * $plain_channel + $center_width + $east_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$tile_height + 2 * $margin}]
 set die [list 0 0 $die_width $die_height]
@@ -43,7 +47,7 @@ proc instances_of {master_name} {
 }
 
 proc place_level_macros {} {
-  global margin channel west_width center_width tile_width tile_height sram_halo macro_keepout_um2
+  global margin pair_channel plain_channel west_width center_width tile_width tile_height sram_halo macro_keepout_um2
   set block [ord::get_db_block]
 
   # Tiles in one row, R0, tile i for lane i
@@ -55,7 +59,8 @@ proc place_level_macros {} {
   set lane 0
   foreach tile $tiles {
     place_macro -macro_name [$tile getName] -location [list $x $margin] -orientation R0
-    set gap [expr {$lane == 3 ? $center_width : $channel}]
+    # Pair sums sit between tiles 0 and 1, 2 and 3, 4 and 5, 6 and 7
+    set gap [expr {$lane == 3 ? $center_width : ($lane % 2 == 0 ? $pair_channel : $plain_channel)}]
     set x [expr {$x + $tile_width + $gap}]
     incr lane
   }
@@ -134,4 +139,25 @@ proc place_level_pins {} {
   set_io_pin_constraint -region bottom:$center_west-$center_east \
     -pin_names [concat scan_en [bus scan_in] [bus scan_out]]
   place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks
+}
+
+# Regions and planned repeaters
+# A first placement, without timing, gives every cell a height. Each
+# region's cells then move into the region, and every long net gets its
+# repeaters in the channels that it crosses. Only the repeaters keep their
+# places, held FIRM. Global placement places the rest, and its cells that
+# land outside their region are pulled back in (flow/rxdsp.regions.tcl).
+proc place_level_cells {} {
+  uplevel #0 source $::env(FLOW_DIR)/rxdsp.regions.tcl
+  uplevel #0 source $::env(FLOW_DIR)/rxdsp.repeaters.tcl
+  global_placement -density 0.6 -pad_left 1 -pad_right 1
+  bound_registers
+  plan_repeaters
+
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]] && ![string match repeater_* [$inst getName]]} {
+      $inst setPlacementStatus UNPLACED
+    }
+  }
 }

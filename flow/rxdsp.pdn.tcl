@@ -2,6 +2,24 @@
 # mesh on M8 and M9 over everything. The mesh reaches the tiles' M5 straps and
 # the SRAMs' M5 straps through via stacks, so M6 and M7 stay free for signals
 # over the tiles.
+
+# M5 over the tiles
+# The tile's view keeps its M5 obstruction only in the strip of its north
+# pins. The global router takes about half of the M6 capacity above an
+# instance's topmost obstruction, which left the buses over the tiles with
+# four M6 tracks per routing cell instead of eight. A routing blockage of the
+# top covers the rest of each tile on M5 and costs M6 nothing. It is made
+# before pdngen so that the core's M5 straps stop at the tiles instead of
+# running over the tiles' own M5 wiring.
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+set north_strip [ord::microns_to_dbu 0.54]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lane_tile"} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $north_strip}]
+}
+
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -29,24 +47,3 @@ define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_32x4
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
-
-# M5 over the tiles
-# The tile's view keeps its M5 obstruction only in the strip of its north
-# pins. The global router takes about half of the M6 capacity above an
-# instance's topmost obstruction, which left the buses over the tiles with
-# four M6 tracks per routing cell instead of eight. A routing blockage of the
-# top covers the rest of each tile on M5 and costs M6 nothing.
-proc block_tiles_on_m5 {} {
-  set block [ord::get_db_block]
-  set m5 [[ord::get_db_tech] findLayer M5]
-  set strip [ord::microns_to_dbu 0.54]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "lane_tile"} continue
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $strip}]
-  }
-}
-
-proc after_grid {} {
-  block_tiles_on_m5
-}

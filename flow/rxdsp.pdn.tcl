@@ -1,7 +1,20 @@
-# rxdsp grid: rails on M1 and M2 and M5 straps where the top has cells, and a
-# mesh on M8 and M9 over everything. The mesh reaches the tiles' M5 straps and
-# the SRAMs' M5 straps through via stacks, so M6 and M7 stay free for signals
-# over the tiles.
+# rxdsp grid: rails and M5 straps where the top has cells, an M8/M9 mesh over everything
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [expr {([$core xMin] - [[$block getDieArea] xMin]) / 1000.0}]
+set core_y [expr {[$core yMin] / 1000.0}]
+
+set tiles {}
+set srams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    lane_tile { lappend tiles [$inst getBBox] }
+    fakeregfile_32x46 { lappend srams [$inst getBBox] }
+  }
+}
+set tile [lindex $tiles 0]
+set tile_middle [expr {([$tile yMin] + [$tile yMax]) / 2000.0}]
 
 # M5 over the tiles
 # The tile's view keeps its M5 obstruction only in the strip of its north
@@ -11,39 +24,197 @@
 # top covers the rest of each tile on M5 and costs M6 nothing. It is made
 # before pdngen so that the core's M5 straps stop at the tiles instead of
 # running over the tiles' own M5 wiring.
-set block [ord::get_db_block]
 set m5 [[ord::get_db_tech] findLayer M5]
 set north_strip [ord::microns_to_dbu 0.54]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "lane_tile"} continue
-  set box [$inst getBBox]
+foreach box $tiles {
   odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $north_strip}]
 }
 
-define_pdn_grid -name top -voltage_domains CORE -pins M9
+# Core grid
+define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with GROUND
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+# Straps every 2.7 um keep each rail run to a strap under 1.4 um. At 5.4 um
+# the rails under the clock buffers beside the macros dropped 5 to 6 mV.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+
+# M8 pairs (VSS below VDD) at the widest pitch of at least 6 um that puts
+# one pair across the tiles' mid-height and a strap on each core edge. The
+# top's ir check loads each tile at the middle of its M5 straps.
+set m8_width 2.0
+set m8_spacing 1.0
+set m8_span [expr {$tile_middle - ($m8_width + $m8_spacing) / 2 - $core_y - $m8_width / 2}]
+set m8_steps [expr {int(floor($m8_span / 6.0))}]
+set m8_pitch [expr {round($m8_span / $m8_steps * 1000) / 1000.0}]
+set m8_offset [expr {max($m8_width / 2, round(($m8_span - $m8_steps * $m8_pitch) * 1000) / 1000.0 + $m8_width / 2)}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+
+# M9 under the bump columns (signoff/bumps.py): a VSS strap on 7.56 um from
+# the die's west edge and VDD 3.2 um east of it. 7.2 um divides the 43.2 um
+# bump pitch, so every bump lands on straps of its own supply.
+set m9_pitch 7.2
+set m9_offset [expr {fmod(7.56 - $core_x + 10 * $m9_pitch, $m9_pitch)}]
+if {$m9_offset < 1.0} {
+  set m9_offset [expr {$m9_offset + $m9_pitch}]
+}
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch $m9_pitch -offset $m9_offset
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # The deck wants wider cut pitches above M5 than pdngen's default arrays give.
-# A full M5 to M8 stack under a 1.6 um strap covers 25 M6 tracks, and with a
-# stack on every M5 strap the M6 wires cannot pass the strap at all. Two rows
-# of cuts leave those tracks to the buses over the tiles.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
+# Stacks in the channels and regions keep four rows of cuts, which leaves
+# most M6 tracks to the buses that cross them.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Tiles: the mesh drops onto their M5 power pins. The top's M5 straps keep
-# 0.5 um from the tiles' west and east edges, where the via stacks down to
-# the rails left the router no room to reach the tiles' M4 pins (shorts to
-# VSS at the pins of tiles 1, 2 and 6 in the first detailed route).
+# Tiles
+# The top's M5 straps keep 0.5 um from the tiles' west and east edges, where
+# the via stacks down to the rails left the router no room to reach the
+# tiles' M4 pins (shorts to VSS at the pins of tiles 1, 2 and 6 in the first
+# detailed route).
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells lane_tile -halo {0.5 0 0.5 0}
 add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 
-# SRAMs: M5 straps across their M4 supply bars, tied up to the mesh
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {2.16 2.16 2.16 2.16}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
+# SRAMs
+# Wide M5 straps across their M4 supply bars. The grid's halo closes the gap
+# between neighbouring SRAMs, because pdngen cannot repair the sliver of core
+# grid that 2.16 um halos leave there (PDN-0179).
+set sram_gap 1e9
+set srams [lsort -integer -index 1 [lmap box $srams {list $box [$box yMin]}]]
+for {set i 1} {$i < [llength $srams]} {incr i} {
+  set below [lindex $srams [expr {$i - 1}] 0]
+  set above [lindex $srams $i 0]
+  set sram_gap [expr {min($sram_gap, [$above yMin] - [$below yMax])}]
+}
+set sram_halo 2.16
+if {$sram_gap < 8640} {
+  set sram_halo [expr {$sram_gap / 2000.0}]
+}
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo [list 2.16 $sram_halo 2.16 $sram_halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.312 -spacing 0.228 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
+
+# Stacks over the tiles
+# pdngen drops a two-row stack on every tile strap under every M8 strap. We
+# keep them under the M8 straps at mid-height and at the core's edges and
+# under straps evenly between, at most three apart, which holds the M6 tracks
+# that they block over a tile below run 013's count. The mid-height pair's
+# stacks are filled to 14 rows of cuts.
+proc after_grid {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lane_tile"} {
+      lappend tiles [$inst getBBox]
+    }
+  }
+  set middle [expr {([[lindex $tiles 0] yMin] + [[lindex $tiles 0] yMax]) / 2}]
+  set mid_rows 14
+  set removed 0
+  set filled 0
+  set made [dict create]
+
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+
+    # M8 straps, and the stack shapes over the tiles
+    set straps {}
+    set shapes {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          set layer [[$box getTechLayer] getName]
+          if {$layer eq "M8" && [$box getDX] > [$box getDY]} {
+            lappend straps [list [$box yMin] [$box yMax]]
+            continue
+          }
+          if {$layer ne "M6"} continue
+          set via ""
+        } else {
+          set via [$box getBlockVia]
+          if {$via eq "NULL" || ![regexp -nocase {^via(5_?6|6_7|7_8)} [$via getName]]} continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach tile $tiles {
+          if {$x > [$tile xMin] && $x < [$tile xMax] && $y > [$tile yMin] && $y < [$tile yMax]} {
+            lappend shapes [list $swire $box $via $x $y]
+            break
+          }
+        }
+      }
+    }
+
+    # Straps that pdngen gave stacks over the tiles, bottom to top
+    set fed {}
+    foreach strap [lsort -integer -index 0 $straps] {
+      lassign $strap low high
+      foreach shape $shapes {
+        set y [lindex $shape 4]
+        if {$y >= $low && $y <= $high} {
+          lappend fed $strap
+          break
+        }
+      }
+    }
+    set mid 0
+    for {set i 1} {$i < [llength $fed]} {incr i} {
+      lassign [lindex $fed $i] low high
+      lassign [lindex $fed $mid] best_low best_high
+      if {abs(($low + $high) / 2 - $middle) < abs(($best_low + $best_high) / 2 - $middle)} {
+        set mid $i
+      }
+    }
+    set keep [list $mid]
+    foreach {from to} [list 0 $mid $mid [expr {[llength $fed] - 1}]] {
+      set steps [expr {max(1, int(ceil(($to - $from) / 3.0)))}]
+      for {set j 0} {$j <= $steps} {incr j} {
+        lappend keep [expr {round($from + ($to - $from) * double($j) / $steps)}]
+      }
+    }
+
+    foreach shape $shapes {
+      lassign $shape swire box via x y
+      set row -1
+      for {set i 0} {$i < [llength $fed]} {incr i} {
+        lassign [lindex $fed $i] low high
+        if {$y >= $low && $y <= $high} {
+          set row $i
+        }
+      }
+      if {$row < 0} continue
+
+      if {$row ni $keep} {
+        odb::dbSBox_destroy $box
+        incr removed
+        continue
+      }
+      if {$row != $mid || $via eq ""} continue
+
+      # Fill the stack, centred on the M8 strap
+      lassign [lindex $fed $row] low high
+      set params [$via getViaParams]
+      $params setNumCutRows $mid_rows
+      if {[$params getTopLayer] eq [$tech findLayer M8]} {
+        set cuts_height [expr {$mid_rows * [$params getYCutSize] + ($mid_rows - 1) * [$params getYCutSpacing]}]
+        $params setYTopEnclosure [expr {($high - $low - $cuts_height) / 2}]
+      }
+      set full_name "[$via getName]_rows$mid_rows"
+      if {![dict exists $made $full_name]} {
+        set full [odb::dbVia_create $block $full_name]
+        $full setViaParams $params
+        dict set made $full_name $full
+      }
+      set shape_type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire [dict get $made $full_name] $x [expr {($low + $high) / 2}] $shape_type
+      incr filled
+    }
+  }
+  puts "pdn: $removed stack vias and pads removed over the tiles, $filled filled at mid-height"
+
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}

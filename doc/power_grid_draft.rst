@@ -274,6 +274,11 @@ The mesh misses its share only at the center column, and the rails miss
 theirs in the 3.456 um channels, where run 013 placed BUFx12f clock
 buffers next to the tiles' edges.
 
+The script was also run on a floorplan with 6.048 um channels, a die
+593.568 um wide. The grid builds without repair, every bump lands on straps
+of its supply, the tiles see the same 77 sites per supply, and the M6 and
+M7 tracks blocked over a tile stay at 97 and 68.
+
 Open items
 ~~~~~~~~~~
 

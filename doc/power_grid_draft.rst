@@ -167,7 +167,10 @@ supply shape (of 1,721 M6 and 965 M7 tracks over the core height).
 
 The channels and the SRAM column lose more M6 tracks than before, because
 every M8 strap has a stack there. More than 1,380 tracks stay free at both
-places.
+places. A global route (``flow/groute.tcl``) of run 012's placement, the one
+that run 013 routed, ends without overflow with this grid as with the old
+one. M6 usage is 38.3% in both, and M5 loses 4% of its capacity to the
+denser straps.
 
 Tiles
 ~~~~~

@@ -291,7 +291,9 @@ Open items
   per SRAM needs either that accounting settled or a bump column over the
   SRAM column. With such a column added to the analysis the top still
   reads about 1.6% at 9.05 mW, because the SRAMs' own connection then
-  dominates.
+  dominates. Wider SRAM straps (0.408 um) with 12-row stacks give 1.63% and
+  1.75% in the same analysis, at the cost of about 200 more M6 tracks across
+  the SRAM column, so we have not taken them.
 - The grid has not been routed. The 14-row stacks written by the script,
   the eight-row SRAM stacks, the 2.0 um M8/M9 straps and the M5 straps
   every 2.7 um have seen neither the router nor the DRC deck.

@@ -41,7 +41,8 @@ Currents
 The currents come from the sign-off power of run 013 with the workload
 test, 108.9 mW at TT, which is 155.6 mA on each rail. Note that the
 sign-off check counts each SRAM at 9.05 mW, the 6.05 mW of its Liberty view
-plus the specification's 3 mW, and the grid is sized for that figure.
+plus the specification's 3 mW, and the grid is sized for that figure. That
+view is typical only, so every drop figure below is an estimate.
 
 .. list-table::
    :header-rows: 1

@@ -128,7 +128,7 @@ lane_tile-gplace: lane_tile-pdn
 	$(call stage,lane_tile,gplace,$(COMMON_TCL) flow/gplace.tcl flow/lane_tile_func.sdc $(BUILD)/lane_tile/pdn.odb,$(OPENROAD) flow/gplace.tcl)
 	$(call stage,lane_tile,stitch,$(COMMON_TCL) flow/stitch.tcl flow/scan.tcl $(BUILD)/lane_tile/gplace.odb,$(OPENROAD) flow/stitch.tcl)
 lane_tile-place: lane_tile-gplace
-	$(call stage,lane_tile,place,$(COMMON_TCL) flow/place.tcl flow/lane_tile_func.sdc $(BUILD)/lane_tile/stitch.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,lane_tile,place,$(COMMON_TCL) flow/place.tcl flow/repair.tcl flow/lane_tile_func.sdc $(BUILD)/lane_tile/stitch.odb,$(OPENROAD) flow/place.tcl)
 	$(call stage,lane_tile,report,$(COMMON_TCL) flow/report.tcl flow/lane_tile_func.sdc $(BUILD)/lane_tile/place.odb,STAGE=place $(OPENROAD) flow/report.tcl)
 	$(call stage,lane_tile,image,flow/image.tcl $(BUILD)/lane_tile/place.odb,STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
 lane_tile-groute: lane_tile-place
@@ -149,7 +149,7 @@ rxdsp-gplace: rxdsp-pdn
 	$(call stage,rxdsp,gplace,$(COMMON_TCL) flow/gplace.tcl flow/rxdsp_func.sdc $(BUILD)/rxdsp/pdn.odb,$(OPENROAD) flow/gplace.tcl)
 	$(call stage,rxdsp,stitch,$(COMMON_TCL) flow/stitch.tcl flow/scan.tcl $(BUILD)/rxdsp/gplace.odb $(rxdsp_BLOCK_CHAINS),$(OPENROAD) flow/stitch.tcl)
 rxdsp-place: rxdsp-gplace
-	$(call stage,rxdsp,place,$(COMMON_TCL) flow/place.tcl flow/rxdsp_func.sdc $(BUILD)/rxdsp/stitch.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,rxdsp,place,$(COMMON_TCL) flow/place.tcl flow/repair.tcl flow/rxdsp_func.sdc $(BUILD)/rxdsp/stitch.odb,$(OPENROAD) flow/place.tcl)
 	$(call stage,rxdsp,report,$(COMMON_TCL) flow/report.tcl flow/rxdsp_func.sdc $(BUILD)/rxdsp/place.odb,STAGE=place $(OPENROAD) flow/report.tcl)
 	$(call stage,rxdsp,image,flow/image.tcl $(BUILD)/rxdsp/place.odb,STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl)
 

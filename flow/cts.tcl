@@ -196,7 +196,9 @@ report_clock_skew -digits 1
 repair_all_timing 10
 
 set_placement_padding -global -left 0 -right 0
+set released [release_oversized_repeaters]
 detailed_placement -max_displacement {100 40}
+hold_repeaters $released
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -1,5 +1,6 @@
 # Repair and legal placement
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/repair.tcl
 read_db $out/stitch.odb
 apply_dont_use
 read_sdc_strict $::env(SDC)
@@ -18,7 +19,9 @@ repair_timing -setup
 # Repair can leave a buffer over the middle of a tile at the top, 31 um from
 # the nearest row, so the search reaches 100 um.
 set_placement_padding -global -left 0 -right 0
+set released [release_oversized_repeaters]
 detailed_placement -max_displacement {100 40}
+hold_repeaters $released
 optimize_mirroring
 check_placement -verbose
 global_connect

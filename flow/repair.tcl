@@ -25,3 +25,28 @@ proc repair_all_timing {hold_margin {hold 1}} {
   }
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# Planned repeaters stand FIRM in slots as wide as a BUFx6f (flow/rxdsp.repeaters.tcl).
+# One that repair sized past its slot may move in the legalization that
+# follows, and is held again after it.
+proc release_oversized_repeaters {} {
+  set slot [[[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] getWidth]
+  set released {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [string match repeater_* [$inst getName]] &&
+        [[$inst getMaster] getWidth] > $slot} {
+      $inst setPlacementStatus PLACED
+      lappend released $inst
+    }
+  }
+  if {[llength $released]} {
+    puts "repair: [llength $released] planned repeaters sized past their slots"
+  }
+  return $released
+}
+
+proc hold_repeaters {released} {
+  foreach inst $released {
+    $inst setPlacementStatus FIRM
+  }
+}

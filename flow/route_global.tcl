@@ -33,7 +33,9 @@ global_route -start_incremental
 # minutes without finishing a pass, so there it is left to the clock tree
 # stage (GRT_HOLD)
 repair_all_timing 10 $::env(GRT_HOLD)
+set released [release_oversized_repeaters]
 detailed_placement -max_displacement {100 40}
+hold_repeaters $released
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
 global_connect
 

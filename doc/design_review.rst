@@ -165,3 +165,86 @@ the test or run that covers it. Bench runs are those of
      - The metric turns each symbol by (c - js), as the rotate unit does.
      - ``+test=drift`` compares recovered 16QAM points with the transmitted
        ones, which does not rest on the model.
+
+Review of the floorplan revision
+--------------------------------
+
+The first full pass missed setup by 609 ps and showed 172 ps of clock skew
+across the hierarchy, because each clock gate's registers were spread over
+the die and repair buffers had no rows near their wires. The revised
+floorplan (regions, planned repeaters in the channels, channel widths from
+their contents, and a clock spine) was reviewed in one more round, by a
+reviewer who had no part in it and worked from the requirements and the
+plan. Its first draft ran the buses in a corridor north of shortened tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - Repeaters in a 4.3 um corridor north of the tiles lie up to 50 um
+       from the M6 wires that they serve, since about 780 of the 850 wires
+       at the busiest cut must run over the tiles. A repeater per tile
+       width then needs two M7 stubs, about 1,740 M7 wires against 969
+       tracks over one tile.
+     - high
+     - No corridor. Each bus gets its repeaters in the channels that it
+       crosses, at the height of its own pins, and the tile stays as it
+       is.
+     - Run 017: repeater displacement after legalization (none moved) and
+       M6 and M7 overflow of the top's global route.
+   * - R18
+     - Lane relays above their own tiles make a 510 um step from the input
+       buffer to lane 7's relay, twice the broadcast step.
+     - high
+     - Already in the specification: lanes 0 to 3 relay at the west and 4
+       to 7 at the center, soft relays of tiles 0 to 3 at the center and 4
+       to 7 at the east, so no step exceeds about 290 um.
+     - Placed setup of the lane and soft paths at SS (run 017) and the
+       lane path count of ``make check-targets``.
+   * - R19
+     - The tile's 0.28% drop was measured from its whole M5 straps, while
+       the top feeds them only where its via stacks land. The drop along
+       the straps between stacks is in neither level's figure, so the sum
+       understates the real drop.
+     - high
+     - The tile's sources are the sites of the top's via stacks on its
+       straps (``signoff/tile_sources.tcl``), and the split stays 0.6% and
+       1.3%.
+     - The tile's ir check with those sources (0.54% VDD, 0.39% VSS) and
+       the IR sum of ``make check-targets``.
+   * - R20
+     - An outline derived without repeaters starts the regions near 65%
+       once about 7,000 buffers are added.
+     - medium
+     - The planned repeaters are in the top's starting netlist, and the
+       outline is derived from all top cells.
+     - The utilization check of ``make check-targets`` on the floorplan
+       database (52.0% with 4,608 repeaters).
+   * - R21
+     - A draft spoke of one remaining pad register. The loop has two
+       (positions 24 and 25), and building one gives a 10-step loop in
+       which every symbol meets the wrong window.
+     - medium
+     - The plan names both pads, and a broadcast relay, if one is needed,
+       replaces one of them.
+     - The phase loop count of ``make check-targets`` on the netlists and
+       ``+test=drift``.
+   * - R22
+     - The IR split was given twice, once as 0.5% and 1.45%.
+     - low
+     - One split, 0.6% in the tile and 1.3% at the top, as the limits
+       give it.
+     - The limits files.
+   * - R23
+     - In the corridor draft the wrap-around field pins and the fields
+       between tiles 3 and 4 did not face the corridor.
+     - low
+     - None needed for the revised plan: the tile's pins do not move and
+       the wrap relays stay at the center.
+     - None.

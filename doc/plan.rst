@@ -533,3 +533,76 @@ its metrics, broadcast input and ``run_next`` on its north edge. Tiles route
 on M1 to M5 with their power pins as M5 straps. The top routes on M1 to M7,
 and runs the metrics, the broadcast and the lane buses east and west over
 the tiles on M6, with drops on M7. Its power mesh is on M8 and M9.
+
+Regions and channels
+~~~~~~~~~~~~~~~~~~~~
+
+The top's own logic sits in three regions and four pair channels, and the
+repeaters of its long buses in all six channels between neighbouring
+tiles. A region's cells are those of its modules, found by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west
+     - ingress, lane relays of lanes 0 to 3, AXI port registers, west reset
+       and stall replica
+   * - center
+     - SRAMs and window, lane and half sums, pick, unwrap, trig, taps,
+       broadcast, register file, flow controller, lane relays of lanes 4
+       to 7, soft relays of tiles 0 to 3, wrap relays
+   * - east
+     - egress, soft relays of tiles 4 to 7, east reset and stall replica
+   * - pair k (channel between tiles 2k and 2k+1)
+     - pair sum k and its stall replica
+
+Synthesis keeps the names of registers but not of the gates between them,
+so each gate joins the region of the first register whose input cone holds
+it, and each clock gate joins the region of the registers that it clocks.
+Global placement runs without bounds. Every cell whose center then lies
+outside its region is moved to the nearest free site inside it, and
+legalization settles the overlaps.
+
+Every net that reaches past a channel gets one repeater (BUFx4) in each
+channel that it crosses, placed before global placement at the height of
+its tile pins (or of its own pins after a first placement, where it has no
+tile pins) and held FIRM. A repeater's slot is as wide as a BUFx6f, so
+timing repair can size it up in place. Each repeated net then runs on M6
+from channel to channel at the height of its pins.
+
+The spacing is one tile pitch (about 65 um). For a BUFx4 at SS (1.29 ps/fF
+of drive, 0.53 fF of input) on M6 (11.9 ohm and 0.176 fF per um), a stage
+of length L takes about 24.7 + 0.233 L + 0.00104 L\ :sup:`2` ps, which is
+0.55 to 0.58 ps/um between 100 and 200 um and 0.68 ps/um at 65 um. The
+timing repair, however, estimates every signal wire at 32 ohm/um, for which
+the best spacing is about 94 um. At one repeater per channel no stage
+exceeds either length, so repair has no reason to add repeaters over the
+tiles, where they have no rows. The cost is about 30 ps over the longest
+step of 290 um. The output slew of a 65 um stage is about 45 ps.
+
+The channel widths come from their contents. The busiest channel (between
+tiles 2 and 3) takes about 1,000 repeaters, which at one BUFx6f slot each
+fill 146 um2, and its pair sum with stall replica takes 94 um2 at 52%. In
+via-stack access, at most 15.6 buses per um of height can cross a channel
+on M6 (one per track), and each needs one slot, so four slots per row are
+enough for any band of buses. That is 2.2 um of slots plus the end caps,
+so the plain channels are 2.592 um and the pair channels 3.24 um wide, far
+inside the 12 um limit. The regions hold their logic at 52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 586.224 x 114.48 um (5.12:1), 67,111 um2
+   * - west, center and east regions
+     - 19.008, 34.56 and 15.984 um
+   * - pair channels, plain channels
+     - 3.24 um (four), 2.592 um (two)
+   * - top cells at the floorplan, with taps and repeaters
+     - 4,567 um2 over 8,782 um2 of free core (52.0%)
+   * - planned repeaters
+     - 4,608 (726, 891, 1,006, 736, 664 and 585 from west to east)

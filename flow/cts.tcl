@@ -28,10 +28,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tree
+# Tree, below the level's own spine where it has one
+set tree_args {}
+set spine $::env(FLOW_DIR)/$level.clock.tcl
+if {[file exists $spine]} {
+  source $::env(FLOW_DIR)/$level.regions.tcl
+  source $spine
+  set tree_args [list -clk_nets [build_clock_spine]]
+}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable
+  -sink_clustering_enable {*}$tree_args
 set_propagated_clock [all_clocks]
 
 # The net that a leaf net is buffered from
@@ -96,7 +103,9 @@ estimate_parasitics -placement
 # rising edges, gets a tree of its own. Each branch's mean
 # register arrival at SS is brought within 20 ps of the latest one with
 # buffers at the branch's root: a gate's clock pin, the input of the buffer
-# that drives a clock's register tree (CTS names its net CLOCK_regs), or a
+# that drives a clock's register tree (CTS names its net CLOCK_regs, the
+# top's spine names its region taps clock_tap_REGION_net, and repair may
+# clone one), or a
 # tile's clock pin, where the tile's own tree counts on top of the arrival.
 proc branch_root {net} {
   for {set depth 0} {$depth < 60} {incr depth} {
@@ -107,12 +116,12 @@ proc branch_root {net} {
       }
     }
     if {$driver eq ""} {
-      error "cts: clock net [$net getName] has no gate or register tree above it"
+      return ""
     }
     if {![string match BUF* [[$driver getMaster] getName]]} {
       return [$driver findITerm CLK]
     }
-    if {[regexp {^[a-z]+_regs$} [$net getName]]} {
+    if {[regexp {^[a-z]+_regs$|clock_tap_[a-z0-9]+_net$} [$net getName]]} {
       return [$driver findITerm A]
     }
     set net [[$driver findITerm A] getNet]
@@ -139,6 +148,11 @@ proc branch_means {} {
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
       set root [branch_root [[sta::sta_to_db_pin $pin] getNet]]
+      if {$root eq ""} {
+        # A sink straight under the clock port has no branch to delay
+        dict incr ::unrooted [sta::get_full_name $pin]
+        continue
+      }
       dict lappend arrivals $root [sta::time_sta_ui [dict get $corners ss]]
     }
   }
@@ -161,7 +175,8 @@ proc branch_means {} {
 
 # The tile's single tree is within 30 ps of itself and needs none of this
 set delays 0
-set rounds [expr {[llength [::clock_arrival::macros]] ? 8 : 0}]
+set unrooted [dict create]
+set rounds [expr {[llength [::clock_arrival::macros]] ? 12 : 0}]
 if {$rounds} {
   set target [tcl::mathfunc::max {*}[dict values [branch_means]]]
 }
@@ -173,9 +188,11 @@ for {set round 0} {$round < $rounds} {incr round} {
     set inst [$root getInst]
     set box [$root getBBox]
     puts [format "cts: %s/%s %.1f ps early" [$inst getName] [[$root getMTerm] getName] [expr {$target - $mean}]]
-    # A BUFx4 adds about 24 ps here. Its net takes a name of its own, since
-    # an instance and a net of one name lost their pins in the SPEF reader.
-    set count [expr {max(1, int(($target - $mean) / 30))}]
+    # A BUFx4 adds 24 to 45 ps here, depending on the load behind it, so
+    # each round closes about half of the gap and the balance comes up on
+    # the target from below. Its net takes a name of its own, since an
+    # instance and a net of one name lost their pins in the SPEF reader.
+    set count [expr {max(1, int(($target - $mean) / 60))}]
     for {set buffer 0} {$buffer < $count} {incr buffer} {
       insert_buffer -net [[$root getNet] getName] -load_pins [list [$inst getName]/[[$root getMTerm] getName]] \
         -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clock_delay_$delays -net_name clock_delay_net_$delays \
@@ -189,6 +206,9 @@ for {set round 0} {$round < $rounds} {incr round} {
   if {!$early} {
     break
   }
+}
+if {[dict size $unrooted]} {
+  puts "cts: [dict size $unrooted] clock pins under no branch root, left out of the balance: [lrange [dict keys $unrooted] 0 9]"
 }
 report_clock_skew -digits 1
 

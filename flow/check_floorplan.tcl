@@ -126,12 +126,13 @@ item utilization $utilization_limit {
 
 # Outline
 #
-# The height is the tile's and the width follows from the region sizes, so
-# the ratio is held to 2% either way (about 11 um of width at the top).
+# The height is the tile's and the width follows from the region and channel
+# sizes with the planned repeaters, so the ratio is held to 5.0 within 0.25,
+# as in the targets script (about 29 um of width at the top).
 if {$level eq "rxdsp"} {
-  item outline "5.00+-2%" {
+  item outline "5.00+-0.25" {
     set aspect [expr {double([$die dx]) / [$die dy]}]
-    list [expr {abs($aspect / 5.0 - 1.0) <= 0.02}] [format "%.3f" $aspect] \
+    list [expr {abs($aspect - 5.0) <= 0.25}] [format "%.3f" $aspect] \
       [list [format "die %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]]
   }
 }

@@ -87,6 +87,8 @@ foreach item $sram_clocks {
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
 }
 
+# The SRAM pins changed nets, which leaves the estimates stale (EST-0104)
+estimate_parasitics -placement
 repair_clock_nets
 detailed_placement -max_displacement {100 40}
 

@@ -43,15 +43,32 @@ echo "seed $SEED" >> "$result"
 python3 "$repo/tests/scan/cells.py" "$PLATFORM_DIR/verilog/stdcell" "$repo/tests/scan/cells.v" \
   "$work/cells.v" "$top_netlist" "$tile_netlist" > "$work/cells.log" 2>&1 || fail "$(cat "$work/cells.log")"
 
+# Tracing
+# Tracing the bench's forked tasks stops Verilator 5.046 with an internal
+# error in V3Localize, so the bench is left out, and -fno-dfg is not used,
+# since it brings the same error back. The line that places the design stays
+# in, because the inlined top takes that line's setting and would vanish from
+# the SAIF with it. The package is left out as well, since OpenSTA reads a
+# SAIF with one top instance only.
+line=$(grep -n '^ *rxdsp dut (' "$repo/tb/rxdsp_tb.sv" | cut -d: -f1)
+[ -n "$line" ] || fail "no 'rxdsp dut (' line in tb/rxdsp_tb.sv"
+cat > "$work/trace.vlt" <<VLT
+\`verilator_config
+tracing_off -file "*rxdsp_tb.sv" -lines 1-$((line - 1))
+tracing_off -file "*rxdsp_tb.sv" -lines $((line + 1))-1000000
+tracing_off -file "*rxdsp_pkg.sv"
+VLT
+
 # Compile
 # The flops start from random values, because the tiles have no reset and
-# must reach the model's output from any start state.
+# must reach the model's output from any start state. Netlist names begin
+# with an underscore, which the tracer skips unless told.
 start=$(date +%s)
-timeout "$TIMEOUT" verilator --binary --timing -j "$THREADS" -fno-dfg --timescale 1ns/1ps \
-  --trace-saif --x-assign unique --x-initial unique \
+timeout "$TIMEOUT" verilator --binary --timing -j "$THREADS" --timescale 1ns/1ps \
+  --trace-saif --trace-underscore --x-assign unique --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style --top-module rxdsp_tb \
   -Mdir "$work/obj" -o rxdsp_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-  "$repo/rtl/rxdsp_pkg.sv" "$repo/tb/rxdsp_tb.sv" "$here/trace.vlt" "$here/activity_probe.sv" \
+  "$repo/rtl/rxdsp_pkg.sv" "$repo/tb/rxdsp_tb.sv" "$work/trace.vlt" "$here/activity_probe.sv" \
   "$repo/tests/scan/cells.v" "$work/cells.v" $sources > "$work/compile.log" 2>&1 ||
   fail "compile failed, see $work/compile.log"
 compiled=$(date +%s)

@@ -85,7 +85,11 @@ if {![dict exists $counts saif] || ![dict exists $counts unannotated]} {
   dict for {origin count} $counts {
     figure pins_$origin $count
   }
-  figure annotated_pct [format %.1f [expr {100.0 * [dict get $counts saif] / $total}]]
+  set share [expr {100.0 * [dict get $counts saif] / $total}]
+  figure annotated_pct [format %.1f $share]
+  if {$share < $::env(MIN_ANNOTATED_PCT)} {
+    fail "the SAIF annotates [format %.1f $share]% of the pins, fewer than $::env(MIN_ANNOTATED_PCT)%"
+  }
 }
 
 # Power

@@ -3,8 +3,8 @@ module activity_probe;
 
   string path;
 
-  // The scope given to $dumpvars is ignored in this simulator, so the bench
-  // is recorded too. The power script reads only the design's scope.
+  // The simulator ignores the scope given to $dumpvars, so run.sh keeps the
+  // bench out of the trace by its own rules
   initial begin
     if (!$value$plusargs("saif=%s", path)) path = "activity.saif";
     $dumpfile(path);

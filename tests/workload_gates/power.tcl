@@ -52,6 +52,15 @@ foreach netlist $netlists {
   read_verilog $netlist
 }
 link_design rxdsp
+
+# A cell without a Liberty view would add no power
+foreach instance [get_cells -hierarchical *] {
+  if {[$instance is_leaf] && [$instance liberty_cell] eq "NULL"
+      && ![regexp {^(TAPCELL|FILLER|DECAP)} [get_name [$instance cell]]]} {
+    fail "no Liberty view for [get_full_name $instance] ([get_name [$instance cell]])"
+  }
+}
+
 if {![read_spef $top_spef]} {
   fail "SPEF not read: $top_spef"
 }
@@ -78,9 +87,12 @@ foreach line [split $annotation \n] {
     dict set counts $origin $count
   }
 }
-if {![dict exists $counts saif] || ![dict exists $counts unannotated]} {
+if {![dict exists $counts unannotated]} {
   fail "report_activity_annotation not parsed"
 } else {
+  if {![dict exists $counts saif]} {
+    dict set counts saif 0
+  }
   set total [tcl::mathop::+ {*}[dict values $counts]]
   dict for {origin count} $counts {
     figure pins_$origin $count

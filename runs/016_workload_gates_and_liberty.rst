@@ -66,7 +66,7 @@ tile's read once per instance with ``-path``), ``flow/rxdsp_func.sdc`` and
 the SAIF with ``read_saif -scope rxdsp_tb/dut``. The run fails when fewer
 than 95% of the pins are annotated, the share that the sign-off power check
 asks for. All 968,534 pins were annotated, clock pins included. The window
-is the whole run (3.73 us), resets and the start-up traffic included, as in
+is the whole run (3.77 us), resets and the start-up traffic included, as in
 sign-off. Given a scope that names nothing, the run fails with ``the SAIF
 annotates 0.0% of the pins``. OpenSTA's default activity would have given
 533.6 mW there.
@@ -75,8 +75,8 @@ The sign-off ``power`` check (``signoff help layout``, ``signoff help
 function``) takes its activity from the bench's run named ``workload``,
 simulated in Verilator on the top's final netlist. In run 013 the tiles of
 that simulation were RTL, and each tile instance counted the power of the
-tile's own sign-off run (6.60 mW, run 010). Its corner is TT, its
-parasitics its own extraction. The limits add 3 mW to each SRAM
+tile's own sign-off run (6.60 mW, run 010). It runs at TT on its own
+extraction. The limits add 3 mW to each SRAM
 (``macro_mw`` in ``signoff/rxdsp.limits.toml``), on top of the 6.05 mW that
 the SRAM's typical-only Liberty gives.
 
@@ -126,8 +126,9 @@ can hide a hold miss at the chip top. Each flat session took 70 s.
     ss fail rst_n hold found on one side only
     ss fail liberty missing input build/liberty_check_bad/missing_ss.lib
 
-The check fails on the run-013 views. Largest difference for each group
-(view minus flat, in ps):
+The check fails on the run-013 views. The largest difference of each group
+is given below (view minus flat, in ps), and every figure beyond 8 ps
+fails.
 
 .. list-table::
    :header-rows: 1

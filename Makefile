@@ -287,7 +287,7 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "signoff: failed:$$failed"; else echo "signoff: passed"; fi; \
 	exit $$status
 
--include flow/scan_flush.mk flow/flat_timing.mk flow/check_targets.mk
+-include flow/scan_flush.mk flow/flat_timing.mk flow/check_targets.mk flow/netlist_checks.mk
 
 clean:
 	rm -rf $(BUILD)/lane_tile $(BUILD)/rxdsp $(HANDOFF)

@@ -1,14 +1,17 @@
 # Planned repeaters of the top's long buses
 
-# A net that reaches past a channel between two tiles gets one repeater in
-# every channel that it crosses, at the height of its wires. The spacing is
-# then one tile pitch (about 65 um), which the plan derives from the M6 wire
-# delay and slew at SS. Each repeater sits in a slot as wide as the largest
-# buffer that repair may size it to, so sizing keeps it legal, and it is held
-# FIRM so that placement and legalization leave it where it is.
+# A net that reaches more than max_span past its driver gets repeaters in
+# the channels between the tiles that it crosses, at the height of its
+# wires, at most max_span apart. The plan derives the span from the M6 wire
+# delay and slew at SS, and repair estimates no longer stage as 151 um or
+# more. Plain channels are taken before pair channels, which hold their pair
+# sums. Each repeater sits in a slot as wide as the largest buffer that
+# repair may size it to, so sizing keeps it legal, and it is held FIRM so
+# that placement and legalization leave it where it is.
 set repeater_master BUFx4_ASAP7_75t_L
 set slot_master BUFx6f_ASAP7_75t_L
 set repeater_max_fanout 64
+set repeater_max_span 150.0
 
 # Channels between neighbouring tiles, west to east, as {xMin xMax}. The
 # center region between tiles 3 and 4 is wider than any channel.
@@ -27,7 +30,8 @@ proc tile_channels {} {
     set low [lindex $tiles $i 1]
     set high [lindex $tiles [expr {$i + 1}] 0]
     if {$high > $low && $high - $low <= [ord::microns_to_dbu $::channel_max_width]} {
-      lappend channels [list $low $high]
+      # Pair sums lie between tiles 0 and 1, 2 and 3, 4 and 5, 6 and 7
+      lappend channels [list $low $high [expr {$i % 2 == 0 ? "pair" : "plain"}]]
     }
   }
   return $channels
@@ -181,6 +185,43 @@ proc repeater_requests {channels} {
         set crossed [lreverse $crossed]
       }
 
+      # Stops no more than the span apart, a plain channel where one is in
+      # reach, else the farthest channel in reach, else the next one
+      set span [ord::microns_to_dbu $::repeater_max_span]
+      set position $driver_x
+      set stops {}
+      while {abs($far_x - $position) > $span} {
+        set plain ""
+        set farthest ""
+        set next ""
+        foreach channel $crossed {
+          set middle [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+          set distance [expr {$side eq "east" ? $middle - $position : $position - $middle}]
+          if {$distance <= 0} {
+            continue
+          }
+          if {$next eq ""} {
+            set next $channel
+          }
+          if {$distance <= $span} {
+            set farthest $channel
+            if {[lindex $channel 2] eq "plain"} {
+              set plain $channel
+            }
+          }
+        }
+        set stop [expr {$plain ne "" ? $plain : ($farthest ne "" ? $farthest : $next)}]
+        if {$stop eq ""} {
+          break
+        }
+        lappend stops $stop
+        set position [expr {([lindex $stop 0] + [lindex $stop 1]) / 2}]
+      }
+      set crossed $stops
+      if {![llength $crossed]} {
+        continue
+      }
+
       # Height of the net's wires: its tile pins where it has them, else
       # the mean of its pins
       set tile_ys {}
@@ -257,7 +298,7 @@ proc plan_repeaters {} {
       }
     }
     if {$best eq ""} {
-      error "repeaters: channel [lmap v $channel {ord::dbu_to_microns $v}] is full"
+      error "repeaters: channel [lmap v [lrange $channel 0 1] {ord::dbu_to_microns $v}] is full"
     }
     lassign [dict get $rows $best] orient row_slots
     set x [lindex $row_slots 0]

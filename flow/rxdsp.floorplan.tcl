@@ -2,15 +2,16 @@
 
 # From west to east: west region, tiles 0 to 3, center region, tiles 4 to 7,
 # east region. The tiles span the core height, and the outline is 5:1.
-# Regions hold their logic at 52%. A pair channel holds its pair sum at 52%
-# and its repeater bank, a plain channel only repeaters. Widths are on the
-# 0.432 um grid of the tile's width, so that sites and M5 tracks line up.
+# The regions, channels and planned repeaters together start at 52%. A pair
+# channel holds its pair sum and a few repeaters, a plain channel most of
+# the repeaters. Widths are on the 0.432 um grid of the tile's width, so
+# that sites and M5 tracks line up.
 set target_utilization 52
 set margin 2.16
-set west_width 19.008
-set center_width 34.56
-set east_width 15.984
-set pair_channel 3.24
+set west_width 18.576
+set center_width 33.264
+set east_width 15.552
+set pair_channel 2.592
 set plain_channel 2.592
 
 set tile_master [[ord::get_db] findMaster lane_tile]

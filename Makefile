@@ -271,7 +271,7 @@ handoff: rxdsp-gds rxdsp-views lane_tile-final
 
 # Every level to GDS, the sign-off command on each, and the project's own
 # checks. Every step runs, and any failure fails the target.
-OWN_CHECKS = scan-flush flat-timing check-targets reset-sim
+OWN_CHECKS = scan-flush flat-timing check-targets reset-sim liberty-check
 .PHONY: signoff
 signoff:
 	@status=0; failed=; \

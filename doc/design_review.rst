@@ -225,7 +225,7 @@ plan. Its first draft ran the buses in a corridor north of shortened tiles.
      - The planned repeaters are in the top's starting netlist, and the
        outline is derived from all top cells.
      - The utilization check of ``make check-targets`` on the floorplan
-       database (52.0% with 4,608 repeaters).
+       database (51.8% with 1,800 repeaters).
    * - R21
      - A draft spoke of one remaining pad register. The loop has two
        (positions 24 and 25), and building one gives a 10-step loop in

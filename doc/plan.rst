@@ -565,31 +565,41 @@ Global placement runs without bounds. Every cell whose center then lies
 outside its region is moved to the nearest free site inside it, and
 legalization settles the overlaps.
 
-Every net that reaches past a channel gets one repeater (BUFx4) in each
-channel that it crosses, placed before global placement at the height of
-its tile pins (or of its own pins after a first placement, where it has no
-tile pins) and held FIRM. A repeater's slot is as wide as a BUFx6f, so
+Every net that reaches more than 150 um from its driver gets repeaters
+(BUFx4) in the channels that it crosses, no more than 150 um apart, placed
+before global placement at the height of its tile pins (or of its own pins
+after a first placement, where it has no tile pins) and held FIRM. Plain
+channels are taken before pair channels, so the pair channels keep their
+room for the pair sums. A repeater's slot is as wide as a BUFx6f, so
 timing repair can size it up in place. Each repeated net then runs on M6
 from channel to channel at the height of its pins.
 
-The spacing is one tile pitch (about 65 um). For a BUFx4 at SS (1.29 ps/fF
-of drive, 0.53 fF of input) on M6 (11.9 ohm and 0.176 fF per um), a stage
-of length L takes about 24.7 + 0.233 L + 0.00104 L\ :sup:`2` ps, which is
-0.55 to 0.58 ps/um between 100 and 200 um and 0.68 ps/um at 65 um. The
-timing repair, however, estimates every signal wire at 32 ohm/um, for which
-the best spacing is about 94 um. At one repeater per channel no stage
-exceeds either length, so repair has no reason to add repeaters over the
-tiles, where they have no rows. The cost is about 30 ps over the longest
-step of 290 um. The output slew of a 65 um stage is about 45 ps.
+The span comes from the wire. For a BUFx4 at SS (1.29 ps/fF of drive, 0.53
+fF of input) on M6 (11.9 ohm and 0.176 fF per um), a stage of length L
+takes about 24.7 + 0.233 L + 0.00104 L\ :sup:`2` ps. Per um this is
+flattest at L = 154 um, and it stays within 0.55 to 0.58 ps/um from 100 to
+200 um. The output slew at 150 um is about 100 ps by the same estimate, well inside the slew
+limit. Timing repair, however, estimates every signal wire at 32 ohm/um and
+buffers any wire over 151 um, so the span is held to 150 um. From the
+center, the plain channels between tiles 1 and 2 and between tiles 5 and 6
+are 145 um away, and from there every tile pin and the outer regions are
+within 150 um. Most buses therefore get one repeater on each side of the
+center, in a plain channel.
 
-The channel widths come from their contents. The busiest channel (between
-tiles 2 and 3) takes about 1,000 repeaters, which at one BUFx6f slot each
-fill 146 um2, and its pair sum with stall replica takes 94 um2 at 52%. In
-via-stack access, at most 15.6 buses per um of height can cross a channel
-on M6 (one per track), and each needs one slot, so four slots per row are
-enough for any band of buses. That is 2.2 um of slots plus the end caps,
-so the plain channels are 2.592 um and the pair channels 3.24 um wide, far
-inside the 12 um limit. The regions hold their logic at 52%.
+A first plan put one repeater in every channel that a bus crosses (65 um
+apart, 4,608 repeaters). The channel between tiles 2 and 3 then held about
+1,000 repeaters beside its pair sum at 64% density, and its pair sum missed
+setup by 298 ps at global route, on detours around the congestion there
+(run 017).
+
+The channel widths come from their contents. A plain channel holds up to
+825 repeaters, one BUFx6f slot each (120 um2). At most 15.6 buses per um of
+height can cross a channel on M6 (one per track), and each needs one slot,
+so four slots per row are enough for any band of buses. That is 2.2 um of
+slots plus the end caps, 2.592 um. A pair channel holds its pair sum and
+stall replica (94 um2, 36% of the channel's rows) and up to 311 repeaters,
+also in 2.592 um. Every channel is far inside the 12 um limit. The regions
+then take the rest of the outline that gives 52% over all top cells.
 
 .. list-table::
    :header-rows: 1
@@ -597,15 +607,15 @@ inside the 12 um limit. The regions hold their logic at 52%.
    * - Item
      - Value
    * - outline
-     - 586.224 x 114.48 um (5.12:1), 67,111 um2
+     - 581.472 x 114.48 um (5.08:1), 66,567 um2
    * - west, center and east regions
-     - 19.008, 34.56 and 15.984 um
-   * - pair channels, plain channels
-     - 3.24 um (four), 2.592 um (two)
+     - 18.576, 33.264 and 15.552 um
+   * - channels
+     - 2.592 um, six of them
    * - top cells at the floorplan, with taps and repeaters
-     - 4,567 um2 over 8,782 um2 of free core (52.0%)
+     - 4,280 um2 over 8,259 um2 of free core (51.8%)
    * - planned repeaters
-     - 4,608 (726, 891, 1,006, 736, 664 and 585 from west to east)
+     - 1,800 (0, 825, 98, 311, 566 and 0 from west to east)
 
 Power grid
 ----------

@@ -344,34 +344,116 @@ proc legal_site {map_name inst x y low high} {
 }
 
 # After global placement, every cell whose center lies outside its region's
-# span moves to the nearest free site inside it. Sites under cells that stay
-# are not known yet, so the detailed placer settles the overlaps.
+# span is pulled in. Those cells first settle where their neighbours pull
+# them, with x held inside the span: a few rounds put each at the mean of
+# the pins it connects to. Kept at the height where the placer left them
+# outside, the adders of a pair channel strung along the whole channel and
+# missed setup by 508 ps at global route. Each is then put on the nearest
+# free site. Sites under cells that stay are not known yet, so the detailed
+# placer settles the overlaps.
+set relax_rounds 10
+set relax_max_fanout 32
+
+proc pin_xy {iterm positions} {
+  set inst [$iterm getInst]
+  if {[dict exists $positions $inst]} {
+    return [dict get $positions $inst]
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] - x y
+    return [list $x $y]
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc pull_into_regions {} {
+  set block [ord::get_db_block]
   set spans [region_spans]
-  set sites [site_map]
   set clearance [ord::microns_to_dbu 0.216]
-  set moved [dict create]
-  set distance [dict create]
   set total [dict create]
+  set pulled [dict create]
   dict for {inst region} [assign_regions] {
     dict incr total $region
     lassign [dict get $spans $region] low high
     set box [$inst getBBox]
     set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {$middle >= $low && $middle <= $high} {
-      continue
+    if {$middle < $low || $middle > $high} {
+      dict set pulled $inst $region
     }
+  }
+
+  # Neighbour pins of each pulled cell, over nets of modest fanout
+  set neighbours [dict create]
+  dict for {inst region} $pulled {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::relax_max_fanout} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend pins $other
+        }
+      }
+    }
+    dict set neighbours $inst $pins
+  }
+
+  # Rounds of moving each cell to the mean of its neighbours
+  set positions [dict create]
+  dict for {inst region} $pulled {
+    lassign [dict get $spans $region] low high
+    set box [$inst getBBox]
+    set x [expr {max($low + $clearance, min($high - $clearance, ([$box xMin] + [$box xMax]) / 2))}]
+    dict set positions $inst [list $x [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  for {set round 0} {$round < $::relax_rounds} {incr round} {
+    set next [dict create]
+    dict for {inst region} $pulled {
+      set pins [dict get $neighbours $inst]
+      if {![llength $pins]} {
+        dict set next $inst [dict get $positions $inst]
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach pin $pins {
+        lassign [pin_xy $pin $positions] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      lassign [dict get $spans $region] low high
+      set x [expr {max($low + $clearance, min($high - $clearance, $sum_x / [llength $pins]))}]
+      dict set next $inst [list $x [expr {$sum_y / [llength $pins]}]]
+    }
+    set positions $next
+  }
+
+  # Legal sites, nearest first
+  set sites [site_map]
+  set moved [dict create]
+  set distance [dict create]
+  dict for {inst region} $pulled {
+    lassign [dict get $spans $region] low high
+    lassign [dict get $positions $inst] x y
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set height [$box getDY]
     set low [expr {$low + $clearance}]
     set high [expr {$high - $clearance}]
-    set x [expr {max($low, min($high - [$box getDX], [$box xMin]))}]
-    set step [legal_site sites $inst $x [$box yMin] $low $high]
+    set start_x [$box xMin]
+    set start_y [$box yMin]
+    legal_site sites $inst [expr {$x - $width / 2}] [expr {$y - $height / 2}] $low $high
+    set box [$inst getBBox]
     dict incr moved $region
     dict set distance $region [expr {([dict exists $distance $region] ? [dict get $distance $region] : 0.0) + \
-      abs([ord::dbu_to_microns [expr {$x - [$box xMin]}]]) + $step}]
+      [ord::dbu_to_microns [expr {abs([$box xMin] - $start_x) + abs([$box yMin] - $start_y)}]]}]
   }
   dict for {region count} $total {
-    set pulled [expr {[dict exists $moved $region] ? [dict get $moved $region] : 0}]
-    puts [format "regions: %-6s %5d cells, %5d pulled in, %.1f um on average" $region $count $pulled \
-      [expr {$pulled ? [dict get $distance $region] / $pulled : 0.0}]]
+    set number [expr {[dict exists $moved $region] ? [dict get $moved $region] : 0}]
+    puts [format "regions: %-6s %5d cells, %5d pulled in, %.1f um on average" $region $count $number \
+      [expr {$number ? [dict get $distance $region] / $number : 0.0}]]
   }
 }

@@ -1,0 +1,137 @@
+Top floorplan revision: regions, planned repeaters and a clock spine
+===================================================================
+
+Run 014 showed that each of the top's clock gates clocked registers spread
+over the die, and that repair buffers found no rows near their wires. This
+run builds the revised floorplan of the plan (``doc/plan.rst``, Regions and
+channels) into the flow and judges it at placement and global route. The
+tile and its views are those of run 010 and are unchanged.
+
+What changed in the flow
+------------------------
+
+* ``flow/rxdsp.regions.tcl`` assigns every top cell to a region by the
+  name of its registers (the gates between registers have no module name
+  after synthesis) and moves the cells that global placement leaves outside
+  their region to the nearest free site inside it.
+* ``flow/rxdsp.repeaters.tcl`` plans the repeaters of every long net in the
+  floorplan stage, after a first placement without timing, and holds them
+  FIRM in BUFx6f-wide slots. ``flow/repair.tcl`` lets a repeater that
+  repair sizes past its slot move in the legalization that follows.
+* ``flow/rxdsp.clock.tcl`` builds a clock spine from the ``clk`` pin: a
+  root, a node for each half of the die and one in each pair channel, and
+  taps for each region's registers, each region's clock gates and ``aclk``.
+  The tree builder grows the trees below the taps and the gates
+  (``-clk_nets``), and the branch balance of ``flow/cts.tcl`` follows.
+* The power grid of ``doc/plan.rst`` (Power grid) replaces the run-013
+  grid.
+
+Placement bounds
+----------------
+
+Global placement with every register held in its region diverged at every
+density tried (0.6 to 0.85, with and without timing)::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+OpenROAD's own placement groups charge each group with the fixed area of
+the whole die, which leaves a pair channel a negative free area::
+
+    [INFO GPL-0015] Region area:                   380.713 um^2
+    [INFO GPL-0017] Fixed instances area:          889.205 um^2
+    [INFO GPL-0019] Utilization:                   -18.225 %
+
+So global placement runs free with only the repeaters held, and the cells
+that land outside their region are pulled in afterwards. With the final
+plan, 292 to 392 of the 451 cells of each pair channel and 2,096 of 9,913
+center cells were pulled in, by 0.6 to 17.7 um on average per region.
+
+Repeaters in every channel (first plan)
+---------------------------------------
+
+The first plan put one repeater in every channel that a net crosses, 65
+um apart: 4,608 repeaters (726, 891, 1,006, 736, 664 and 585 from west to
+east) in a 586.224 x 114.48 um outline at 52.0%. Placement reached +6.9 ps
+of setup after repair (ideal clocks), against -108.7 ps in run 012, and
+legalized every cell. After the clock tree and global route, however:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+     - Overflow
+   * - placement (ideal clocks)
+     - +6.9 ps
+     - -5.7 ps
+     -
+   * - clock tree (estimates)
+     - -14.7 ps
+     - -68.8 ps (hold buffers capped)
+     -
+   * - global route (30 rounds to clear overflow)
+     - -298.1 ps (TNS -5,245 ns)
+     - -181.6 ps
+     - 0
+
+58 of the 62 failing endpoints were pair sum 1 registers, fed from the
+metric pins of tiles 2 and 3. Their channel held 1,006 repeaters beside the
+pair sum, 64% dense, and the global router's congestion probe found its
+overflow there (87 of 98 gcells over capacity at x = 200 to 273 um). The
+plan was changed to repeaters at most 150 um apart in plain channels.
+
+Repeaters at most 150 um apart (final plan)
+-------------------------------------------
+
+1,800 repeaters (0, 825, 98, 311, 566 and 0 from west to east), outline
+581.472 x 114.48 um (5.08:1, 66,567 um2) at 51.8%. Density after
+placement, from ``flow/rxdsp.region_report.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span
+     - Width (um)
+     - Density
+     - Repeaters
+   * - west
+     - 18.58
+     - 58.9%
+     - 0
+   * - pair 0
+     - 2.59
+     - 61.8%
+     - 0
+   * - plain 1
+     - 2.59
+     - 38.5%
+     - 825
+   * - pair 1
+     - 2.59
+     - 55.1%
+     - 98
+   * - center
+     - 33.26
+     - 63.4%
+     - 0
+   * - pair 2
+     - 2.59
+     - 56.9%
+     - 311
+   * - plain 5
+     - 2.59
+     - 29.4%
+     - 566
+   * - pair 3
+     - 2.59
+     - 46.5%
+     - 0
+   * - east
+     - 15.55
+     - 57.2%
+     - 0
+
+No repeater moved: all 1,800 are FIRM where the floorplan put them, none
+resized past its slot. Setup after placement repair is +16.7 ps at SS with
+ideal clocks, TNS 0.

@@ -146,7 +146,7 @@ rxdsp-floorplan: rxdsp-synth lane_tile-abstract
 rxdsp-pdn: rxdsp-floorplan
 	$(call stage,rxdsp,pdn,$(COMMON_TCL) flow/pdn.tcl flow/rxdsp.pdn.tcl $(BUILD)/rxdsp/floorplan.odb,$(OPENROAD) flow/pdn.tcl)
 rxdsp-gplace: rxdsp-pdn
-	$(call stage,rxdsp,gplace,$(COMMON_TCL) flow/gplace.tcl flow/rxdsp_func.sdc $(BUILD)/rxdsp/pdn.odb,$(OPENROAD) flow/gplace.tcl)
+	$(call stage,rxdsp,gplace,$(COMMON_TCL) flow/gplace.tcl flow/rxdsp.regions.tcl flow/rxdsp_func.sdc $(BUILD)/rxdsp/pdn.odb,$(OPENROAD) flow/gplace.tcl)
 	$(call stage,rxdsp,stitch,$(COMMON_TCL) flow/stitch.tcl flow/scan.tcl $(BUILD)/rxdsp/gplace.odb $(rxdsp_BLOCK_CHAINS),$(OPENROAD) flow/stitch.tcl)
 rxdsp-place: rxdsp-gplace
 	$(call stage,rxdsp,place,$(COMMON_TCL) flow/place.tcl flow/repair.tcl flow/rxdsp_func.sdc $(BUILD)/rxdsp/stitch.odb,$(OPENROAD) flow/place.tcl)
@@ -164,6 +164,9 @@ lane_tile_GDS = $(ASAP7_GDS)
 rxdsp_GDS = $(ASAP7_GDS) $(BUILD)/lane_tile/final.gds
 lane_tile_ROUTE_DEPS =
 rxdsp_ROUTE_DEPS = lane_tile-views lane_tile-gds
+# Scripts that the clock-tree stage sources for a level
+lane_tile_CTS_SCRIPTS =
+rxdsp_CTS_SCRIPTS = flow/rxdsp.clock.tcl flow/rxdsp.regions.tcl
 STD_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 GDS_TOOLS = $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -171,7 +174,7 @@ GDS_TOOLS = $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2str
 define back_end
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-image $(1)-views
 $(1)-cts: $(1)-place $($(1)_ROUTE_DEPS)
-	$$(call stage,$(1),cts,$(COMMON_TCL) flow/cts.tcl flow/repair.tcl $$($(1)_SDC) $(BUILD)/$(1)/place.odb $$($(1)_ROUTE_LIBS_SS),$$(call route_env,$(1)) $(OPENROAD) flow/cts.tcl)
+	$$(call stage,$(1),cts,$(COMMON_TCL) flow/cts.tcl flow/repair.tcl $$($(1)_CTS_SCRIPTS) $$($(1)_SDC) $(BUILD)/$(1)/place.odb $$($(1)_ROUTE_LIBS_SS),$$(call route_env,$(1)) $(OPENROAD) flow/cts.tcl)
 $(1)-grt: $(1)-cts
 	$$(call stage,$(1),grt,$(COMMON_TCL) flow/route_global.tcl flow/repair.tcl $$($(1)_SDC) $(BUILD)/$(1)/cts.odb,$$(call route_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route_global.tcl)
 $(1)-route: $(1)-grt

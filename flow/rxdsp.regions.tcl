@@ -348,9 +348,8 @@ proc legal_site {map_name inst x y low high} {
 # them, with x held inside the span: a few rounds put each at the mean of
 # the pins it connects to. Kept at the height where the placer left them
 # outside, the adders of a pair channel strung along the whole channel and
-# missed setup by 508 ps at global route. Each is then put on the nearest
-# free site. Sites under cells that stay are not known yet, so the detailed
-# placer settles the overlaps.
+# missed setup by 508 ps at global route. Every cell of a region is then
+# put on the nearest free site inside it.
 set relax_rounds 10
 set relax_max_fanout 32
 
@@ -431,8 +430,19 @@ proc pull_into_regions {} {
     set positions $next
   }
 
-  # Legal sites, nearest first
+  # Legal sites, nearest first: the cells that stayed in their regions
+  # first, at their placed spots, then the pulled ones. Left to the
+  # detailed placer, the overlaps between the two pushed 850 cells out of
+  # their regions again, some of them 60 um across a tile.
   set sites [site_map]
+  dict for {inst region} [assign_regions] {
+    if {[dict exists $pulled $inst]} {
+      continue
+    }
+    lassign [dict get $spans $region] low high
+    set box [$inst getBBox]
+    legal_site sites $inst [$box xMin] [$box yMin] [expr {$low + $clearance}] [expr {$high - $clearance}]
+  }
   set moved [dict create]
   set distance [dict create]
   dict for {inst region} $pulled {

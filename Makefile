@@ -43,7 +43,10 @@ rxdsp_TOP_LAYER = M7
 rxdsp_DENSITY = 0.60
 rxdsp_PAD = 1
 rxdsp_GPL_ARGS = -keep_resize_below_overflow 0
-rxdsp_HOLD_BUFFERS = 5
+# With the registers held in their regions the hold misses at the top are
+# many and small (about 5,300 endpoints after the clock tree in run 017),
+# and a cap of 5% left 59 ps
+rxdsp_HOLD_BUFFERS = 15
 rxdsp_GRT_HOLD = 0
 rxdsp_CHAINS = clk 15 aclk 1
 rxdsp_BLOCK_CHAINS = $(BUILD)/lane_tile/scan_chains.tsv

@@ -27,6 +27,7 @@ lane_tile_PAD = 1
 lane_tile_GPL_ARGS =
 lane_tile_HOLD_BUFFERS = 40
 lane_tile_GRT_HOLD = 1
+lane_tile_DPL_DISPLACEMENT = 100 40
 lane_tile_CHAINS = clk 4
 lane_tile_BLOCK_CHAINS =
 lane_tile_MACRO_LEFS =
@@ -48,6 +49,11 @@ rxdsp_GPL_ARGS = -keep_resize_below_overflow 0
 # and a cap of 5% left 59 ps
 rxdsp_HOLD_BUFFERS = 15
 rxdsp_GRT_HOLD = 0
+# Legalization may move a cell 35 um across, enough for a repair buffer over
+# the middle of a tile to reach a channel, but not enough to leave a region
+# for the next one (60 um or more), and any height. With 40 um of height
+# it pushed 838 center cells across the tiles in run 017.
+rxdsp_DPL_DISPLACEMENT = 35 110
 rxdsp_CHAINS = clk 15 aclk 1
 rxdsp_BLOCK_CHAINS = $(BUILD)/lane_tile/scan_chains.tsv
 # The top is placed against the placed tile's views, and its clock tree and
@@ -67,7 +73,7 @@ lane_tile_ROUTE_LIBS_FF =
 level_env = LEVEL=$(1) OUT=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) CLOCK_PERIOD_PS=909 \
   RTL_FILES="$($(1)_RTL)" BLACKBOXES="$($(1)_BLACKBOXES)" SDC=$($(1)_SDC) \
-  TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) PLACE_PAD=$($(1)_PAD) GPL_ARGS="$($(1)_GPL_ARGS)" HOLD_BUFFERS=$($(1)_HOLD_BUFFERS) GRT_HOLD=$($(1)_GRT_HOLD) SCAN_CHAINS="$($(1)_CHAINS)" \
+  TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) PLACE_PAD=$($(1)_PAD) GPL_ARGS="$($(1)_GPL_ARGS)" HOLD_BUFFERS=$($(1)_HOLD_BUFFERS) GRT_HOLD=$($(1)_GRT_HOLD) DPL_DISPLACEMENT="$($(1)_DPL_DISPLACEMENT)" SCAN_CHAINS="$($(1)_CHAINS)" \
   BLOCK_CHAINS="$($(1)_BLOCK_CHAINS)" \
   MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$(if $($(1)_MACRO_LIBS_SS),$(SRAM_LIB))" \
   MACRO_LIBS_SS="$($(1)_MACRO_LIBS_SS)" MACRO_LIBS_TT="$($(1)_MACRO_LIBS_TT)" \
@@ -85,13 +91,13 @@ stage_floorplan_settings = MACRO_LEFS
 stage_pdn_settings = MACRO_LEFS
 stage_gplace_settings = SDC TOP_LAYER DENSITY PAD GPL_ARGS MACRO_LIBS_SS
 stage_stitch_settings = CHAINS BLOCK_CHAINS
-stage_place_settings = SDC TOP_LAYER MACRO_LIBS_SS
+stage_place_settings = SDC TOP_LAYER MACRO_LIBS_SS DPL_DISPLACEMENT
 stage_report_settings = SDC MACRO_LIBS_SS
 stage_abstract_settings = SDC
 stage_groute_settings = TOP_LAYER MACRO_LEFS
 stage_image_settings =
-stage_cts_settings = SDC TOP_LAYER HOLD_BUFFERS ROUTE_LIBS_SS
-stage_grt_settings = SDC TOP_LAYER HOLD_BUFFERS GRT_HOLD ROUTE_LIBS_SS
+stage_cts_settings = SDC TOP_LAYER HOLD_BUFFERS ROUTE_LIBS_SS DPL_DISPLACEMENT
+stage_grt_settings = SDC TOP_LAYER HOLD_BUFFERS GRT_HOLD ROUTE_LIBS_SS DPL_DISPLACEMENT
 stage_drt_settings = TOP_LAYER
 stage_cleanup_settings = TOP_LAYER
 stage_finish_settings = SDC ROUTE_LIBS_SS

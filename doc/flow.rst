@@ -208,47 +208,50 @@ lane input needs 30 ps of setup at the pin in the SS model.
 Floorplan
 ---------
 
-The tile spans the top's core height, and the top is 5:1. With the tile's
-cell area A_t at 58% and the top's own cell area A_top at 52% over its
-free core (core less tiles and SRAM keep-outs), the height H follows
-from::
-
-    5 (H + 4.32) - 4.32 = 8 W_t + W_n
-    W_t = A_t / (0.58 (H - 2.16)) + 2.16
-    W_n = (A_top / 0.52 + 879) / H
-
-where 4.32 um is the top's margin on both sides, 2.16 um the tile's row
-inset, and 879 um2 the halo ring of the four SRAMs. Sizes are rounded to
-0.432 um, so that sites (0.054) and M4 and M5 tracks (0.048) of the tile
-line up with the top's. The figures below are for B = 7.
+The tile spans the top's core height, and the top is 5:1. The tile's width
+gives 58% with its cell area after scan swap (3,719 um2 with taps), on
+the 0.432 um grid, so that sites (0.054) and M4 and M5 tracks (0.048) of
+the tile line up with the top's. The top's widths come from its regions,
+channels and planned repeaters as ``plan.rst`` derives them (Regions and
+channels), and together they give 52% over all top cells at the floorplan.
+The figures below are for B = 7.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - tile cells after scan swap, with taps (A_t)
-     - 3,719 um2
-   * - top cells after scan swap, with taps (A_top)
-     - 4,094 um2
    * - tile outline
      - 61.776 x 110.16 um, core inset 1.08 um, 400 rows
    * - top outline
-     - 578.016 x 114.48 um (5.05:1), margin 2.16 um
+     - 581.472 x 114.48 um (5.08:1), margin 2.16 um
    * - channels between tiles
-     - 3.456 um, six of them
+     - 2.592 um, six of them
    * - west, center, east regions
-     - 18.144, 23.328 and 17.280 um
+     - 18.576, 33.264 and 15.552 um
+   * - top cells at the floorplan, with taps and 1,800 planned repeaters
+     - 4,280 um2, 51.8% of the free core
    * - SRAM halo
      - 2.16 um on every side (soft blockage)
+
+The floorplan stage of the top does more than place macros and pins. A
+first global placement without timing gives every cell a height, the
+cells move into their regions (``flow/rxdsp.regions.tcl``), and
+``flow/rxdsp.repeaters.tcl`` plans the repeaters of every net that reaches
+more than 150 um, in the channels, held FIRM. Only the repeaters keep
+their places. The global placement stage then places everything else
+without bounds and pulls the cells that land outside their region back in,
+after letting them settle between their neighbours' pins. Global placement
+with fixed registers diverged and OpenROAD's placement groups miscount the
+free area of narrow regions (run 017), which is why the bounds are applied
+this way.
 
 From west to east the core holds the west region, tiles 0 to 3, the center
 region, tiles 4 to 7 and the east region. The tiles sit in R0 from the
 core's bottom edge to its top. The four SRAMs stand in one column on the
 die's center line, mirrored (MY) so that their pins face east. The read
 data registers and window accumulators then sit between the column and
-tile 4, which is also the wider side of the center region (10.0 um against
-7.2 um). Each SRAM's bottom edge is on a multiple of 2.16 um, which is a
+tile 4. Each SRAM's bottom edge is on a multiple of 2.16 um, which is a
 row boundary and an M4 track for its pins at once, so the column pitch is
 21.6 um. Rows are cut at the macro edges with no halo, because a halo on
 the tiles would eat the channels. The SRAMs' halo is a soft placement
@@ -322,18 +325,28 @@ analysis for ``repair_design`` alone, which gives ``scan_en`` its buffer
 tree. Setup repair with ``scan_en`` free would chase the paths from that
 port to every SE pin, which sign-off never times at speed.
 
-The clock tree stage builds one tree per clock with BUFx4 to BUFx12f, on
-wires estimated at M5's resistance (the platform's clock estimate is for a
-much thinner layer). At the top, the SRAMs' clock pins come off the clock
+The clock tree stage builds the trees with BUFx4 to BUFx12f, on wires
+estimated at M5's resistance (the platform's clock estimate is for a much
+thinner layer). At the top, ``flow/rxdsp.clock.tcl`` first builds a spine
+of BUFx12f from the ``clk`` pin at the north center: a node at the middle
+of each half of the die and one in each pair channel, a few rows under the
+north edge. Each pair node drives the clock pins of the two tiles beside it
+and the taps of its channel (and the outer pair nodes those of the west or
+east region), and the root drives the center's taps. Every region has one
+BUFx8 tap for its registers and one for its clock gates, and ``aclk`` has
+the same pair of taps at its pin. The tree builder then grows a tree below
+each tap and each clock gate (``-clk_nets``) and leaves the spine alone. At the top, the SRAMs' clock pins come off the clock
 net for the tree builder, which would otherwise put them on the macro tree
 with the tiles and clock them far ahead of the flops beside them. They then
 join the leaf net of the nearest register that is buffered from the same
-root. The tiles count as sinks with the insertion delay of their views
-(``max_clock_tree_path``, 221 ps at SS). ``aclk`` is divided from ``clk``
-outside the macro with coincident rising edges, and data crosses both
-ways, so the stage compares the mean register arrivals of the two clocks
-and puts buffers at the port of the earlier one until they agree within
-15 ps at SS.
+root. The branch balance then takes each branch's mean register arrival at SS
+(a register tap's tree, a clock gate's tree, or a tile, whose view adds
+its own insertion delay, ``max_clock_tree_path``, 221 ps at SS) and puts
+BUFx4 delay buffers at the root of every branch more than 20 ps earlier
+than the latest, about half of the gap in each round. Since the register
+taps and the gate taps are apart, no delay moves another branch. In run
+017 the latest branch arrives at 525 ps and every branch lies within 20 ps
+of it after eight rounds.
 
 The SDC is then read again with ``clock_tree_built`` set, so that port
 budgets count from the built tree's mean arrival. The clock tree and

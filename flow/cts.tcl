@@ -90,7 +90,7 @@ foreach item $sram_clocks {
 # The SRAM pins changed nets, which leaves the estimates stale (EST-0104)
 estimate_parasitics -placement
 repair_clock_nets
-detailed_placement -max_displacement {100 40}
+detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 
 # Port budgets follow the built tree, so the SDC is read again
 set ::clock_tree_built 1
@@ -219,7 +219,7 @@ repair_all_timing 10
 
 set_placement_padding -global -left 0 -right 0
 set released [release_oversized_repeaters]
-detailed_placement -max_displacement {100 40}
+detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 hold_repeaters $released
 optimize_mirroring
 check_placement -verbose

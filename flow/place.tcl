@@ -16,11 +16,10 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 
 # Legal placement, without the padding that global placement spread cells with.
-# Repair can leave a buffer over the middle of a tile at the top, 31 um from
-# the nearest row, so the search reaches 100 um.
+# The level sets how far a cell may move (DPL_DISPLACEMENT, x and y in um).
 set_placement_padding -global -left 0 -right 0
 set released [release_oversized_repeaters]
-detailed_placement -max_displacement {100 40}
+detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 hold_repeaters $released
 optimize_mirroring
 check_placement -verbose

@@ -34,7 +34,7 @@ global_route -start_incremental
 # stage (GRT_HOLD)
 repair_all_timing 10 $::env(GRT_HOLD)
 set released [release_oversized_repeaters]
-detailed_placement -max_displacement {100 40}
+detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 hold_repeaters $released
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
 global_connect

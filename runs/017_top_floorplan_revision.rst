@@ -135,3 +135,53 @@ placement, from ``flow/rxdsp.region_report.tcl``:
 No repeater moved: all 1,800 are FIRM where the floorplan put them, none
 resized past its slot. Setup after placement repair is +16.7 ps at SS with
 ideal clocks, TNS 0.
+
+Clock spine
+-----------
+
+The first spine had one tap for each region, with the region's clock gates
+below the same tap as its registers. The branch balance then delayed a tap
+to bring its registers up, which moved the gated branches below it as
+well, and the latest branch grew from 569 to 869 ps over four rounds. The
+same happened under ``aclk``, whose 128 registers also sat below a clone
+of the tap that the balance did not recognize. With separate taps for
+registers and gates (and for ``aclk``), and about half of each gap closed
+in a round, every branch lies within 20 ps of the latest after eight
+rounds::
+
+    cts: round 7, target 537.2 ps, latest branch 541.1 ps, 0 branches delayed
+
+The stock tree of the first plan had put the latest branch at 672 ps.
+
+Global route
+------------
+
+With 1,800 repeaters the global route needs 15 to 17 rounds to clear its
+overflow (30 with 4,608), but setup still fails on the pair sums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Setup WNS
+     - TNS
+     - Hold WNS
+   * - pulled cells kept at their placed height
+     - -508.1 ps
+     - -4,437.6 ps
+     - -141.5 ps
+   * - pulled cells settled between their neighbours' pins
+     - -496.7 ps
+     - -5,250.4 ps
+     - -163.7 ps
+
+The worst path runs from ``g_tile[2].u_tile/metric[24]`` through a carry
+chain of MAJx2 gates whose outputs each load 40 to 44 fF, to
+``g_pair[1].u_pair_sum.pair_sum[35]_reg``. Two of its gates stood in the
+center region, 64 um from their channel. All region cells were inside their
+regions after global placement, but after the placement stage 52 cells of
+pair 1 and 798 of the center stood outside again. The pulled cells had been
+legalized without regard to the cells already in the region, and the
+detailed placer moved the overlapping ones to the nearest free rows, which
+for a full channel lie across a tile. The pull now legalizes every region
+cell inside its region, the ones that stayed first.

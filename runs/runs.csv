@@ -20,3 +20,8 @@ rxdsp,013,detailed route of the run-012 global route (16 iterations),not run,not
 rxdsp,013,GDS and whole sign-off (cleanup round 1),-608.8,-24880,-142.7,0,28 router (47 DRC),6012.2,36283
 rxdsp,014,placement with register regions (platform wire estimate; DPL-0036),-340.1,-31443.6,not run,not run,not run,not run,not run
 rxdsp,014,placement with register regions (M6 and M7 estimate; DPL-0036 on 559 cells),-59.4,-7824.3,not run,not run,not run,not run,not run
+rxdsp,017,placement with repeaters in every channel (4608; ideal clocks),6.9,0,-5.7,not run,not run,4624.3,25348
+rxdsp,017,global route with repeaters in every channel (clock spine; new grid),-298.1,-5245.1,-181.6,0,not run,not run,not run
+rxdsp,017,placement with repeaters at most 150 um apart (1800; ideal clocks),16.7,0,-5.9,not run,not run,4543.8,23571
+rxdsp,017,global route with repeaters at most 150 um apart (cells pulled in at their placed height),-508.1,-4437.6,-141.5,0,not run,not run,not run
+rxdsp,017,global route with pulled cells settled between their neighbours,-496.7,-5250.4,-163.7,0,not run,not run,not run

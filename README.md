@@ -13,14 +13,18 @@ tiles.
 ![Routed top with its eight tiles](runs/013_rxdsp_final.png)
 
 The design is **not signed off**. The lane tile is routed to GDS and its
-whole `signoff run` passes (run 010). The top is routed to GDS as well and
-its whole `signoff run` gives SIGNOFF OPEN, with nine checks open (run
-013): it
-misses setup by 609 ps and hold by 143 ps at SS, its static IR drop is
-7.6% against 1.3%, and 28 routing violations remain at the tiles' pins.
-The hand-off views are built from that layout, so they serve integration
-trials only. Every miss stands in `signoff/pending` with its figure and
-cause.
+whole `signoff run` passes (run 010). The top was routed to GDS in run 013
+with its first floorplan, and its whole `signoff run` gave SIGNOFF OPEN: it
+missed setup by 609 ps and hold by 143 ps at SS, its static IR drop was
+7.6% against 1.3%, and 28 routing violations remained at the tiles' pins.
+The figures below come from that layout, and the hand-off views built from
+it serve integration trials only.
+
+The top's floorplan has since been revised (run 017): regions by hierarchy,
+1,800 planned repeaters in the channels, a clock spine and a power grid
+sized from a drop budget. It reaches global route with no overflow and a
+balanced clock, but not yet timing, so it has not been routed. Every miss
+stands in `signoff/pending` with its figure and cause.
 
 The RTL is frozen at commit fbca7e2 (`runs/011_rtl_freeze.rst`). A later
 RTL change needs a reason from a report, a review or a failing test.
@@ -49,30 +53,32 @@ they are estimates.
 | cells, all levels | about 240,000 | 260,443 placed (8 x 28,020 + 36,283) at B = 7 | runs 010, 013 |
 | SRAMs | four | four | |
 | starting utilization | 58% tiles, 52% top | 58.3%, 52.0% | run 011, `make check-targets` |
-| outline | 5:1 | 578.016 x 114.48 um, 5.05:1 | run 011 |
-| plain channels | at most 12 um | 3.456 um | `make check-targets` |
+| outline | 5:1 | 578.016 x 114.48 um, 5.05:1 (run 017: 581.472 x 114.48 um, 5.08:1) | runs 011, 017 |
+| die area | tile at most 6,950 um2, top at most 68,000 um2 | 6,805 and 66,171 um2 (run 017: 66,567 um2) | runs 011, 017 |
+| plain channels | at most 12 um | 3.456 um (run 017: 2.592 um) | `make check-targets`, run 017 |
 | SLVT share | at most 28% of cells | 18.4% tile, 11.2% top (final) | `make check-targets` |
 | phase loop | 11 steps | 11 for every tile | `make check-targets` |
 | scan | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | `make scan-flush` |
 | DRC and LVS | clean | tile clean; top 47 DRC markers and 2 shorts | runs 010, 013 |
-| static IR drop | under 2% per rail | tile 0.28%, top 7.59% from the bump array; 7.86% together | runs 010, 013 |
+| static IR drop | under 2% per rail | run 013: tile 0.28%, top 7.59% from the bump array; new grid on run 013's layout: tile 0.54% from the top's via-stack sites, top 1.81% (VDD), 2.35% together | runs 010, 013, `doc/plan.rst` |
 | power | | tile 6.6 mW, whole macro 108.9 mW at TT with the workload | runs 010, 013 |
 
 ## What is open
 
-- Top timing. The top's clock gates each clock registers spread across the
-  die, and repair buffers are legalized up to 98 um from where repair put
-  them, so setup misses by 609 ps and hold by 143 ps (run 013). Holding
-  the registers in their regions fixes the first (run 014), but then about
-  7,000 repeaters do not fit in the 3.456 um channels.
-- Top IR drop, 7.6% from the bump array, worst at the SRAMs.
-- Top routing. The 28 violations sit at the tiles' west-edge M4 pins,
-  beside the top's M5 straps; the grid now keeps those straps 0.5 um from
-  the tiles, which has not been routed yet. The M2 rails also touch the
-  SRAMs' obstruction.
-- Equivalence of the top's final netlist sees the tiles' `scan_in` pins,
-  which the stitch rewires after synthesis, as differences, since the
-  sign-off configuration can list only top-level ports as inserted.
+- Top timing. With the revised floorplan, setup at placement is +3.0 ps
+  (ideal clocks) and the clock spine balances every branch within 20 ps at
+  537 ps, but at global route the pair sums between tiles 2 and 3 miss
+  setup by up to 497 ps, because legalization pushed some of their gates out
+  of their channel (run 017). The fix, legalizing every region cell inside
+  its region, is in the flow and is being judged.
+- Hold. The clock tree stage leaves about 5,300 endpoints with small hold
+  misses before repair, more than the hold-buffer cap of the top repairs.
+- Top IR drop. The new grid gives 1.81% on run 013's layout against the
+  top's 1.3%. Sign-off counts each SRAM at 9.05 mW (6.05 mW from its
+  typical-only view plus the 3 mW that the limits add), where the
+  specification assumes 3 mW per SRAM.
+- The hand-off Liberty views count the port driver into every input arc
+  (up to 57 ps at SS on `aresetn`), so `make liberty-check` fails.
 - Each miss stands in `signoff/pending` with its figure.
 
 ## Layout of the repository

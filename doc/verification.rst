@@ -228,3 +228,33 @@ in both modes on its final netlist. The flat run of both levels on the
 run-013 layout fails at both corners in both modes: the stall meets setup
 (+5.6 ps at SS) but misses hold on scan inputs, the broadcast misses setup
 by 328.9 ps at SS, and the skew across the hierarchy is 171.8 ps.
+
+Workload on the final netlists
+------------------------------
+
+``make workload-gates`` runs the sustained workload (random input gaps and
+``soft_ready`` backpressure) once on the top's final netlist with the tile's
+final netlist in all eight places, in Verilator with zero-delay cell models
+and a random start state, and prints the bench's own verdict. It is too
+slow for CI (about 9 minutes to build and 1.5 minutes to run). On the
+run-013 netlists all 1,969 words matched the model and the bench printed
+``FIGURE symbols_per_cycle 8.000`` (run 016). ``make workload-power`` reads
+the activity of that run (SAIF) into flat OpenSTA at TT and gives the
+macro's power with every pin annotated: 97.1 mW, or 109.1 mW with the 3 mW
+per SRAM that sign-off adds, against sign-off's 108.9 mW. The figures rest
+on the SRAM's typical-only view, so they are estimates. ``make
+workload-bad`` shows that a bench failure, a missing figure and a short
+run each fail it.
+
+Hand-off Liberty against flat timing
+------------------------------------
+
+``make liberty-check`` compares the top's Liberty views at SS and FF with
+flat timing of the same layout on 23 ports of every interface (setup and
+hold constraints of inputs, clock-to-output of outputs) and fails on a
+difference above 8 ps. On the run-013 views it fails: the views count the
+BUFx4 port driver into every input arc (up to 29 ps on the AXI inputs and
+57 ps on ``aresetn`` at SS), and their single clock-to-output arc per
+output is taken from the late paths, 16 to 30 ps late for early arrival at
+SS. ``make liberty-check-bad`` shows that a shifted or missing arc and a
+missing view fail it.

@@ -243,8 +243,9 @@ the activity of that run (SAIF) into flat OpenSTA at TT and gives the
 macro's power with every pin annotated: 97.1 mW, or 109.1 mW with the 3 mW
 per SRAM that sign-off adds, against sign-off's 108.9 mW. The figures rest
 on the SRAM's typical-only view, so they are estimates. ``make
-workload-bad`` shows that a bench failure, a missing figure and a short
-run each fail it.
+workload-bad`` shows that a tile netlist with soft output bit 0 inverted
+fails the workload, and that a SAIF scope that names nothing fails the
+power run.
 
 Hand-off Liberty against flat timing
 ------------------------------------
@@ -256,5 +257,6 @@ difference above 8 ps. On the run-013 views it fails: the views count the
 BUFx4 port driver into every input arc (up to 29 ps on the AXI inputs and
 57 ps on ``aresetn`` at SS), and their single clock-to-output arc per
 output is taken from the late paths, 16 to 30 ps late for early arrival at
-SS. ``make liberty-check-bad`` shows that a shifted or missing arc and a
-missing view fail it.
+SS. ``make liberty-check-bad`` shows that the check passes ports that agree,
+and fails a view with a setup arc moved, a view with a hold arc removed,
+and a missing view.

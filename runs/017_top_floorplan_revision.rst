@@ -185,3 +185,48 @@ legalized without regard to the cells already in the region, and the
 detailed placer moved the overlapping ones to the nearest free rows, which
 for a full channel lie across a tile. The pull now legalizes every region
 cell inside its region, the ones that stayed first.
+
+Legalization kept inside the regions
+------------------------------------
+
+Legalizing every region cell inside its region after global placement was
+not enough: the placement stage's legalization, allowed 100 um across but
+only 40 um of height, still moved cells out when a band of a region filled
+up. With at most 35 um across (enough for a repair buffer over the middle
+of a tile to reach a channel, too little to reach the next region) and any
+height, every pair cell stays in its channel but one, and what stands
+outside the center is repair buffers on the long nets. The hold-buffer cap
+of the top went from 5% to 15% of its cells, and the clock tree stage
+repaired every hold miss (3,336 buffers, +10.0 ps at SS and FF with
+``scan_en`` at 0 and at 1)::
+
+    cts: round 7, target 485.4 ps, latest branch 489.2 ps, 0 branches delayed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+   * - placement (ideal clocks)
+     - +5.9 ps
+     - 0
+     - -5.9 ps
+     -
+   * - clock tree (estimates)
+     - +1.5 ps
+     - 0
+     - +10.0 ps
+     -
+   * - global route (12 rounds to clear overflow)
+     - -36.2 ps
+     - -132.5 ps
+     - -45.0 ps
+     - 0
+
+The seven failing endpoints at global route are pair sum 1 registers fed
+from tile 2's metrics, the slowest being 4% of the period. The global
+route has no overflow (M6 at 41%, M7 at 14% of capacity), so detailed
+routing starts from this database.

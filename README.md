@@ -22,8 +22,9 @@ it serve integration trials only.
 
 The top's floorplan has since been revised (run 017): regions by hierarchy,
 1,800 planned repeaters in the channels, a clock spine and a power grid
-sized from a drop budget. It reaches global route with no overflow and a
-balanced clock, but not yet timing, so it has not been routed. Every miss
+sized from a drop budget. It reaches global route with no overflow, a
+balanced clock and setup within 36 ps, and it has not yet been through
+detailed routing and sign-off. Every miss
 stands in `signoff/pending` with its figure and cause.
 
 The RTL is frozen at commit fbca7e2 (`runs/011_rtl_freeze.rst`). A later
@@ -65,14 +66,13 @@ they are estimates.
 
 ## What is open
 
-- Top timing. With the revised floorplan, setup at placement is +3.0 ps
-  (ideal clocks) and the clock spine balances every branch within 20 ps at
-  537 ps, but at global route the pair sums between tiles 2 and 3 miss
-  setup by up to 497 ps, because legalization pushed some of their gates out
-  of their channel (run 017). The fix, legalizing every region cell inside
-  its region, is in the flow and is being judged.
-- Hold. The clock tree stage leaves about 5,300 endpoints with small hold
-  misses before repair, more than the hold-buffer cap of the top repairs.
+- Top timing. With the revised floorplan the top reaches global route with
+  no overflow, setup at -36.2 ps (seven pair-sum endpoints) and the clock
+  spine balancing every branch within 20 ps at 485 ps (run 017). It has
+  not yet been through detailed routing and sign-off.
+- Hold. The clock tree stage repairs every hold miss of the revised
+  floorplan (3,336 buffers), but 45 ps of hold is missing again at global
+  route, where the top does not repair hold.
 - Top IR drop. The new grid gives 1.81% on run 013's layout against the
   top's 1.3%. Sign-off counts each SRAM at 9.05 mW (6.05 mW from its
   typical-only view plus the 3 mW that the limits add), where the

@@ -617,6 +617,26 @@ then take the rest of the outline that gives 52% over all top cells.
    * - planned repeaters
      - 1,800 (0, 825, 98, 311, 566 and 0 from west to east)
 
+Clock spine
+~~~~~~~~~~~
+
+``clk`` enters at the north center and runs as a spine of BUFx12f along
+the north edge: the root at the pin feeds a node in the middle of each
+half of the die, and each of those feeds a node in the two pair channels
+of its half. A pair node drives the clock pins of the tiles on both sides
+of its channel, the taps of its pair sum, and for the outer pairs the taps
+of the west or east region. The root drives the center's taps. Every
+region has two BUFx8 taps, one for its registers and one for its clock
+gates, and ``aclk`` has the same two taps at its own pin. Below each tap
+and each clock gate the tree builder grows an ordinary tree.
+
+The tile's own tree adds 221 ps at SS (``max_clock_tree_path`` of its
+view), so a tile is one of the latest branches although its pin is only
+three buffers from the root. The other branches are brought up to the
+latest with delay buffers at their roots, the register taps and the clock
+gates, which are kept apart so that a delay moves exactly one branch. In
+run 017 every branch arrives within 20 ps of the latest, at 485 ps.
+
 Power grid
 ----------
 

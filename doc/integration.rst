@@ -57,7 +57,8 @@ AXI pins with ``aclk`` and ``aresetn`` on the north edge at the west end,
 the south edge at the center. Signals use M1 to M7. Power and ground are
 brought in on an M8 and M9 mesh. The static IR drop budget of 2% per rail is
 shared as 1.3% in the top and 0.6% in each tile. The tile's own drop is
-0.28% (fed at its M5 straps). The top's drop is measured from the bump
+0.54% on VDD and 0.39% on VSS, measured from the sites where the top's via
+stacks land on its M5 straps. The top's drop is measured from the bump
 array that the chip is expected to place over the macro, listed below. A
 different array needs the top's drop measured again.
 
@@ -76,8 +77,9 @@ different array needs the top's drop measured again.
    * - supplies
      - VDD and VSS alternate along a row and between rows (a checkerboard)
    * - landing
-     - each bump sits over an M9 strap of its own supply, with a pad of
-       about 16 um
+     - a pad of about 16 um, over the top's M9 straps (2.0 um wide, a
+       supply pair every 7.2 um), feeding every strap of its own supply
+       that it covers
 
 ``signoff/bumps.py`` writes these sites as the feed points of the top's
 sign-off configuration.

@@ -26,3 +26,4 @@ rxdsp,017,placement with repeaters at most 150 um apart (1800; ideal clocks),16.
 rxdsp,017,global route with repeaters at most 150 um apart (cells pulled in at their placed height),-508.1,-4437.6,-141.5,0,not run,not run,not run
 rxdsp,017,global route with pulled cells settled between their neighbours,-496.7,-5250.4,-163.7,0,not run,not run,not run
 rxdsp,017,global route with every region cell legalized in its region (35 um legalization; hold cap 15%),-36.2,-132.5,-45.0,0,not run,not run,not run
+lane_tile,018,whole sign-off of the run-010 layout with the top's via-stack sites as IR sources (SIGNOFF PASS; IR 0.54%),48.3,0,5.6,0,0,not run,not run

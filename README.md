@@ -13,7 +13,8 @@ tiles.
 ![Routed top with its eight tiles](runs/013_rxdsp_final.png)
 
 The design is **not signed off**. The lane tile is routed to GDS and its
-whole `signoff run` passes (run 010). The top was routed to GDS in run 013
+whole `signoff run` passes (run 010, run again as run 018 with its IR drop
+measured from the sites of the top's via stacks: SIGNOFF PASS, 0.54%). The top was routed to GDS in run 013
 with its first floorplan, and its whole `signoff run` gave SIGNOFF OPEN: it
 missed setup by 609 ps and hold by 143 ps at SS, its static IR drop was
 7.6% against 1.3%, and 28 routing violations remained at the tiles' pins.

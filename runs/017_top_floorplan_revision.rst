@@ -230,3 +230,65 @@ The seven failing endpoints at global route are pair sum 1 registers fed
 from tile 2's metrics, the slowest being 4% of the period. The global
 route has no overflow (M6 at 41%, M7 at 14% of capacity), so detailed
 routing starts from this database.
+
+Detailed route and a partial sign-off
+-------------------------------------
+
+Detailed routing of that global route (16 iterations, 12 threads, 76
+minutes, 22.6 GB at its peak) went from 14,767 violations after the first
+pass to 20, against 49 in run 013. The cleanup stage was still running when
+this record was written. To see where the layout stands, a copy of the
+build took the detailed route as it was, without cleanup, through
+``finish``, ``gds`` and ``image_final`` and a ``signoff run`` of the timing,
+clock, electrical, IR, routing, structure, placement, grid and power checks
+(``--only``, so the bench did not run and the bench goal could not be
+judged). That copy is not what ``make`` builds, so its figures stand here
+only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 013
+     - Run 017, before cleanup
+   * - setup at SS, TT, FF
+     - -608.8, -151.2 ps, met
+     - -187.8, +92.6, +145.1 ps
+   * - hold at SS, FF
+     - -142.7, -109.4 ps
+     - -37.8, -40.3 ps
+   * - clock skew across the registers
+     - 171.8 ps (flat)
+     - 79.9 ps
+   * - port register skew
+     - 79.6 ps
+     - 55.0 ps (passes)
+   * - clock slew at TT
+     - 180 ps
+     - 317 ps on 174 pins, all under ``aclk`` in the register file
+   * - slew over the limit at SS
+     - 918 pins
+     - 539 pins (worst 2.19 ns at ``_30214_/A``)
+   * - router violations
+     - 28
+     - 17 (spacing at the tiles' west-edge pins, one M6 short, four VSS
+       rails into the SRAMs' M2 obstruction)
+   * - static IR drop from the bump array
+     - 7.59%
+     - 1.86%
+   * - placed cells
+     - 36,283
+     - 34,933
+   * - die area
+     - 66,171 um2
+     - 66,567 um2 (goal at most 68,000)
+
+All 30 failing setup endpoints at SS but one are pair sum 1 registers fed
+from tile 2's metric pins, which lie 40 to 55 um west of the channel. The
+tile drives its ports straight from its output registers, sized for the
+5 fF that the tile's constraints assume, and with 40 fF of wire and adder
+inputs ``metric[56]`` arrives 451 ps after the tile's clock pin. The global
+route's estimate had put this path at -36 ps. The next step is a buffer
+at the metric pins of the west tile of each pair, or a load on the tile's
+metric ports that sizes their drivers. The ``aclk`` tree and the slew on
+``_30214_`` have not been traced yet.

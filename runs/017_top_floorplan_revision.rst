@@ -257,7 +257,7 @@ only:
    * - hold at SS, FF
      - -142.7, -109.4 ps
      - -37.8, -40.3 ps
-   * - clock skew across the registers
+   * - clock skew (run 013 flat; run 017 sign-off figure)
      - 171.8 ps (flat)
      - 79.9 ps
    * - port register skew

@@ -10,7 +10,7 @@ window held in four SRAMs, picks and unwraps the phase of each
 polarization and broadcasts cosine, sine and the active taps back to the
 tiles.
 
-![Routed top with its eight tiles](runs/013_rxdsp_final.png)
+![Revised top after detailed routing, M6 in cyan and M7 in pink](runs/017_rxdsp_route.png)
 
 The design is **not signed off**. The lane tile is routed to GDS and its
 whole `signoff run` passes (run 010, run again as run 018 with its IR drop
@@ -23,9 +23,10 @@ it serve integration trials only.
 
 The top's floorplan has since been revised (run 017): regions by hierarchy,
 1,800 planned repeaters in the channels, a clock spine and a power grid
-sized from a drop budget. It reaches global route with no overflow, a
-balanced clock and setup within 36 ps, and it has not yet been through
-detailed routing and sign-off. Every miss
+sized from a drop budget. The picture shows it after detailed routing (20
+violations left). A partial sign-off of that route, taken before the
+cleanup stage in a copy of the build, gives setup -187.8 ps and hold -40.3
+ps at SS, 17 router violations and 1.86% of IR drop (run 017). Every miss
 stands in `signoff/pending` with its figure and cause.
 
 The RTL is frozen at commit fbca7e2 (`runs/011_rtl_freeze.rst`). A later
@@ -67,13 +68,13 @@ they are estimates.
 
 ## What is open
 
-- Top timing. With the revised floorplan the top reaches global route with
-  no overflow, setup at -36.2 ps (seven pair-sum endpoints) and the clock
-  spine balancing every branch within 20 ps at 485 ps (run 017). It has
-  not yet been through detailed routing and sign-off.
-- Hold. The clock tree stage repairs every hold miss of the revised
-  floorplan (3,336 buffers), but 45 ps of hold is missing again at global
-  route, where the top does not repair hold.
+- Top timing. The revised floorplan reaches global route with no overflow
+  and setup at -36.2 ps, but after detailed routing and extraction the pair
+  sums between tiles 2 and 3 miss setup by up to 188 ps: tile 2's metric
+  outputs, driven from registers sized for 5 fF, carry 40 fF of wire to the
+  channel. Hold is repaired at the clock tree stage but 40 ps is missing
+  after routing, and the `aclk` tree of the register file has 317 ps of
+  clock slew (run 017).
 - Top IR drop. The new grid gives 1.81% on run 013's layout against the
   top's 1.3%. Sign-off counts each SRAM at 9.05 mW (6.05 mW from its
   typical-only view plus the 3 mW that the limits add), where the

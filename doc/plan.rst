@@ -578,8 +578,8 @@ The span comes from the wire. For a BUFx4 at SS (1.29 ps/fF of drive, 0.53
 fF of input) on M6 (11.9 ohm and 0.176 fF per um), a stage of length L
 takes about 24.7 + 0.233 L + 0.00104 L\ :sup:`2` ps. Per um this is
 flattest at L = 154 um, and it stays within 0.55 to 0.58 ps/um from 100 to
-200 um. The output slew at 150 um is about 100 ps by the same estimate, well inside the slew
-limit. Timing repair, however, estimates every signal wire at 32 ohm/um and
+200 um. The output slew at 150 um is about 100 ps by the same estimate,
+well inside the slew limit. Timing repair, however, estimates every signal wire at 32 ohm/um and
 buffers any wire over 151 um, so the span is held to 150 um. From the
 center, the plain channels between tiles 1 and 2 and between tiles 5 and 6
 are 145 um away, and from there every tile pin and the outer regions are

@@ -429,9 +429,9 @@ Not done yet
 ------------
 
 Shift mode is constrained and signed off, but the flow itself reports only
-the functional mode. The PDN's IR drop is measured by sign-off only.
-Repair at the top places buffers over the tiles, which legalization then
-moves up to 98 um, and each clock gate's registers spread across the die
-(runs 012 and 014). The top's M5 straps now keep 0.5 um from the tiles'
-west and east edges, where their via stacks blocked the tiles' M4 pins in
-run 013; that grid has not yet been routed.
+the functional mode. The PDN's IR drop is measured by sign-off only. The
+top's global route underestimates the tile's metric outputs, which their
+registers drive with 40 fF of wire after routing (-36 ps at global route,
+-188 ps after extraction in run 017), and the top repairs no hold after
+the clock tree stage. The cleanup stage of run 017 had not finished when
+its record was written.

@@ -13,6 +13,10 @@ set top_layer $::env(TOP_LAYER)
 set reports $out/reports
 file mkdir $reports
 
+if {$level eq "rxdsp"} {
+  source $::env(FLOW_DIR)/rxdsp.route_blockages.tcl
+}
+
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 # M6 and M7 at the top carry the buses over the tiles as long straight

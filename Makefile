@@ -45,9 +45,10 @@ rxdsp_DENSITY = 0.60
 rxdsp_PAD = 1
 rxdsp_GPL_ARGS = -keep_resize_below_overflow 0
 # With the registers held in their regions the hold misses at the top are
-# many and small (about 5,300 endpoints after the clock tree in run 017),
-# and a cap of 5% left 59 ps
-rxdsp_HOLD_BUFFERS = 15
+# many and small (about 5,300 endpoints after the clock tree in run 017).
+# A cap of 5% left 59 ps, and 15% ran out at 47 ps once the aclk tree was
+# built below its tap and the branches balanced at 528 ps (run 019).
+rxdsp_HOLD_BUFFERS = 25
 rxdsp_GRT_HOLD = 0
 # Legalization may move a cell 35 um across, enough for a repair buffer over
 # the middle of a tile to reach a channel, but not enough to leave a region
@@ -176,6 +177,9 @@ rxdsp_ROUTE_DEPS = lane_tile-views lane_tile-gds
 # Scripts that the clock-tree stage sources for a level
 lane_tile_CTS_SCRIPTS =
 rxdsp_CTS_SCRIPTS = flow/rxdsp.clock.tcl flow/rxdsp.regions.tcl
+# and the global-route stage
+lane_tile_GRT_SCRIPTS =
+rxdsp_GRT_SCRIPTS = flow/rxdsp.route_blockages.tcl
 STD_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 GDS_TOOLS = $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -185,7 +189,7 @@ define back_end
 $(1)-cts: $(1)-place $($(1)_ROUTE_DEPS)
 	$$(call stage,$(1),cts,$(COMMON_TCL) flow/cts.tcl flow/repair.tcl $$($(1)_CTS_SCRIPTS) $$($(1)_SDC) $(BUILD)/$(1)/place.odb $$($(1)_ROUTE_LIBS_SS),$$(call route_env,$(1)) $(OPENROAD) flow/cts.tcl)
 $(1)-grt: $(1)-cts
-	$$(call stage,$(1),grt,$(COMMON_TCL) flow/route_global.tcl flow/repair.tcl $$($(1)_SDC) $(BUILD)/$(1)/cts.odb,$$(call route_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route_global.tcl)
+	$$(call stage,$(1),grt,$(COMMON_TCL) flow/route_global.tcl flow/repair.tcl $$($(1)_GRT_SCRIPTS) $$($(1)_SDC) $(BUILD)/$(1)/cts.odb,$$(call route_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route_global.tcl)
 $(1)-route: $(1)-grt
 	$$(call stage,$(1),drt,$(COMMON_TCL) flow/route_detail.tcl $(BUILD)/$(1)/grt.odb,$$(call route_env,$(1)) $(OPENROAD) flow/route_detail.tcl)
 	$$(call stage,$(1),cleanup,$(COMMON_TCL) flow/route_cleanup.tcl $(BUILD)/$(1)/drt.odb,$$(call route_env,$(1)) $(OPENROAD) flow/route_cleanup.tcl)

@@ -593,13 +593,22 @@ setup by 298 ps at global route, on detours around the congestion there
 (run 017).
 
 The channel widths come from their contents. A plain channel holds up to
-825 repeaters, one BUFx6f slot each (120 um2). At most 15.6 buses per um of
+837 repeaters, one BUFx6f slot each (120 um2). At most 15.6 buses per um of
 height can cross a channel on M6 (one per track), and each needs one slot,
 so four slots per row are enough for any band of buses. That is 2.2 um of
-slots plus the end caps, 2.592 um. A pair channel holds its pair sum and
-stall replica (94 um2, 36% of the channel's rows) and up to 311 repeaters,
-also in 2.592 um. Every channel is far inside the 12 um limit. The regions
-then take the rest of the outline that gives 52% over all top cells.
+slots plus the end caps, 2.592 um.
+
+A pair channel holds its pair sum and stall replica (about 87 um2) and up
+to 319 repeaters. In a 2.592 um channel the pair sum filled the whole
+height, its adder chains strung cells up to 50 um apart, and pair sums 0
+and 1 missed setup by 113 and 188 ps after routing (run 017). Its inputs
+come from the metric pins on the north edges of the two tiles beside it,
+so each pair region now keeps to a band under the north edge, as tall as
+its cells need at 60% density. A 3.888 um channel (3.456 um of sites
+inside the 0.216 um clearance) gives a band of 40.5 um, and every cell of
+the pair region is placed in it after global placement. To stay at 52%,
+the west and east regions give up 1.728 um each. Every channel is far
+inside the 12 um limit, and the regions take the rest of the outline.
 
 .. list-table::
    :header-rows: 1
@@ -607,15 +616,21 @@ then take the rest of the outline that gives 52% over all top cells.
    * - Item
      - Value
    * - outline
-     - 581.472 x 114.48 um (5.08:1), 66,567 um2
+     - 583.2 x 114.48 um (5.09:1), 66,765 um2
    * - west, center and east regions
-     - 18.576, 33.264 and 15.552 um
-   * - channels
-     - 2.592 um, six of them
-   * - top cells at the floorplan, with taps and repeaters
-     - 4,280 um2 over 8,259 um2 of free core (51.8%)
+     - 16.848, 33.264 and 13.824 um
+   * - pair channels
+     - 3.888 um, pair region in the north 40.5 um
+   * - plain channels
+     - 2.592 um
+   * - top cells at the floorplan, with taps, ties and repeaters
+     - 4,297 um2 over 8,449 um2 of free core (50.9%)
    * - planned repeaters
-     - 1,800 (0, 825, 98, 311, 566 and 0 from west to east)
+     - 1,835 (0, 837, 97, 319, 582 and 0 from west to east)
+
+Synthesis leaves one tie cell of each kind for the whole die. The low one
+fed 60 tile pins and four output buffers 500 um apart, with 2.2 ns of slew
+in run 017, so the floorplan gives every tied pin its own tie cell.
 
 Clock spine
 ~~~~~~~~~~~

@@ -7,12 +7,18 @@ source $::env(FLOW_DIR)/platform.tcl
 read_db $out/$stage.odb
 apply_dont_use
 
-# The clock pins stay undriven in the model, because the level above drives them
+# Ports stay undriven in the model, because the level above drives them.
+# write_timing_model counts a port's driving cell into every arc from it,
+# which put up to 57 ps of the constraint's BUFx4 into the top's input arcs.
 set ::timing_model 1
 if {$stage eq "final"} {
   set ::clock_tree_built 1
 }
+rename set_driving_cell ::constraint_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc_strict $::env(SDC)
+rename set_driving_cell {}
+rename ::constraint_set_driving_cell set_driving_cell
 
 # The top applies its own OCV to the model's arcs
 unset_timing_derate

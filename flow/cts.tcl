@@ -34,11 +34,28 @@ set spine $::env(FLOW_DIR)/$level.clock.tcl
 if {[file exists $spine]} {
   source $::env(FLOW_DIR)/$level.regions.tcl
   source $spine
-  set tree_args [list -clk_nets [build_clock_spine]]
+  set tree_nets [build_clock_spine]
+  set tree_args [list -clk_nets $tree_nets]
+}
+
+# Roots held while the tree is built
+# The tree builder clones the driver of a root net whose sinks lie far
+# apart, unless it is fixed, and builds no tree below the clone. In run 017
+# that left 128 register-file flops on one aclk buffer with 317 ps of slew.
+set held {}
+foreach name [lindex $tree_args 1] {
+  set driver [net_driver [$block findNet $name]]
+  if {$driver ne "" && [$driver getPlacementStatus] eq "PLACED"} {
+    $driver setPlacementStatus FIRM
+    lappend held $driver
+  }
 }
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable {*}$tree_args
+foreach driver $held {
+  $driver setPlacementStatus PLACED
+}
 set_propagated_clock [all_clocks]
 
 # The net that a leaf net is buffered from
@@ -213,6 +230,14 @@ if {[dict size $unrooted]} {
   puts "cts: [dict size $unrooted] clock pins under no branch root, left out of the balance: [lrange [dict keys $unrooted] 0 9]"
 }
 report_clock_skew -digits 1
+
+# Port budgets again, against the balanced tree
+# Read before the balance, they left the outside launch early by the delay
+# that the balance adds, and hold repair ran out of buffers on the inputs.
+if {$delays} {
+  read_sdc_strict $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # Hold margin for the difference between these estimates and extracted wires
 repair_all_timing 10

@@ -8,10 +8,10 @@
 # that sites and M5 tracks line up.
 set target_utilization 52
 set margin 2.16
-set west_width 18.576
+set west_width 16.848
 set center_width 33.264
-set east_width 15.552
-set pair_channel 2.592
+set east_width 13.824
+set pair_channel 3.888
 set plain_channel 2.592
 
 set tile_master [[ord::get_db] findMaster lane_tile]
@@ -152,6 +152,12 @@ proc place_level_cells {} {
   uplevel #0 source $::env(FLOW_DIR)/rxdsp.regions.tcl
   uplevel #0 source $::env(FLOW_DIR)/rxdsp.repeaters.tcl
   global_placement -density 0.6 -pad_left 1 -pad_right 1
+
+  # Synthesis leaves one tie cell of each kind for the whole die, and the
+  # low one fed tile pins and output buffers 500 um apart (2.2 ns of slew)
+  repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+  repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
   bound_registers
   plan_repeaters
 

@@ -176,6 +176,39 @@ proc region_spans {} {
   return $spans
 }
 
+# Rows of each region as {yMin yMax}
+# A pair sum takes its inputs from the metric pins on the north edges of the
+# two tiles beside it. Spread over the whole height of its channel, its adder
+# chains strung cells 50 um apart and missed setup by 188 ps after routing,
+# so each pair region keeps to a band under the north edge, as tall as its
+# cells need at pair_density.
+set pair_density 0.6
+
+proc region_rows {members spans} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows [dict create]
+  dict for {region span} $spans {
+    dict set rows $region [list [$core yMin] [$core yMax]]
+    if {![string match pair* $region] || ![dict exists $members $region]} {
+      continue
+    }
+    set area 0
+    foreach inst [dict get $members $region] {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    lassign $span low high
+    set band [expr {int(ceil($area / $::pair_density / ($high - $low) / $row_height)) * $row_height}]
+    set band [expr {min([$core dy], max(10 * $row_height, $band))}]
+    dict set rows $region [list [expr {[$core yMax] - $band}] [$core yMax]]
+    puts [format "regions: %-6s rows %.3f..%.3f um" $region \
+      [ord::dbu_to_microns [expr {[$core yMax] - $band}]] [ord::dbu_to_microns [$core yMax]]]
+  }
+  return $rows
+}
+
 # Cells into their regions
 # Every cell of a region moves into the region's span in x, keeping the
 # order in x and the height that a first placement gave it. Ranks, not
@@ -193,11 +226,13 @@ proc bound_registers {} {
   dict for {inst region} [assign_regions] {
     dict lappend members $region $inst
   }
+  set rows [region_rows $members $spans]
   set clearance [ord::microns_to_dbu 0.216]
   set sites [site_map]
   set bound {}
   dict for {region insts} $members {
     lassign [dict get $spans $region] low high
+    lassign [dict get $rows $region] bottom top
     set low [expr {$low + $clearance}]
     set high [expr {$high - $clearance}]
     set ordered {}
@@ -213,9 +248,9 @@ proc bound_registers {} {
       set inst [lindex $item 2]
       set master [$inst getMaster]
       set x [expr {$low + int(($high - $low - [$master getWidth]) * ($rank + 0.5) / $count)}]
-      set y [lindex [$inst getLocation] 1]
+      set y [expr {max($bottom, min($top - [$master getHeight], [lindex [$inst getLocation] 1]))}]
       if {[is_register $master] || [is_clock_gate $master]} {
-        set displacement [expr {$displacement + [legal_site sites $inst $x $y $low $high]}]
+        set displacement [expr {$displacement + [legal_site sites $inst $x $y $low $high $bottom $top]}]
         $inst setPlacementStatus FIRM
         lappend bound $inst
         incr legalized
@@ -294,7 +329,7 @@ proc take_sites {map_name x0 y0 x1 y1} {
 
 # Place an instance on the free sites nearest (x, y) within [low, high] in x,
 # take them, and return the distance moved in um
-proc legal_site {map_name inst x y low high} {
+proc legal_site {map_name inst x y low high {bottom ""} {top ""}} {
   upvar 1 $map_name map
   set site [dict get $map site]
   set height [dict get $map height]
@@ -307,6 +342,13 @@ proc legal_site {map_name inst x y low high} {
   set min_column [expr {($low - $x0 + $site - 1) / $site}]
   set max_column [expr {($high - $x0) / $site - $width}]
   set want_column [expr {max($min_column, min($max_column, $want_column))}]
+  set min_row 0
+  set max_row 1000000
+  if {$bottom ne ""} {
+    set min_row [expr {($bottom - $y0 + $height - 1) / $height}]
+    set max_row [expr {($top - $y0) / $height - 1}]
+    set want_row [expr {max($min_row, min($max_row, $want_row))}]
+  }
   set lines [dict get $map lines]
   set best ""
   set best_cost 0
@@ -315,7 +357,7 @@ proc legal_site {map_name inst x y low high} {
       break
     }
     foreach row [list [expr {$want_row + $step}] [expr {$want_row - $step}]] {
-      if {![dict exists $lines $row]} {
+      if {![dict exists $lines $row] || $row < $min_row || $row > $max_row} {
         continue
       }
       set line [dict get $lines $row]
@@ -332,7 +374,7 @@ proc legal_site {map_name inst x y low high} {
     }
   }
   if {$best eq ""} {
-    error "regions: no free site for [$inst getName] in x [ord::dbu_to_microns $low]..[ord::dbu_to_microns $high] um"
+    error "regions: no free site for [$inst getName] in x [ord::dbu_to_microns $low]..[ord::dbu_to_microns $high] um, rows $min_row..$max_row"
   }
   lassign $best row column
   set new_x [expr {$x0 + $column * $site}]
@@ -370,14 +412,25 @@ proc pull_into_regions {} {
   set block [ord::get_db_block]
   set spans [region_spans]
   set clearance [ord::microns_to_dbu 0.216]
+  set assignment [assign_regions]
+  set members [dict create]
+  dict for {inst region} $assignment {
+    dict lappend members $region $inst
+  }
+  set rows [region_rows $members $spans]
+
+  # Every cell of a pair region moves, so that its chains gather under
+  # the pins that feed them
   set total [dict create]
   set pulled [dict create]
-  dict for {inst region} [assign_regions] {
+  dict for {inst region} $assignment {
     dict incr total $region
     lassign [dict get $spans $region] low high
+    lassign [dict get $rows $region] bottom top
     set box [$inst getBBox]
     set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {$middle < $low || $middle > $high} {
+    set height [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$middle < $low || $middle > $high || $height < $bottom || $height > $top || [string match pair* $region]} {
       dict set pulled $inst $region
     }
   }
@@ -404,9 +457,11 @@ proc pull_into_regions {} {
   set positions [dict create]
   dict for {inst region} $pulled {
     lassign [dict get $spans $region] low high
+    lassign [dict get $rows $region] bottom top
     set box [$inst getBBox]
     set x [expr {max($low + $clearance, min($high - $clearance, ([$box xMin] + [$box xMax]) / 2))}]
-    dict set positions $inst [list $x [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set y [expr {max($bottom, min($top, ([$box yMin] + [$box yMax]) / 2))}]
+    dict set positions $inst [list $x $y]
   }
   for {set round 0} {$round < $::relax_rounds} {incr round} {
     set next [dict create]
@@ -424,8 +479,10 @@ proc pull_into_regions {} {
         incr sum_y $y
       }
       lassign [dict get $spans $region] low high
+      lassign [dict get $rows $region] bottom top
       set x [expr {max($low + $clearance, min($high - $clearance, $sum_x / [llength $pins]))}]
-      dict set next $inst [list $x [expr {$sum_y / [llength $pins]}]]
+      set y [expr {max($bottom, min($top, $sum_y / [llength $pins]))}]
+      dict set next $inst [list $x $y]
     }
     set positions $next
   }
@@ -435,13 +492,14 @@ proc pull_into_regions {} {
   # detailed placer, the overlaps between the two pushed 850 cells out of
   # their regions again, some of them 60 um across a tile.
   set sites [site_map]
-  dict for {inst region} [assign_regions] {
+  dict for {inst region} $assignment {
     if {[dict exists $pulled $inst]} {
       continue
     }
     lassign [dict get $spans $region] low high
+    lassign [dict get $rows $region] bottom top
     set box [$inst getBBox]
-    legal_site sites $inst [$box xMin] [$box yMin] [expr {$low + $clearance}] [expr {$high - $clearance}]
+    legal_site sites $inst [$box xMin] [$box yMin] [expr {$low + $clearance}] [expr {$high - $clearance}] $bottom $top
   }
   set moved [dict create]
   set distance [dict create]
@@ -455,7 +513,8 @@ proc pull_into_regions {} {
     set high [expr {$high - $clearance}]
     set start_x [$box xMin]
     set start_y [$box yMin]
-    legal_site sites $inst [expr {$x - $width / 2}] [expr {$y - $height / 2}] $low $high
+    lassign [dict get $rows $region] bottom top
+    legal_site sites $inst [expr {$x - $width / 2}] [expr {$y - $height / 2}] $low $high $bottom $top
     set box [$inst getBBox]
     dict incr moved $region
     dict set distance $region [expr {([dict exists $distance $region] ? [dict get $distance $region] : 0.0) + \

@@ -98,9 +98,9 @@ Stages
    * - detailed route
      - ``route_detail.tcl``
      - ``drt.odb``, ``reports/drt_drc.rpt``
-   * - cleanup of the route
-     - ``route_cleanup.tcl``
-     - ``route.odb``, ``reports/cleanup_N_drc.rpt``
+   * - route ECO
+     - ``route_eco.tcl``, ``repair.tcl``
+     - ``route.odb``, ``reports/eco_drc.rpt``, ``reports/eco_drt.log``
    * - fill, netlist, extraction
      - ``finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final_ss.spef``,
@@ -359,12 +359,25 @@ Global routing runs without ``-allow_congestion``, so any overflow that
 is left after 30 iterations stops the run, and detailed routing only ever
 starts from a clean global route. Detailed routing uses M2 to M5 in the
 tile and M2 to M7 at the top, and stops after 16 iterations, since the
-top's violations stop falling by the 15th. The cleanup stage then destroys
-the wires of every signal net in the router's report and routes them
-again, in at most two rounds of about an hour each at the top, writing the
-database after each. A route without violations passes through it
-unchanged, byte for byte, so that the tile's later stages keep their
-stamps. ``finish.tcl`` fills every row with the
+top's violations stop falling by the 15th.
+
+The route ECO stage then extracts the routed database with OpenRCX and
+reads the SPEF at SS and FF. It repairs when setup or hold fails at either
+corner (hold in both scan modes), when a pin breaks its slew or
+capacitance limit, or when the router's report lists a violation. A route
+with nothing to repair passes through unchanged, byte for byte, so that
+the tile's later stages keep their stamps. Otherwise it runs
+``repair_design``, setup repair and hold repair with a 5 ps margin inside
+an incremental global route, on the extracted wires and placement
+estimates for the nets that repair changes. The cells that repair left
+alone are locked while the new and resized ones are legalized, and a
+buffer that finds no site within the level's displacement may go to any
+free site. Every signal net whose pins changed or moved and every net in
+the router's report then loses its wire, and the detailed router routes
+them again from their guides. Should the router stop with DRT-1231 on an
+untouched pin, that pin's net loses its wire too and the route runs again.
+The log gives the slack, slew and router figures before and after, and the
+cells added by master. ``finish.tcl`` fills every row with the
 filler of each flavour, renames any net that shares an instance's name
 (Verilator, Yosys and the SPEF reader reject such a netlist), writes the
 final database, the DEF and the netlist
@@ -433,5 +446,5 @@ the functional mode. The PDN's IR drop is measured by sign-off only. The
 top's global route underestimates the tile's metric outputs, which their
 registers drive with 40 fF of wire after routing (-36 ps at global route,
 -188 ps after extraction in run 017), and the top repairs no hold after
-the clock tree stage. The cleanup stage of run 017 had not finished when
-its record was written.
+the clock tree stage. The route ECO stage has not yet written a
+route of the top: its detailed route needed more than 20 GB (run 019).

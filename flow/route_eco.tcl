@@ -182,7 +182,16 @@ foreach inst [$block getInsts] {
   }
 }
 set released [release_oversized_repeaters]
-detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
+# Slew buffers on the long wires over the tiles can find every site within
+# the usual displacement taken (DPL-0036 on 45 of them in run 017), even
+# with neighbours free to move. They may then go as far as a free site in
+# any channel, while the unchanged cells stay locked in their regions.
+if {[catch {detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)} message]} {
+  set core [$block getCoreArea]
+  set reach [list [expr {int(ceil([ord::dbu_to_microns [$core dx]]))}] [expr {int(ceil([ord::dbu_to_microns [$core dy]]))}]]
+  puts "eco: legalization within $::env(DPL_DISPLACEMENT) um failed ($message), retried within $reach um"
+  detailed_placement -max_displacement $reach
+}
 hold_repeaters $released
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -202,12 +211,16 @@ foreach inst [$block getInsts] {
   }
 }
 set removed 0
-foreach name [dict keys $cells] {
-  if {[$block findInst $name] eq "NULL"} {
+set moved 0
+dict for {name record} $cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
     incr removed
+  } elseif {[lindex $record 0] eq [[$inst getMaster] getName] && [lrange $record 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    incr moved
   }
 }
-puts "eco: [tcl::mathop::+ 0 {*}[dict values $added]] cells added, $resized resized, $removed removed"
+puts "eco: [tcl::mathop::+ 0 {*}[dict values $added]] cells added, $resized resized, $removed removed, $moved moved"
 foreach master [lsort [dict keys $added]] {
   puts "eco: added [dict get $added $master] $master"
 }

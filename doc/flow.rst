@@ -447,4 +447,4 @@ top's global route underestimates the tile's metric outputs, which their
 registers drive with 40 fF of wire after routing (-36 ps at global route,
 -188 ps after extraction in run 017), and the top repairs no hold after
 the clock tree stage. The route ECO stage has not yet written a
-route of the top: its detailed route needed more than 20 GB (run 019).
+route of the top: its detailed route needed more than 20 GB (run 020).

@@ -29,4 +29,4 @@ rxdsp,017,global route with every region cell legalized in its region (35 um leg
 lane_tile,018,whole sign-off of the run-010 layout with the top's via-stack sites as IR sources (SIGNOFF PASS; IR 0.54%),48.3,0,5.6,0,0,not run,not run
 rxdsp,017,detailed route (16 iterations; 14767 to 20 violations),not run,not run,not run,0,20,not run,not run
 rxdsp,017,partial sign-off of the detailed route before cleanup (copy of the build),-187.8,-2311.7,-40.3,0,17 router,not run,34933
-rxdsp,019,route ECO on the run-017 route (stopped in detailed route at 20.5 GB; repair: 875 cells added),not run,not run,not run,not run,not run,not run,not run
+rxdsp,020,route ECO on the run-017 route (stopped in detailed route at 20.5 GB; repair: 875 cells added),not run,not run,not run,not run,not run,not run,not run

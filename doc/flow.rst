@@ -334,8 +334,12 @@ north edge. Each pair node drives the clock pins of the two tiles beside it
 and the taps of its channel (and the outer pair nodes those of the west or
 east region), and the root drives the center's taps. Every region has one
 BUFx8 tap for its registers and one for its clock gates, and ``aclk`` has
-the same pair of taps at its pin. The tree builder then grows a tree below
-each tap and each clock gate (``-clk_nets``) and leaves the spine alone. At the top, the SRAMs' clock pins come off the clock
+the same pair of taps in each of its two regions (west and center), fed
+from its pin. The tree builder then grows a tree below each tap and each
+clock gate (``-clk_nets``) and leaves the spine alone. The taps and gates
+are held FIRM while it runs, because it clones the driver of a root net
+whose sinks lie far apart and builds no tree below the clone (run 017 left
+128 register-file flops on one such clone). At the top, the SRAMs' clock pins come off the clock
 net for the tree builder, which would otherwise put them on the macro tree
 with the tiles and clock them far ahead of the flops beside them. They then
 join the leaf net of the nearest register that is buffered from the same
@@ -349,7 +353,7 @@ taps and the gate taps are apart, no delay moves another branch. In run
 of it after eight rounds.
 
 The SDC is then read again with ``clock_tree_built`` set, so that port
-budgets count from the built tree's mean arrival. The clock tree and
+budgets count from the balanced tree's mean arrival. The clock tree and
 global route stages load SS and FF together and run ``repair_design``,
 setup repair and hold repair (10 ps margin) at both corners. Hold repair
 runs a second time with ``scan_en`` at 1, because the paths from each scan

@@ -642,7 +642,7 @@ of its half. A pair node drives the clock pins of the tiles on both sides
 of its channel, the taps of its pair sum, and for the outer pairs the taps
 of the west or east region. The root drives the center's taps. Every
 region has two BUFx8 taps, one for its registers and one for its clock
-gates, and ``aclk`` has the same two taps at its own pin. Below each tap
+gates. ``aclk`` has the same two taps in each region that it clocks (west and center), fed from its pin. Below each tap
 and each clock gate the tree builder grows an ordinary tree.
 
 The tile's own tree adds 221 ps at SS (``max_clock_tree_path`` of its

@@ -37,6 +37,23 @@ proc spine_buffer {name master net sinks x y} {
   return $out
 }
 
+# Nearest region, since legalization can leave a register just outside its
+# span
+proc nearest_region {inst spans} {
+  set x [spine_center_x [$inst getBBox]]
+  set found ""
+  set best 0
+  dict for {region span} $spans {
+    lassign $span low high
+    set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
+    if {$found eq "" || $distance < $best} {
+      set found $region
+      set best $distance
+    }
+  }
+  return $found
+}
+
 # The spine for clk; returns the nets below which the tree builder works
 proc build_clock_spine {} {
   set block [ord::get_db_block]
@@ -67,20 +84,7 @@ proc build_clock_spine {} {
       }
       continue
     }
-    # Nearest region, since legalization can leave a register just
-    # outside its span
-    set x [spine_center_x [$inst getBBox]]
-    set found ""
-    set best 0
-    dict for {region span} $spans {
-      lassign $span low high
-      set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
-      if {$found eq "" || $distance < $best} {
-        set found $region
-        set best $distance
-      }
-    }
-    dict lappend groups $found $iterm
+    dict lappend groups [nearest_region $inst $spans] $iterm
   }
 
   # Spine nodes: the root at the pin, one node for each half and one in
@@ -176,24 +180,25 @@ proc build_clock_spine {} {
       }
     }
   }
-  # aclk gets its own taps at its pin, one for registers and one for gates
+  # aclk taps
+  # aclk clocks the AXI port in the west region and the register file in the
+  # center. One tap at its pin grew a tree over both, with 332 um of wire to
+  # the average sink and 200 ps of skew (run 019), so each region gets a
+  # register tap and a gate tap of its own, fed from the pin.
   set aclk_net [[$block findBTerm aclk] getNet]
-  set registers {}
-  set gates {}
+  set aclk_groups [dict create]
   foreach iterm [$aclk_net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend gates $iterm
-    } else {
-      lappend registers $iterm
-    }
+    set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "tap"}]
+    dict lappend aclk_groups [list [nearest_region [$iterm getInst] $spans] $kind] $iterm
   }
-  set aclk_x [spine_center_x [[lindex [[$block findBTerm aclk] getBPins] 0] getBBox]]
-  lappend tree_nets [spine_buffer clock_tap_aclk $::spine_tap_master $aclk_net $registers $aclk_x $y]
-  if {[llength $gates]} {
-    lappend tree_nets [spine_buffer clock_gates_aclk $::spine_tap_master $aclk_net $gates $aclk_x $y]
+  foreach key [lsort [dict keys $aclk_groups]] {
+    lassign $key region kind
+    lassign [dict get $spans $region] low high
+    lappend tree_nets [spine_buffer clock_${kind}_aclk$region $::spine_tap_master $aclk_net \
+      [dict get $aclk_groups $key] [expr {($low + $high) / 2}] $y]
   }
   puts "clock: [dict size $groups] sink groups, trees below [llength $tree_nets] nets"
   return [lmap net $tree_nets {$net getName}]

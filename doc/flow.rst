@@ -447,8 +447,10 @@ Not done yet
 
 Shift mode is constrained and signed off, but the flow itself reports only
 the functional mode. The PDN's IR drop is measured by sign-off only. The
-top's global route underestimates the tile's metric outputs, which their
-registers drive with 40 fF of wire after routing (-36 ps at global route,
--188 ps after extraction in run 017), and the top repairs no hold after
-the clock tree stage. The route ECO stage has not yet written a
-route of the top: its detailed route needed more than 20 GB (run 020).
+branch balance evens out the clock arrivals at SS only, and the hold
+repair of the clock tree stage works on that stage's estimates at FF. In
+run 019 it spent about 10,500 buffers, many of them on port registers that
+the global route then put within 11 ps of the port budgets' reference, and
+those buffers left 5 um bins near 100% density, where the detailed route
+converges slowly. The route ECO stage has not yet written a route of the
+top: its first trial stopped in detailed routing at 20.5 GB (run 020).

@@ -26,8 +26,20 @@ The top's floorplan has since been revised (run 017): regions by hierarchy,
 sized from a drop budget. The picture shows it after detailed routing (20
 violations left). A partial sign-off of that route, taken before the
 cleanup stage in a copy of the build, gives setup -187.8 ps and hold -40.3
-ps at SS, 17 router violations and 1.86% of IR drop (run 017). Every miss
-stands in `signoff/pending` with its figure and cause.
+ps at SS, 17 router violations and 1.86% of IR drop (run 017).
+
+Run 019 took that route's misses to their causes and changed the flow:
+each pair sum now sits in a band under the metric pins of its two tiles,
+in a 3.888 um channel, every tied pin has its own tie cell, `aclk` has a
+tap in each of its two regions, the tree builder can no longer clone a
+tap, and the views are written without port drivers. At global route the
+top has no overflow, setup -24.3 ps (the stall to tile 7, no longer the
+pair sums) and hold -51.5 ps on estimates. Its detailed route converges
+slowly (2,024 violations after nine iterations, against 120 in run 017),
+because hold repair on the clock tree stage's estimates filled the west
+and east regions with about 10,500 buffers and left many 5 um bins near
+100% density. Every miss stands in `signoff/pending` with its figure and
+cause.
 
 The RTL is frozen at commit fbca7e2 (`runs/011_rtl_freeze.rst`). A later
 RTL change needs a reason from a report, a review or a failing test.
@@ -55,10 +67,10 @@ they are estimates.
 | coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | `signoff` coverage |
 | cells, all levels | about 240,000 | 260,443 placed (8 x 28,020 + 36,283) at B = 7 | runs 010, 013 |
 | SRAMs | four | four | |
-| starting utilization | 58% tiles, 52% top | 58.3%, 52.0% | run 011, `make check-targets` |
-| outline | 5:1 | 578.016 x 114.48 um, 5.05:1 (run 017: 581.472 x 114.48 um, 5.08:1) | runs 011, 017 |
-| die area | tile at most 6,950 um2, top at most 68,000 um2 | 6,805 and 66,171 um2 (run 017: 66,567 um2) | runs 011, 017 |
-| plain channels | at most 12 um | 3.456 um (run 017: 2.592 um) | `make check-targets`, run 017 |
+| starting utilization | 58% tiles, 52% top | 58.3%, 52.0% (run 019: 50.9%) | runs 011, 019, `make check-targets` |
+| outline | 5:1 | 578.016 x 114.48 um, 5.05:1 (run 019: 583.2 x 114.48 um, 5.09:1) | runs 011, 019 |
+| die area | tile at most 6,950 um2, top at most 68,000 um2 | 6,805 and 66,171 um2 (run 019: 66,765 um2) | runs 011, 019 |
+| plain channels | at most 12 um | 3.456 um (run 019: 2.592 um plain, 3.888 um pair) | `make check-targets`, run 019 |
 | SLVT share | at most 28% of cells | 18.4% tile, 11.2% top (final) | `make check-targets` |
 | phase loop | 11 steps | 11 for every tile | `make check-targets` |
 | scan | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | `make scan-flush` |
@@ -68,19 +80,27 @@ they are estimates.
 
 ## What is open
 
-- Top timing. The revised floorplan reaches global route with no overflow
-  and setup at -36.2 ps, but after detailed routing and extraction the pair
-  sums between tiles 2 and 3 miss setup by up to 188 ps: tile 2's metric
-  outputs, driven from registers sized for 5 fF, carry 40 fF of wire to the
-  channel. Hold is repaired at the clock tree stage but 40 ps is missing
-  after routing, and the `aclk` tree of the register file has 317 ps of
-  clock slew (run 017).
+- Top timing. Run 017's route missed setup by 188 ps on the pair sums and
+  hold by 40 ps under a cloned `aclk` tap. Run 019 removes both causes and
+  reaches global route at -24.3 ps of setup, but the branch balance evens
+  out the clock at SS only, and hold repair on the clock tree stage's FF
+  estimates spends about 10,500 buffers, most of them in the west and east
+  regions. The converter's port registers, for one, come within 11 ps of
+  the port budgets' reference after global route. The
+  next step is to balance the branches at FF as well, or to leave most hold
+  repair to the global route and the route ECO.
+- Top routing. With those buffers the west and east regions and the pair
+  bands hold 5 um bins near 100%, and the detailed route of run 019
+  converges slowly. The route ECO stage (`flow/route_eco.tcl`) replaces the
+  cleanup stage and has run on the tile only (unchanged, byte for byte).
 - Top IR drop. The new grid gives 1.81% on run 013's layout against the
   top's 1.3%. Sign-off counts each SRAM at 9.05 mW (6.05 mW from its
   typical-only view plus the 3 mW that the limits add), where the
   specification assumes 3 mW per SRAM.
-- The hand-off Liberty views count the port driver into every input arc
-  (up to 57 ps at SS on `aresetn`), so `make liberty-check` fails.
+- The hand-off Liberty views of run 013 count the port driver into every
+  input arc (up to 57 ps at SS on `aresetn`), so `make liberty-check`
+  fails. The views are now written without port drivers, but the top has
+  no final database from the new flow to write them from.
 - Each miss stands in `signoff/pending` with its figure.
 
 ## Layout of the repository

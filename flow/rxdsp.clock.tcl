@@ -37,23 +37,6 @@ proc spine_buffer {name master net sinks x y} {
   return $out
 }
 
-# Nearest region, since legalization can leave a register just outside its
-# span
-proc nearest_region {inst spans} {
-  set x [spine_center_x [$inst getBBox]]
-  set found ""
-  set best 0
-  dict for {region span} $spans {
-    lassign $span low high
-    set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
-    if {$found eq "" || $distance < $best} {
-      set found $region
-      set best $distance
-    }
-  }
-  return $found
-}
-
 # The spine for clk; returns the nets below which the tree builder works
 proc build_clock_spine {} {
   set block [ord::get_db_block]

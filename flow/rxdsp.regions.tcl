@@ -176,6 +176,24 @@ proc region_spans {} {
   return $spans
 }
 
+# Nearest region of a placed instance, since legalization can leave a
+# register just outside its span
+proc nearest_region {inst spans} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set found ""
+  set best 0
+  dict for {region span} $spans {
+    lassign $span low high
+    set distance [expr {$x < $low ? $low - $x : ($x > $high ? $x - $high : 0)}]
+    if {$found eq "" || $distance < $best} {
+      set found $region
+      set best $distance
+    }
+  }
+  return $found
+}
+
 # Rows of each region as {yMin yMax}
 # A pair sum takes its inputs from the metric pins on the north edges of the
 # two tiles beside it. Spread over the whole height of its channel, its adder

@@ -142,6 +142,34 @@ proc serpentine {elements strip_width} {
   return $ordered
 }
 
+# Scan order of a domain's elements: serpentine over the die, or, where the
+# level names a clock branch for each element (scan_branch), one branch after
+# another, each in serpentine order and the branches in that of their centres
+proc order_elements {elements strip} {
+  if {![llength [info procs ::scan_branch]]} {
+    return [serpentine $elements $strip]
+  }
+  set groups [dict create]
+  foreach element $elements {
+    dict lappend groups [scan_branch [lindex $element 3]] $element
+  }
+  set centres {}
+  dict for {key members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach element $members {
+      incr sum_x [lindex $element 0]
+      incr sum_y [lindex $element 1]
+    }
+    lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] 0 $key]
+  }
+  set ordered {}
+  foreach centre [serpentine $centres $strip] {
+    lappend ordered {*}[serpentine [dict get $groups [lindex $centre 3]] $strip]
+  }
+  return $ordered
+}
+
 # Scan elements by clock port: every scan flop, and every chain of a
 # hardened block, whose length comes from the block's own chain report
 proc scan_elements {block_chains} {
@@ -218,7 +246,7 @@ proc stitch_scan_chains {chain_counts report {block_chains ""}} {
     if {![dict exists $domains $domain]} {
       error "scan: no flops on $domain"
     }
-    set ordered [serpentine [dict get $domains $domain] $strip]
+    set ordered [order_elements [dict get $domains $domain] $strip]
     set total 0
     foreach element $ordered {
       incr total [lindex $element 2]

@@ -5,6 +5,12 @@ source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/scan.tcl
 read_db $out/gplace.odb
 
+# Level's own scan order
+set order $::env(FLOW_DIR)/$level.scan.tcl
+if {[file exists $order]} {
+  source $order
+}
+
 stitch_scan_chains $::env(SCAN_CHAINS) $out/scan_chains.tsv $::env(BLOCK_CHAINS)
 
 # The port buffers of the chains need their supplies

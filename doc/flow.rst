@@ -132,7 +132,10 @@ placement, because the timer does not follow the tie cells and buffers
 that the stitch removes. Flops of each clock domain are ordered along a
 serpentine of 10 um strips and cut into chains of equal length. At the
 top, each of a tile's chains counts as one element with its own length,
-so tile chains are threaded into the top's chains. SDFH has only QN, so
+so tile chains are threaded into the top's chains, and the order goes one
+clock branch at a time (the clock gate of a flop, its region's tap, or a
+tile), because hops between branches failed hold at FF by up to 65 ps
+(run 019). SDFH has only QN, so
 each chain inverts at every stage. ``scan_chains.tsv`` lists the chains.
 
 .. list-table::
@@ -446,11 +449,11 @@ Not done yet
 ------------
 
 Shift mode is constrained and signed off, but the flow itself reports only
-the functional mode. The PDN's IR drop is measured by sign-off only. The
-branch balance evens out the clock arrivals at SS only, and the hold
-repair of the clock tree stage works on that stage's estimates at FF. In
-run 019 it spent about 10,500 buffers, many of them on port registers that
-the global route then put within 11 ps of the port budgets' reference, and
-those buffers left 5 um bins near 100% density, where the detailed route
-converges slowly. The route ECO stage has not yet written a route of the
-top: its first trial stopped in detailed routing at 20.5 GB (run 020).
+the functional mode. The PDN's IR drop is measured by sign-off only. In
+run 019 hold repair after the tree spent about 10,500 buffers, most of
+them on scan hops between clock branches, and those buffers left 5 um bins
+near 100% density, where the detailed route converged slowly. The top's
+chains now run through one branch at a time (``flow/rxdsp.scan.tcl``),
+which has been taken through the clock tree stage only. The route ECO
+stage has not yet written a route of the top: its first trial stopped in
+detailed routing at 20.5 GB (run 020).

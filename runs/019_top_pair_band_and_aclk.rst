@@ -199,3 +199,58 @@ The router converges far more slowly than in run 017:
    * - 8
      - 120
      - 2,024
+
+Where the hold misses come from
+-------------------------------
+
+A trial in a separate build folder built the same tree without hold repair
+(``cts.odb`` at FF on the clock tree stage's estimates) and counted the
+failing hold endpoints by the module of their endpoint and startpoint.
+Most of them lie inside one region, not at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint <- startpoint
+     - Failing at FF
+   * - ``u_egress`` <- ``u_egress``
+     - 1,200
+   * - ``u_ingress`` <- ``u_ingress``
+     - 770
+   * - ``u_ingress`` <- ``stokes_data``
+     - 257
+   * - ``u_window`` <- ``u_lane_sum``
+     - 198
+   * - ``u_soft_relay_east`` <- ``u_egress``
+     - 92
+   * - ``u_regs`` <- ``u_regs``
+     - 88
+
+The 40 largest groups of that count hold 3,153 endpoints. A second trial
+balanced the branches more finely (to 6 ps, with BUFx2 for the last steps)
+and did not help: 3,684 endpoints failed, 1,354 of them in the egress
+against 1,200. In that trial 3,091 of the 3,684 are scan inputs (SI). The
+chains ran in serpentine order over the whole die, so a scan hop went from
+a register under one clock gate or region tap to one under another, and
+the branches are balanced by their mean arrival at SS only. At FF two
+neighbouring branches lay up to 65 ps apart, as in this hop of the second
+trial::
+
+    u_egress.entry[3][152]_reg/CLK      295.5 (clock network delay, FF)
+    u_egress.entry[3][152]_reg/QN        30.9   326.4
+    u_egress.u_out_count.high[10]_reg/SI         326.5
+    u_egress.u_out_count.high[10]_reg/CLK       360.4
+                                                -34.4   slack (VIOLATED)
+
+The global route of the first trial, with hold repair moved there, found
+5,048 failing endpoints (-78.5 ps, TNS -47,682 ps), so the misses are not
+an artefact of the clock tree stage's estimates.
+
+The fix is in the scan order. ``flow/rxdsp.scan.tcl`` names a clock
+branch for each scan element (the clock gate of a register, its region's
+tap, or a tile), and ``flow/scan.tcl`` then stitches one branch after
+another, each in serpentine order and the branches in that of their
+centres. On the same placement, rebuilt from the stitch stage with the
+original balance, the tree without hold repair fails hold at FF at 661
+endpoints, 179 of them scan inputs. The chain lengths stay as they were,
+and the tile keeps its order.

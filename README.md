@@ -36,9 +36,11 @@ tap, and the views are written without port drivers. At global route the
 top has no overflow, setup -24.3 ps (the stall to tile 7, no longer the
 pair sums) and hold -51.5 ps on estimates. Its detailed route converges
 slowly (2,024 violations after nine iterations, against 120 in run 017),
-because hold repair on the clock tree stage's estimates filled the west
-and east regions with about 10,500 buffers and left many 5 um bins near
-100% density. Every miss stands in `signoff/pending` with its figure and
+because hold repair after the tree filled the west and east regions with
+about 10,500 buffers, most of them on scan hops between clock branches,
+and left many 5 um bins near 100% density. The top's chains now run
+through one branch at a time (661 failing hold endpoints after the tree
+on the same placement, against thousands). Every miss stands in `signoff/pending` with its figure and
 cause.
 
 The RTL is frozen at commit fbca7e2 (`runs/011_rtl_freeze.rst`). A later
@@ -82,13 +84,13 @@ they are estimates.
 
 - Top timing. Run 017's route missed setup by 188 ps on the pair sums and
   hold by 40 ps under a cloned `aclk` tap. Run 019 removes both causes and
-  reaches global route at -24.3 ps of setup, but the branch balance evens
-  out the clock at SS only, and hold repair on the clock tree stage's FF
-  estimates spends about 10,500 buffers, most of them in the west and east
-  regions. The converter's port registers, for one, come within 11 ps of
-  the port budgets' reference after global route. The
-  next step is to balance the branches at FF as well, or to leave most hold
-  repair to the global route and the route ECO.
+  reaches global route at -24.3 ps of setup, but hold repair after the
+  tree spends about 10,500 buffers, most of them in the west and east
+  regions. Most of those misses were scan hops between registers of
+  different clock branches, which lie tens of ps apart at FF. The top's
+  chains now run through one branch at a time, which cuts the failing hold
+  endpoints after the tree from thousands to 661 on the same placement.
+  That flow has not yet been routed.
 - Top routing. With those buffers the west and east regions and the pair
   bands hold 5 um bins near 100%, and the detailed route of run 019
   converges slowly. The route ECO stage (`flow/route_eco.tcl`) replaces the

@@ -454,6 +454,7 @@ run 019 hold repair after the tree spent about 10,500 buffers, most of
 them on scan hops between clock branches, and those buffers left 5 um bins
 near 100% density, where the detailed route converged slowly. The top's
 chains now run through one branch at a time (``flow/rxdsp.scan.tcl``),
-which has been taken through the clock tree stage only. The route ECO
+which has been taken through global route only (run 021: 3,488 hold
+buffers instead of 8,624). The route ECO
 stage has not yet written a route of the top: its first trial stopped in
 detailed routing at 20.5 GB (run 020).

@@ -164,11 +164,10 @@ and 10 ps before it at SS:
      - 540.6 ps
      - 342.9 ps
 
-So most of these buffers answer an estimate, not the routed tree. With
-them, 167 bins of 5.4 um square stand over 85% and most near 100%: the
-middle of the west region (x 10.8 to 16.2 um) over its whole height, the
-east region (x 567 to 572 um), the west edge of the center region and
-the pair bands.
+With the hold buffers, 167 bins of 5.4 um square stand over 85% density
+and 96 over 95%: the middle of the west region (x 10.8 to 16.2 um) over
+its whole height, the east region (x 567 to 572 um), the west edge of the
+center region and the pair bands.
 
 Detailed route
 --------------

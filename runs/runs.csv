@@ -30,3 +30,9 @@ lane_tile,018,whole sign-off of the run-010 layout with the top's via-stack site
 rxdsp,017,detailed route (16 iterations; 14767 to 20 violations),not run,not run,not run,0,20,not run,not run
 rxdsp,017,partial sign-off of the detailed route before cleanup (copy of the build),-187.8,-2311.7,-40.3,0,17 router,not run,34933
 rxdsp,020,route ECO on the run-017 route (stopped in detailed route at 20.5 GB; repair: 875 cells added),not run,not run,not run,not run,not run,not run,not run
+lane_tile,019,whole sign-off of the run-010 layout again with views written without port drivers (SIGNOFF PASS),48.3,0,5.6,0,0,6805.2,not run
+rxdsp,019,placement with pair sums in 40.5 um bands of 3.888 um channels and a tie cell per tied pin (ideal clocks),-2.5,-2.5,-6.0,not run,not run,4520.3,23722
+rxdsp,019,clock tree with aclk taps by region (8624 hold buffers at a 25% cap),6.2,0,10.0,not run,not run,not run,not run
+rxdsp,019,global route (estimates),-24.3,-50.4,-51.5,0,not run,not run,37402
+rxdsp,021,clock tree with the top's scan chains by clock branch (3488 hold buffers),7.8,0,10.0,not run,not run,not run,not run
+rxdsp,021,global route (estimates),-24.8,-37.6,-38.1,0,not run,not run,30827

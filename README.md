@@ -39,8 +39,8 @@ slowly (2,024 violations after nine iterations, against 120 in run 017),
 because hold repair after the tree filled the west and east regions with
 about 10,500 buffers, most of them on scan hops between clock branches,
 and left many 5 um bins near 100% density. The top's chains now run
-through one branch at a time (661 failing hold endpoints after the tree
-on the same placement, against thousands). Every miss stands in `signoff/pending` with its figure and
+through one branch at a time, which leaves 3,488 hold buffers instead of
+8,624 (run 021, through global route). Every miss stands in `signoff/pending` with its figure and
 cause.
 
 The RTL is frozen at commit fbca7e2 (`runs/011_rtl_freeze.rst`). A later
@@ -88,9 +88,11 @@ they are estimates.
   tree spends about 10,500 buffers, most of them in the west and east
   regions. Most of those misses were scan hops between registers of
   different clock branches, which lie tens of ps apart at FF. The top's
-  chains now run through one branch at a time, which cuts the failing hold
-  endpoints after the tree from thousands to 661 on the same placement.
-  That flow has not yet been routed.
+  chains now run through one branch at a time, which cuts the endpoints
+  that hold repair finds after the tree from 4,728 to 1,045 and its
+  buffers from 8,624 to 3,488 on the same placement (run 021, taken to
+  global route with no overflow, setup -24.8 ps and hold -38.1 ps on
+  estimates). That flow has not yet been routed.
 - Top routing. With those buffers the west and east regions and the pair
   bands hold 5 um bins near 100%, and the detailed route of run 019
   converges slowly. The route ECO stage (`flow/route_eco.tcl`) replaces the

@@ -198,6 +198,13 @@ The router converges far more slowly than in run 017:
    * - 8
      - 120
      - 2,024
+   * - 12
+     - 60
+     - 1,190
+
+The route was stopped in its 14th iteration (13), since it could not be
+clean in the iterations left and the flow had changed under it (run 021).
+Its route ECO stage did not run.
 
 Where the hold misses come from
 -------------------------------

@@ -28,20 +28,20 @@ violations left). A partial sign-off of that route, taken before the
 cleanup stage in a copy of the build, gives setup -187.8 ps and hold -40.3
 ps at SS, 17 router violations and 1.86% of IR drop (run 017).
 
-Run 019 took that route's misses to their causes and changed the flow:
-each pair sum now sits in a band under the metric pins of its two tiles,
-in a 3.888 um channel, every tied pin has its own tie cell, `aclk` has a
-tap in each of its two regions, the tree builder can no longer clone a
-tap, and the views are written without port drivers. At global route the
-top has no overflow, setup -24.3 ps (the stall to tile 7, no longer the
-pair sums) and hold -51.5 ps on estimates. Its detailed route converges
-slowly (2,024 violations after nine iterations, against 120 in run 017),
-because hold repair after the tree filled the west and east regions with
-about 10,500 buffers, most of them on scan hops between clock branches,
-and left many 5 um bins near 100% density. The top's chains now run
-through one branch at a time, which leaves 3,488 hold buffers instead of
-8,624 (run 021, through global route). Every miss stands in `signoff/pending` with its figure and
-cause.
+Run 019 took that route's misses to their causes and changed the flow: each
+pair sum now sits in a band under the metric pins of its two tiles, in a
+3.888 um channel, every tied pin has its own tie cell, `aclk` has a tap in
+each of its two regions, the tree builder can no longer clone a tap, and
+the views are written without port drivers. At global route the top has no
+overflow, setup -24.3 ps (the stall to tile 7, no longer the pair sums) and
+hold -51.5 ps on estimates. Its detailed route converges slowly (1,190
+violations after thirteen iterations, against 60 in run 017, and it was
+stopped there), because hold repair after the tree filled the west and east
+regions with about 10,500 buffers, most of them on scan hops between clock
+branches, and left many 5 um bins near 100% density. The top's chains now
+run through one branch at a time, which leaves 3,488 hold buffers instead
+of 8,624 (run 021, through global route). Every miss stands in
+`signoff/pending` with its figure and cause.
 
 The RTL is frozen at commit fbca7e2 (`runs/011_rtl_freeze.rst`). A later
 RTL change needs a reason from a report, a review or a failing test.

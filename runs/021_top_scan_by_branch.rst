@@ -47,3 +47,34 @@ The worst hold endpoint after the tree is still a converter input
 region and the pair bands still hold bins near 100%. The west and east
 regions gave up 1.728 um each to the pair channels in run 019, which the
 next floorplan should take back from elsewhere. This run was not routed.
+
+Its detailed route (14 threads) was started from that global route and is
+cut off by the end of this session. It converged faster than run 019's
+but far slower than run 017's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Run 017
+     - Run 019
+     - Run 021
+   * - 0
+     - 11,900
+     - 20,229
+     - 16,912
+   * - 1
+     - 3,621
+     - 9,615
+     - 7,065
+   * - 2
+     - 3,317
+     - 8,644
+     - 7,022
+   * - 3
+     - 495
+     - 3,455
+     - 2,304
+
+The dense bins of the west region and the pair bands are the next thing
+to take apart before the top is routed again.

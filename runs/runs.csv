@@ -36,3 +36,4 @@ rxdsp,019,clock tree with aclk taps by region (8624 hold buffers at a 25% cap),6
 rxdsp,019,global route (estimates),-24.3,-50.4,-51.5,0,not run,not run,37402
 rxdsp,021,clock tree with the top's scan chains by clock branch (3488 hold buffers),7.8,0,10.0,not run,not run,not run,not run
 rxdsp,021,global route (estimates),-24.8,-37.6,-38.1,0,not run,not run,30827
+rxdsp,021,detailed route (cut off after iteration 3; 16912 to 2304 violations),not run,not run,not run,0,2304,not run,not run

@@ -40,7 +40,8 @@ stopped there), because hold repair after the tree filled the west and east
 regions with about 10,500 buffers, most of them on scan hops between clock
 branches, and left many 5 um bins near 100% density. The top's chains now
 run through one branch at a time, which leaves 3,488 hold buffers instead
-of 8,624 (run 021, through global route). Every miss stands in
+of 8,624 (run 021). Its detailed route had 2,304 violations after four
+iterations (run 019: 3,455, run 017: 495) when this session ended. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 The RTL is frozen at commit fbca7e2 (`runs/011_rtl_freeze.rst`). A later

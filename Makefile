@@ -26,6 +26,7 @@ lane_tile_DENSITY = 0.62
 lane_tile_PAD = 1
 lane_tile_GPL_ARGS =
 lane_tile_HOLD_BUFFERS = 40
+lane_tile_HOLD_CELLS =
 lane_tile_GRT_HOLD = 1
 lane_tile_DPL_DISPLACEMENT = 100 40
 lane_tile_CHAINS = clk 4
@@ -49,6 +50,12 @@ rxdsp_GPL_ARGS = -keep_resize_below_overflow 0
 # A cap of 5% left 59 ps, and 15% ran out at 47 ps once the aclk tree was
 # built below its tap and the branches balanced at 528 ps (run 019).
 rxdsp_HOLD_BUFFERS = 25
+# Hold repair at the top may also use the library's hold buffers, which the
+# platform keeps out of repair with every other xp cell. Most of the top's
+# hold misses are converter inputs at FF (about 87 ps each on 259 port
+# registers in run 021), which a chain of ten BUFx2 covered; an HB4xp67
+# gives about 41 ps at FF for 1.4 times a BUFx2's area, against 14 ps.
+rxdsp_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 rxdsp_GRT_HOLD = 0
 # Legalization may move a cell 35 um across, enough for a repair buffer over
 # the middle of a tile to reach a channel, but not enough to leave a region
@@ -74,7 +81,7 @@ lane_tile_ROUTE_LIBS_FF =
 level_env = LEVEL=$(1) OUT=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) CLOCK_PERIOD_PS=909 \
   RTL_FILES="$($(1)_RTL)" BLACKBOXES="$($(1)_BLACKBOXES)" SDC=$($(1)_SDC) \
-  TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) PLACE_PAD=$($(1)_PAD) GPL_ARGS="$($(1)_GPL_ARGS)" HOLD_BUFFERS=$($(1)_HOLD_BUFFERS) GRT_HOLD=$($(1)_GRT_HOLD) DPL_DISPLACEMENT="$($(1)_DPL_DISPLACEMENT)" SCAN_CHAINS="$($(1)_CHAINS)" \
+  TOP_LAYER=$($(1)_TOP_LAYER) PLACE_DENSITY=$($(1)_DENSITY) PLACE_PAD=$($(1)_PAD) GPL_ARGS="$($(1)_GPL_ARGS)" HOLD_BUFFERS=$($(1)_HOLD_BUFFERS) HOLD_CELLS="$($(1)_HOLD_CELLS)" GRT_HOLD=$($(1)_GRT_HOLD) DPL_DISPLACEMENT="$($(1)_DPL_DISPLACEMENT)" SCAN_CHAINS="$($(1)_CHAINS)" \
   BLOCK_CHAINS="$($(1)_BLOCK_CHAINS)" \
   MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$(if $($(1)_MACRO_LIBS_SS),$(SRAM_LIB))" \
   MACRO_LIBS_SS="$($(1)_MACRO_LIBS_SS)" MACRO_LIBS_TT="$($(1)_MACRO_LIBS_TT)" \
@@ -97,10 +104,10 @@ stage_report_settings = SDC MACRO_LIBS_SS
 stage_abstract_settings = SDC
 stage_groute_settings = TOP_LAYER MACRO_LEFS
 stage_image_settings =
-stage_cts_settings = SDC TOP_LAYER HOLD_BUFFERS ROUTE_LIBS_SS DPL_DISPLACEMENT
-stage_grt_settings = SDC TOP_LAYER HOLD_BUFFERS GRT_HOLD ROUTE_LIBS_SS DPL_DISPLACEMENT
+stage_cts_settings = SDC TOP_LAYER HOLD_BUFFERS HOLD_CELLS ROUTE_LIBS_SS DPL_DISPLACEMENT
+stage_grt_settings = SDC TOP_LAYER HOLD_BUFFERS HOLD_CELLS GRT_HOLD ROUTE_LIBS_SS DPL_DISPLACEMENT
 stage_drt_settings = TOP_LAYER
-stage_eco_settings = SDC TOP_LAYER HOLD_BUFFERS ROUTE_LIBS_SS ROUTE_LIBS_FF DPL_DISPLACEMENT
+stage_eco_settings = SDC TOP_LAYER HOLD_BUFFERS HOLD_CELLS ROUTE_LIBS_SS ROUTE_LIBS_FF DPL_DISPLACEMENT
 stage_finish_settings = SDC ROUTE_LIBS_SS
 stage_gds_settings = MACRO_LEFS
 stage_image_final_settings =

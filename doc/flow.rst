@@ -227,13 +227,13 @@ The figures below are for B = 7.
    * - tile outline
      - 61.776 x 110.16 um, core inset 1.08 um, 400 rows
    * - top outline
-     - 581.472 x 114.48 um (5.08:1), margin 2.16 um
+     - 582.768 x 114.48 um (5.09:1), margin 2.16 um
    * - channels between tiles
-     - 2.592 um, six of them
+     - 3.888 um beside the pair sums (four), 2.592 um otherwise (two)
    * - west, center, east regions
-     - 18.576, 33.264 and 15.552 um
-   * - top cells at the floorplan, with taps and 1,800 planned repeaters
-     - 4,280 um2, 51.8% of the free core
+     - 17.28, 32.4 and 13.824 um
+   * - top cells at the floorplan, with taps, ties and 1,835 planned repeaters
+     - 4,296 um2, 51.1% of the free core
    * - SRAM halo
      - 2.16 um on every side (soft blockage)
 
@@ -361,6 +361,18 @@ global route stages load SS and FF together and run ``repair_design``,
 setup repair and hold repair (10 ps margin) at both corners. Hold repair
 runs a second time with ``scan_en`` at 1, because the paths from each scan
 flop to the next one's scan input are short and fail hold first at FF.
+
+At the top, hold repair may also use the library's hold buffers
+(HB1xp67 to HB4xp67, ``rxdsp_HOLD_CELLS``), which the flow otherwise keeps
+out of every repair with the rest of the xp cells; they are freed for the
+hold passes only. Most of the top's hold misses after the tree are the
+converter's 259 input registers at FF, which count from the mean clock
+arrival and sit about 20 ps after it, with 5% OCV on both sides of about
+350 ps of tree: about 87 ps each. A BUFx2 gives about 14 ps at FF and an
+HB4xp67 about 41 ps for 1.4 times the area, so hold repair filled the west
+region with ten-buffer chains in run 021 (3,488 hold buffers in all) and
+needs 1,498 HB4xp67 in run 022, and the west region's cells fall from 78%
+to 72% of its free area after global route.
 
 Global routing runs without ``-allow_congestion``, so any overflow that
 is left after 30 iterations stops the run, and detailed routing only ever

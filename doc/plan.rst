@@ -606,9 +606,21 @@ come from the metric pins on the north edges of the two tiles beside it,
 so each pair region now keeps to a band under the north edge, as tall as
 its cells need at 60% density. A 3.888 um channel (3.456 um of sites
 inside the 0.216 um clearance) gives a band of 40.5 um, and every cell of
-the pair region is placed in it after global placement. To stay at 52%,
-the west and east regions give up 1.728 um each. Every channel is far
-inside the 12 um limit, and the regions take the rest of the outline.
+the pair region is placed in it after global placement. Every channel is
+far inside the 12 um limit, and the regions take the rest of the outline.
+
+The regions' widths follow what they hold after the clock tree, not only at
+the floorplan. In run 021 (west 16.848, center 33.264 and east 13.824 um)
+the cells after global route covered 78% of the west region's free area,
+71% of the center's and 67% of the east's. Most of the west's surplus was
+hold buffers on the converter inputs, which the hold buffers of the library
+now cover in about half the area (doc/flow.rst). The west takes 0.432 um
+and the center gives 0.864 um, which brings the top's start to 51.1%,
+inside the 52% +-1% of the targets. After global route in run 022 the
+three regions stand at 72%, 71% and 68%. A trial with the pair band at
+45% density (54 um, run 023) left pair channel 1 with the same eight 5.4 um
+bins over 95%, which hold the pair sum's gates and about 12 um2 of repair
+buffers each, so the band stays at 60%.
 
 .. list-table::
    :header-rows: 1
@@ -616,15 +628,15 @@ inside the 12 um limit, and the regions take the rest of the outline.
    * - Item
      - Value
    * - outline
-     - 583.2 x 114.48 um (5.09:1), 66,765 um2
+     - 582.768 x 114.48 um (5.09:1), 66,715 um2
    * - west, center and east regions
-     - 16.848, 33.264 and 13.824 um
+     - 17.28, 32.4 and 13.824 um
    * - pair channels
      - 3.888 um, pair region in the north 40.5 um
    * - plain channels
      - 2.592 um
    * - top cells at the floorplan, with taps, ties and repeaters
-     - 4,297 um2 over 8,449 um2 of free core (50.9%)
+     - 4,296 um2 over 8,401 um2 of free core (51.1%)
    * - planned repeaters
      - 1,835 (0, 837, 97, 319, 582 and 0 from west to east)
 

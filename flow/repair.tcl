@@ -17,6 +17,12 @@ proc repair_all_timing {hold_margin {hold 1}} {
   if {!$hold} {
     return
   }
+  # HOLD_CELLS frees the level's hold buffers for hold repair only
+  set hold_cells {}
+  if {$::env(HOLD_CELLS) ne ""} {
+    set hold_cells [get_lib_cells $::env(HOLD_CELLS)]
+    unset_dont_use $hold_cells
+  }
   foreach scan_enable {0 1} {
     set_case_analysis $scan_enable [get_ports scan_en]
     if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffers} message]} {
@@ -24,6 +30,9 @@ proc repair_all_timing {hold_margin {hold 1}} {
     }
   }
   set_case_analysis 0 [get_ports scan_en]
+  if {[llength $hold_cells]} {
+    set_dont_use $hold_cells
+  }
 }
 
 # Planned repeaters stand FIRM in slots as wide as a BUFx6f (flow/rxdsp.repeaters.tcl).

@@ -6,10 +6,14 @@
 # channel holds its pair sum and a few repeaters, a plain channel most of
 # the repeaters. Widths are on the 0.432 um grid of the tile's width, so
 # that sites and M5 tracks line up.
+# After the clock tree, run 021 held cells over 78% of the west region
+# (hold buffers on the converter inputs) and 71% of the center's free area,
+# against 67% in the east; the west takes 0.432 um and the center gives
+# 0.864 um, which also brings the start to 51.1%, inside 52% +-1%.
 set target_utilization 52
 set margin 2.16
-set west_width 16.848
-set center_width 33.264
+set west_width 17.28
+set center_width 32.4
 set east_width 13.824
 set pair_channel 3.888
 set plain_channel 2.592

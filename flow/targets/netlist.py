@@ -233,12 +233,21 @@ class Module:
         return found
 
     def constant(self, bit):
-        """A bit tied off, directly or by a tie cell"""
-        if isinstance(bit, str):
-            return True
-        cell = self.driver.get(bit, (None,))[0]
-        return cell is not None and self.kinds[cell] == "comb" and not any(
-            direction == "input" for direction in self.directions[cell].values())
+        """A bit tied off, directly or by a tie cell, also behind buffers and
+        inverters (repair may buffer a tie cell's long wire)"""
+        for _ in range(256):
+            if isinstance(bit, str):
+                return True
+            cell = self.driver.get(bit, (None,))[0]
+            if cell is None or self.kinds[cell] != "comb":
+                return False
+            inputs = [bits for name, bits in self.pins[cell].items() if self.directions[cell][name] == "input"]
+            if not inputs:
+                return True
+            if len(inputs) != 1 or len(inputs[0]) != 1 or not re.match(r"(BUF|HB|INV)", self.types[cell]):
+                return False
+            bit = inputs[0][0]
+        return False
 
     def trace_back(self, bit):
         """Driver behind buffers and inverters, and the inversions on the way"""

@@ -461,12 +461,15 @@ Not done yet
 ------------
 
 Shift mode is constrained and signed off, but the flow itself reports only
-the functional mode. The PDN's IR drop is measured by sign-off only. In
-run 019 hold repair after the tree spent about 10,500 buffers, most of
-them on scan hops between clock branches, and those buffers left 5 um bins
-near 100% density, where the detailed route converged slowly. The top's
-chains now run through one branch at a time (``flow/rxdsp.scan.tcl``),
-which has been taken through global route only (run 021: 3,488 hold
-buffers instead of 8,624). The route ECO
-stage has not yet written a route of the top: its first trial stopped in
-detailed routing at 20.5 GB (run 020).
+the functional mode. The PDN's IR drop is measured by sign-off only.
+
+The route ECO stage has not yet written a route of the top. In run 022 it
+repaired the route in its own estimate (641 cells, 1,412 nets to route
+again), but the incremental global route gave every net a new guide
+(350,224 guides, against 406,333 in the first detailed route), and the
+detailed router routed every net again over its old wires: 2,178,085
+violations in its first pass, then a segmentation fault. Its first trial
+on run 017's route (run 020) points to the same cause. The stage has to hand
+the router only the nets that repair changed. Run 022's finish, views,
+picture and sign-off were taken from its detailed route, copied by hand
+as ``route.odb``.

@@ -37,3 +37,9 @@ rxdsp,019,global route (estimates),-24.3,-50.4,-51.5,0,not run,not run,37402
 rxdsp,021,clock tree with the top's scan chains by clock branch (3488 hold buffers),7.8,0,10.0,not run,not run,not run,not run
 rxdsp,021,global route (estimates),-24.8,-37.6,-38.1,0,not run,not run,30827
 rxdsp,021,detailed route (cut off after iteration 3; 16912 to 2304 violations),not run,not run,not run,0,2304,not run,not run
+rxdsp,022,clock tree with the library's hold buffers (1498 HB4xp67),6.9,0,1.1,not run,not run,not run,not run
+rxdsp,022,global route (estimates),-7.5,-10.7,-34.4,0,not run,not run,28291
+rxdsp,023,global route (estimates; pair band at 45%),-10.0,-10.0,-61.3,0,not run,not run,not run
+rxdsp,022,detailed route (16 iterations),not run,not run,not run,0,92,not run,28291
+rxdsp,022,route ECO stage (crashed in its detailed route: 2178085 violations in the first pass),not run,not run,not run,not run,not run,not run,not run
+rxdsp,022,sign-off of the detailed route without repair (SIGNOFF OPEN),-23.1,-38.3,-60.6,0,92,5113.3,28291

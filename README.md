@@ -10,102 +10,94 @@ window held in four SRAMs, picks and unwraps the phase of each
 polarization and broadcasts cosine, sine and the active taps back to the
 tiles.
 
-![Revised top after detailed routing, M6 in cyan and M7 in pink](runs/017_rxdsp_route.png)
+![Top after detailed routing (run 022), M6 in cyan and M7 in pink](runs/022_rxdsp_route.png)
 
 The design is **not signed off**. The lane tile is routed to GDS and its
 whole `signoff run` passes (run 010, run again as run 018 with its IR drop
-measured from the sites of the top's via stacks: SIGNOFF PASS, 0.54%). The top was routed to GDS in run 013
-with its first floorplan, and its whole `signoff run` gave SIGNOFF OPEN: it
-missed setup by 609 ps and hold by 143 ps at SS, its static IR drop was
-7.6% against 1.3%, and 28 routing violations remained at the tiles' pins.
-The figures below come from that layout, and the hand-off views built from
-it serve integration trials only.
+measured from the sites of the top's via stacks: SIGNOFF PASS, 0.54%).
 
-The top's floorplan has since been revised (run 017): regions by hierarchy,
-1,800 planned repeaters in the channels, a clock spine and a power grid
-sized from a drop budget. The picture shows it after detailed routing (20
-violations left). A partial sign-off of that route, taken before the
-cleanup stage in a copy of the build, gives setup -187.8 ps and hold -40.3
-ps at SS, 17 router violations and 1.86% of IR drop (run 017).
-
-Run 019 took that route's misses to their causes and changed the flow: each
-pair sum now sits in a band under the metric pins of its two tiles, in a
-3.888 um channel, every tied pin has its own tie cell, `aclk` has a tap in
-each of its two regions, the tree builder can no longer clone a tap, and
-the views are written without port drivers. At global route the top has no
-overflow, setup -24.3 ps (the stall to tile 7, no longer the pair sums) and
-hold -51.5 ps on estimates. Its detailed route converges slowly (1,190
-violations after thirteen iterations, against 60 in run 017, and it was
-stopped there), because hold repair after the tree filled the west and east
-regions with about 10,500 buffers, most of them on scan hops between clock
-branches, and left many 5 um bins near 100% density. The top's chains now
-run through one branch at a time, which leaves 3,488 hold buffers instead
-of 8,624 (run 021). Its detailed route had 2,304 violations after four
-iterations (run 019: 3,455, run 017: 495) when this session ended. Every miss stands in
-`signoff/pending` with its figure and cause.
+The top's newest layout is run 022: regions by hierarchy, planned
+repeaters in the channels, a clock spine with delay-balanced branches,
+scan chains one clock branch at a time, and hold repair with the
+library's hold buffers, which left 1,469 hold cells where run 021 had
+3,987. Its detailed route converged to 92 violations in 16 iterations, 75
+of them in pair channel 1. The route ECO stage that repairs the route
+crashed in its own detailed route, so the top's whole `signoff run` was
+taken on the detailed route without repair (SIGNOFF OPEN): setup -12.6 ps
+at SS, hold -60.6 ps at FF on 340 endpoints (converter inputs, broadcast
+and lane relays into the tiles), 310 slew violations, 92 router
+violations, 7 LVS shorts and 1.90% of IR drop against 1.3%. Lock, design,
+bench, equivalence, the RTL and gate-level runs, coverage, mutants,
+crossings, power and the rest pass. The flat run has positive setup on the
+stall (+5.9 ps) and the broadcast (+63.5 ps), where run 013 missed the
+broadcast by 328.9 ps, but misses hold on both and skew across the
+hierarchy. Every miss stands in `signoff/pending` with its figure and
+cause, and `runs/022_top_hold_cells.rst` gives the whole run.
 
 The RTL is frozen at commit fbca7e2 (`runs/011_rtl_freeze.rst`). A later
 RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Tile figures come from its whole sign-off run (run 010), top figures from
-the top's whole sign-off run (run 013), both recorded in `runs/signoff.csv`,
-with extracted parasitics at SS, TT and FF and 5% OCV. The top's figures
-rest on the tile's Liberty views and the SRAM's typical-only view, so
-they are estimates.
+Tile figures come from its whole sign-off run (run 010, run 018 for the IR
+drop), top figures from the top's whole sign-off run on run 022's detailed
+route (taken without the route ECO stage, which crashed), both recorded in
+`runs/signoff.csv`, with extracted parasitics at SS, TT and FF and 5% OCV.
+The top's figures rest on the tile's Liberty views and the SRAM's
+typical-only view, so they are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock at SS, tile | 0.909 ns | setup +48.3 ps SS, +161.2 ps FF | run 010 |
-| core and AXI clocks at SS, top | 0.909 and 1.818 ns | setup -608.8 ps SS, -151.2 ps TT | run 013 |
+| core and AXI clocks at SS, top | 0.909 and 1.818 ns | setup -12.6 ps on 2 register endpoints and -23.1 ps on the output `scan_out[2]` at SS, no repair after the route (run 013: -608.8 ps) | run 022 |
 | hold, tile | met at SS and FF | +17.9 ps SS, +5.6 ps FF | run 010 |
-| hold, top | met at SS and FF | -142.7 ps SS, -109.4 ps FF, mostly scan inputs | run 013 |
+| hold, top | met at SS and FF | -42.2 ps SS, -60.6 ps FF on 340 endpoints (converter inputs, broadcast and lane relays into the tiles) (run 013: -142.7 ps SS) | run 022 |
 | clock skew, tile | at most 100 ps across the hierarchy | 25.6 ps, port registers within 20.3 ps | run 010 |
-| clock skew across the hierarchy | at most 100 ps | 171.8 ps at SS (flat) | run 013, `make flat-timing` |
-| flat timing, stall and broadcast | positive at SS and FF, no exception | stall +5.6 ps setup, -89.0 ps hold; broadcast -328.9 ps setup at SS | run 013, `make flat-timing` |
+| clock skew across the hierarchy | at most 100 ps | 269.0 ps at SS, 162.8 ps at FF (flat) | run 022, `make flat-timing` |
+| flat timing, stall and broadcast | positive at SS and FF, no exception | stall +5.9 ps setup, -39.3 ps hold at SS; broadcast +63.5 ps setup at SS, -66.2 ps hold at FF (run 013: broadcast -328.9 ps setup) | run 022, `make flat-timing` |
 | throughput | 8 symbols per cycle | 8.0 on every run | bench `+test=workload` |
 | sustained workload with gaps and backpressure | bit for bit against the model | all runs pass on RTL, on the tile's final netlist and on the top's with its tiles as RTL | `signoff` bench, gatesim |
 | mutants | 26 of 30, 14 of 20 in control | 100%, 100% | `signoff` mutants |
 | coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | `signoff` coverage |
-| cells, all levels | about 240,000 | 260,443 placed (8 x 28,020 + 36,283) at B = 7 | runs 010, 013 |
+| cells, all levels | about 240,000 | 271,643 placed without taps and fill (8 x 30,419 + 28,291) at B = 7 | runs 010, 022 |
 | SRAMs | four | four | |
-| starting utilization | 58% tiles, 52% top | 58.3%, 52.0% (run 019: 50.9%) | runs 011, 019, `make check-targets` |
-| outline | 5:1 | 578.016 x 114.48 um, 5.05:1 (run 019: 583.2 x 114.48 um, 5.09:1) | runs 011, 019 |
-| die area | tile at most 6,950 um2, top at most 68,000 um2 | 6,805 and 66,171 um2 (run 019: 66,765 um2) | runs 011, 019 |
-| plain channels | at most 12 um | 3.456 um (run 019: 2.592 um plain, 3.888 um pair) | `make check-targets`, run 019 |
-| SLVT share | at most 28% of cells | 18.4% tile, 11.2% top (final) | `make check-targets` |
+| starting utilization | 58% tiles, 52% top | 58.3%, 51.1% | runs 011, 022, `make check-targets` |
+| outline | 5:1 | 582.768 x 114.48 um, 5.09:1 | run 022 |
+| die area | tile at most 6,950 um2, top at most 68,000 um2 | 6,805 and 66,715 um2 | runs 011, 022 |
+| plain channels | at most 12 um | 2.592 um plain, 3.888 um beside the pair sums | `make check-targets`, run 022 |
+| SLVT share | at most 28% of cells | 18.4% tile, 12.2% top (final) | `make check-targets`, run 022 |
 | phase loop | 11 steps | 11 for every tile | `make check-targets` |
-| scan | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | `make scan-flush` |
-| DRC and LVS | clean | tile clean; top 47 DRC markers and 2 shorts | runs 010, 013 |
-| static IR drop | under 2% per rail | run 013: tile 0.28%, top 7.59% from the bump array; new grid on run 013's layout: tile 0.54% from the top's via-stack sites, top 1.81% (VDD), 2.35% together | runs 010, 013, `doc/plan.rst` |
-| power | | tile 6.6 mW, whole macro 108.9 mW at TT with the workload | runs 010, 013 |
+| scan | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | `make scan-flush`, run 022 |
+| DRC and LVS | clean | tile clean; top 118 DRC markers (88 M6 bends) and 7 shorts, 92 router violations | runs 010, 022 |
+| static IR drop | under 2% per rail; tile 0.6%, top 1.3% | tile 0.54% (VDD) from the top's via-stack sites; top 1.90% from the bump array; 2.44% on VDD and 2.29% on VSS together | runs 018, 022, `make check-targets` |
+| power | | tile 6.6 mW, whole macro 107.1 mW at TT with the workload | runs 010, 022 |
 
 ## What is open
 
-- Top timing. Run 017's route missed setup by 188 ps on the pair sums and
-  hold by 40 ps under a cloned `aclk` tap. Run 019 removes both causes and
-  reaches global route at -24.3 ps of setup, but hold repair after the
-  tree spends about 10,500 buffers, most of them in the west and east
-  regions. Most of those misses were scan hops between registers of
-  different clock branches, which lie tens of ps apart at FF. The top's
-  chains now run through one branch at a time, which cuts the endpoints
-  that hold repair finds after the tree from 4,728 to 1,045 and its
-  buffers from 8,624 to 3,488 on the same placement (run 021, taken to
-  global route with no overflow, setup -24.8 ps and hold -38.1 ps on
-  estimates). That flow has not yet been routed.
-- Top routing. With those buffers the west and east regions and the pair
-  bands hold 5 um bins near 100%, and the detailed route of run 019
-  converges slowly. The route ECO stage (`flow/route_eco.tcl`) replaces the
-  cleanup stage and has run on the tile only (unchanged, byte for byte).
-- Top IR drop. The new grid gives 1.81% on run 013's layout against the
-  top's 1.3%. Sign-off counts each SRAM at 9.05 mW (6.05 mW from its
-  typical-only view plus the 3 mW that the limits add), where the
-  specification assumes 3 mW per SRAM.
-- The hand-off Liberty views of run 013 count the port driver into every
-  input arc (up to 57 ps at SS on `aresetn`), so `make liberty-check`
-  fails. The views are now written without port drivers, but the top has
-  no final database from the new flow to write them from.
+- The route ECO stage (`flow/route_eco.tcl`) crashed on the top in run
+  022: after repair, its incremental global route gave every net a new
+  guide, and the detailed router routed all nets again over their old
+  wires (2,178,085 violations in its first pass, then a segmentation
+  fault). It has to hand the router only the nets that repair changed.
+  Until it does, the top's route keeps the hold misses, slew violations
+  and router violations that the stage is there to repair.
+- Top hold. The converter's input registers count from the mean clock
+  arrival and sit about 20 ps after it, so each input needs about 90 ps
+  of hold buffering at FF; the broadcast and the center lane relays into
+  the tiles miss hold at FF too (run 022: 340 endpoints, -60.6 ps).
+- Pair channel 1 holds 75 of the 92 router violations and the LVS
+  shorts: its band is filled over 95% by the pair sum's gates and repair
+  buffers.
+- Clock skew across the hierarchy (269.0 ps at SS in the flat run), port
+  register skew (67.5 ps against 45.5 ps) and clock slew at TT on the
+  broadcast registers (98.6 ps against 60 ps).
+- The AXI inputs have no port buffer (100 ports).
+- Top IR drop: 1.90% against the top's 1.3%. Sign-off counts each SRAM
+  at 9.05 mW (6.05 mW from its typical-only view plus the 3 mW that the
+  limits add), where the specification assumes 3 mW per SRAM.
+- The top's Liberty views now match flat timing on every input within
+  0.4 ps, but their early clock-to-output is up to 19 ps late at SS, so
+  `make liberty-check` fails.
 - Each miss stands in `signoff/pending` with its figure.
 
 ## Layout of the repository

@@ -284,8 +284,13 @@ The project's checks on the same layout:
        ps), but the early clock-to-output of the Liberty view is 8 to 19 ps
        later than flat timing at SS and 9 ps at FF on ``stokes_ready`` and
        ``soft_data[128]``, against a tolerance of 8 ps
+   * - ``make workload-gates``
+     - PASS: the sustained workload on the final netlists of the top and
+       all eight tiles, 8.000 symbols per cycle over 4,141 cycles, matching
+       the model; compile 591 s and run 113 s on 4 threads
    * - ``make check-targets``
-     - the phase-loop count failed on tiles 0, 6 and 7: bit 0 of each cosine
+     - the IR drop sum fails (2.440% on VDD, 2.292% on VSS); the other 21
+       items pass. In the first run the phase-loop count failed on tiles 0, 6 and 7: bit 0 of each cosine
        and sine is tied low, and repair had put a buffer between the tie
        cell and the tile pin, which the check took for a signal. The check
        now follows buffers and inverters back to a tie cell; its bad cases

@@ -56,7 +56,7 @@ typical-only view, so they are estimates.
 | clock skew across the hierarchy | at most 100 ps | 269.0 ps at SS, 162.8 ps at FF (flat) | run 022, `make flat-timing` |
 | flat timing, stall and broadcast | positive at SS and FF, no exception | stall +5.9 ps setup, -39.3 ps hold at SS; broadcast +63.5 ps setup at SS, -66.2 ps hold at FF (run 013: broadcast -328.9 ps setup) | run 022, `make flat-timing` |
 | throughput | 8 symbols per cycle | 8.0 on every run | bench `+test=workload` |
-| sustained workload with gaps and backpressure | bit for bit against the model | all runs pass on RTL, on the tile's final netlist and on the top's with its tiles as RTL | `signoff` bench, gatesim |
+| sustained workload with gaps and backpressure | bit for bit against the model | all runs pass on RTL, on the tile's final netlist and on the top's with its tiles as RTL; on run 022's final netlists of the top and all eight tiles: PASS, 8.000 symbols per cycle over 4,141 cycles (591 s compile, 113 s run) | `signoff` bench, gatesim, `make workload-gates` |
 | mutants | 26 of 30, 14 of 20 in control | 100%, 100% | `signoff` mutants |
 | coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | `signoff` coverage |
 | cells, all levels | about 240,000 | 271,643 placed without taps and fill (8 x 30,419 + 28,291) at B = 7 | runs 010, 022 |

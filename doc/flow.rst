@@ -465,11 +465,10 @@ the functional mode. The PDN's IR drop is measured by sign-off only.
 
 The route ECO stage has not yet written a route of the top. In run 022 it
 repaired the route in its own estimate (641 cells, 1,412 nets to route
-again), but the incremental global route gave every net a new guide
-(350,224 guides, against 406,333 in the first detailed route), and the
-detailed router routed every net again over its old wires: 2,178,085
-violations in its first pass, then a segmentation fault. Its first trial
-on run 017's route (run 020) points to the same cause. The stage has to hand
-the router only the nets that repair changed. Run 022's finish, views,
-picture and sign-off were taken from its detailed route, copied by hand
-as ``route.odb``.
+again), but the detailed router's first pass on the routed database found
+2,178,085 violations, and the router then crashed with a segmentation
+fault. Its first trial, on run 017's route (run 020), had been stopped in
+its first pass at 19.6 GB. Keeping
+guides only on the nets to route again did not change that (run 024), and
+the cause is not yet found. Run 022's finish, views, picture and sign-off
+were taken from its detailed route, copied by hand as ``route.odb``.

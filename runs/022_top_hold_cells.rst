@@ -198,15 +198,19 @@ The route ECO stage read the route and timed it on extracted wires::
 and repaired it in its own estimate (151 slew violations, 119 buffers;
 421 hold endpoints, 522 HB4xp67), 641 cells in all, with 1,412 nets to
 route again. The detailed router then read 350,224 guides, nearly as many
-as the first route's 406,333, so the incremental global route had given
-every net a new guide, and the router routed every net again over its old
-wires. Its first pass ended at 2,178,085 violations, and the router
-crashed (``Error: checkConnectivity break, net s_axi_araddr[3]``,
-``Segmentation fault``) after 23 minutes at 24.7 GB. Run 020's trial of
-the same stage, whose incremental global route took 15 minutes on one
-thread and whose router had reached 19.6 GB at 20% of its first pass,
-points to the same cause. The stage has to hand the router only the nets that
-it changed; that is not done yet.
+as the first route's 406,333: the database keeps a guide for every one of
+its 29,632 routed nets, which the first detailed route saved. Its first
+pass ended at 2,178,085 violations, and the router crashed (``Error:
+checkConnectivity break, net s_axi_araddr[3]``, ``Segmentation fault``)
+after 23 minutes at 24.7 GB. Run 020's trial of the same stage had been
+stopped at 20% of its first pass, at 19.6 GB.
+
+A second trial (run 024) cleared the guides of every net but the 1,412 to
+route again before the detailed route. The router then read 41,829
+guides, but its first pass stood at 794,448 violations at 30% and 50%,
+and the trial was stopped there. So the guides of the untouched nets are
+not the cause, and the cause is not yet found; the guide clearing was not
+kept.
 
 For this record ``route.odb`` is a copy of ``drt.odb``, made by hand, with
 the ECO stage's stamp set so that ``make`` took the finish, GDS, views and

@@ -75,12 +75,13 @@ typical-only view, so they are estimates.
 ## What is open
 
 - The route ECO stage (`flow/route_eco.tcl`) crashed on the top in run
-  022: after repair, its incremental global route gave every net a new
-  guide, and the detailed router routed all nets again over their old
-  wires (2,178,085 violations in its first pass, then a segmentation
-  fault). It has to hand the router only the nets that repair changed.
-  Until it does, the top's route keeps the hold misses, slew violations
-  and router violations that the stage is there to repair.
+  022: after repair, the detailed router's first pass on the routed
+  database found 2,178,085 violations and the router then stopped with a
+  segmentation fault. Keeping guides only on the 1,412 nets to route again
+  did not change that (run 024, stopped at 794,448 violations halfway
+  through the first pass), and the cause is not yet found. Until the stage
+  works, the top's route keeps the hold misses, slew violations and router
+  violations that the stage is there to repair.
 - Top hold. The converter's input registers count from the mean clock
   arrival and sit about 20 ps after it, so each input needs about 90 ps
   of hold buffering at FF; the broadcast and the center lane relays into

@@ -282,7 +282,9 @@ The project's checks on the same layout:
        013: -328.9 ps); hold -39.3 ps on the stall (``g_pair[1]`` run
        register's scan input) at SS and -66.2 ps on the broadcast into
        tile 3 at FF; clock skew across the hierarchy 269.0 ps at SS and
-       162.8 ps at FF against 100 ps
+       162.8 ps at FF against 100 ps: at SS the top's registers arrive from
+       485.7 to 754.7 ps (the latest a port register), the tiles' from
+       552.2 to 678.0 ps
    * - ``make liberty-check``
      - FAIL: every input within 0.4 ps of flat timing (run 013: up to 57
        ps), but the early clock-to-output of the Liberty view is 8 to 19 ps

@@ -210,7 +210,12 @@ route again before the detailed route. The router then read 41,829
 guides, but its first pass stood at 794,448 violations at 30% and 50%,
 and the trial was stopped there. So the guides of the untouched nets are
 not the cause, and the cause is not yet found; the guide clearing was not
-kept.
+kept. A plain detailed route of the unchanged ``drt.odb`` (run 025, one
+iteration, 5 threads) stood at 212 violations at 30% and 40% of its first
+pass and was stopped there, so reading the routed database back is not the
+cause either: it lies in what the stage changes before its route. One
+lead, not yet tested: the stage connects the new cells' supply pins
+(``global_connect``) only after the detailed route.
 
 For this record ``route.odb`` is a copy of ``drt.odb``, made by hand, with
 the ECO stage's stamp set so that ``make`` took the finish, GDS, views and

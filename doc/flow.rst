@@ -471,6 +471,7 @@ fault. Its first trial, on run 017's route (run 020), had been stopped in
 its first pass at 19.6 GB. Keeping
 guides only on the nets to route again did not change that (run 024),
 while a plain detailed route of the unchanged database stayed near 200
-violations (run 025), so the cause lies in what the stage changes before
-its route and is not yet found. Run 022's finish, views, picture and sign-off
+violations (run 025) and connecting the new cells' supplies before the
+route changed nothing (run 026), so the cause lies in what the stage
+changes before its route and is not yet found. Run 022's finish, views, picture and sign-off
 were taken from its detailed route, copied by hand as ``route.odb``.

@@ -213,9 +213,14 @@ not the cause, and the cause is not yet found; the guide clearing was not
 kept. A plain detailed route of the unchanged ``drt.odb`` (run 025, one
 iteration, 5 threads) stood at 212 violations at 30% and 40% of its first
 pass and was stopped there, so reading the routed database back is not the
-cause either: it lies in what the stage changes before its route. One
-lead, not yet tested: the stage connects the new cells' supply pins
-(``global_connect``) only after the detailed route.
+cause either: it lies in what the stage changes before its route. A
+third trial (run 026) connected the new cells' supply pins
+(``global_connect``) before the route instead of after it, and the first
+pass stood at 805,172 violations at 30%, as in run 022, so that is not it
+either; it was stopped there and the change was not kept. What is left
+between the two databases is the repair itself, the legalization of the
+641 new and 60 resized cells, the removal of the 1,412 nets' wires and the
+incremental global route.
 
 For this record ``route.odb`` is a copy of ``drt.odb``, made by hand, with
 the ECO stage's stamp set so that ``make`` took the finish, GDS, views and

@@ -45,3 +45,4 @@ rxdsp,022,route ECO stage (crashed in its detailed route: 2178085 violations in 
 rxdsp,022,sign-off of the detailed route without repair (SIGNOFF OPEN),-23.1,-38.3,-60.6,0,92,5113.3,28291
 rxdsp,024,route ECO stage on run 022 with guides kept only on the 1412 nets to route again (stopped at 794448 violations halfway through the first pass),not run,not run,not run,not run,not run,not run,not run
 rxdsp,025,detailed route of run 022's unchanged drt.odb read back (stopped at 212 violations at 40% of the first pass),not run,not run,not run,not run,212,not run,not run
+rxdsp,026,route ECO stage on run 022 with the new cells' supplies connected before the route (stopped at 805172 violations at 30% of the first pass),not run,not run,not run,not run,not run,not run,not run

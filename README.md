@@ -79,7 +79,10 @@ typical-only view, so they are estimates.
   database found 2,178,085 violations and the router then stopped with a
   segmentation fault. Keeping guides only on the 1,412 nets to route again
   did not change that (run 024, stopped at 794,448 violations halfway
-  through the first pass), and the cause is not yet found. Until the stage
+  through the first pass), nor did connecting the new cells' supplies
+  before the route (run 026), while a plain detailed route of the
+  unchanged database stays near 200 violations (run 025). The cause lies
+  in what the stage changes before its route and is not yet found. Until the stage
   works, the top's route keeps the hold misses, slew violations and router
   violations that the stage is there to repair.
 - Top hold. The converter's input registers count from the mean clock

@@ -107,6 +107,7 @@ stage_image_settings =
 stage_cts_settings = SDC TOP_LAYER HOLD_BUFFERS HOLD_CELLS ROUTE_LIBS_SS DPL_DISPLACEMENT
 stage_grt_settings = SDC TOP_LAYER HOLD_BUFFERS HOLD_CELLS GRT_HOLD ROUTE_LIBS_SS DPL_DISPLACEMENT
 stage_drt_settings = TOP_LAYER
+stage_extract_settings =
 stage_eco_settings = SDC TOP_LAYER HOLD_BUFFERS HOLD_CELLS ROUTE_LIBS_SS ROUTE_LIBS_FF DPL_DISPLACEMENT
 stage_finish_settings = SDC ROUTE_LIBS_SS
 stage_gds_settings = MACRO_LEFS
@@ -199,7 +200,8 @@ $(1)-grt: $(1)-cts
 	$$(call stage,$(1),grt,$(COMMON_TCL) flow/route_global.tcl flow/repair.tcl $$($(1)_GRT_SCRIPTS) $$($(1)_SDC) $(BUILD)/$(1)/cts.odb,$$(call route_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route_global.tcl)
 $(1)-route: $(1)-grt
 	$$(call stage,$(1),drt,$(COMMON_TCL) flow/route_detail.tcl $(BUILD)/$(1)/grt.odb,$$(call route_env,$(1)) $(OPENROAD) flow/route_detail.tcl)
-	$$(call stage,$(1),eco,$(COMMON_TCL) flow/route_eco.tcl flow/repair.tcl $$($(1)_SDC) $(BUILD)/$(1)/drt.odb,$$(call route_env,$(1)) $(OPENROAD) flow/route_eco.tcl)
+	$$(call stage,$(1),extract,$(COMMON_TCL) flow/extract.tcl $(BUILD)/$(1)/drt.odb,$(OPENROAD) flow/extract.tcl)
+	$$(call stage,$(1),eco,$(COMMON_TCL) flow/route_eco.tcl flow/repair.tcl $$($(1)_SDC) $(BUILD)/$(1)/drt.odb $(BUILD)/$(1)/drt.spef,$$(call route_env,$(1)) $(OPENROAD) flow/route_eco.tcl)
 $(1)-final: $(1)-route
 	$$(call stage,$(1),finish,$(COMMON_TCL) flow/finish.tcl $$($(1)_SDC) $(BUILD)/$(1)/route.odb,$$(call route_env,$(1)) $(OPENROAD) flow/finish.tcl)
 $(1)-gds: $(1)-final

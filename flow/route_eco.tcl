@@ -16,10 +16,21 @@ set reports $out/reports
 set block [ord::get_db_block]
 
 # Extracted parasitics
-# One extraction rule set covers every corner of the kit, so both timing
-# corners read the same SPEF
+# The routed wires' parasitics come from the extraction stage (drt.spef),
+# since extracting here would rewrite the wires that the detailed route below
+# reads (see flow/extract.tcl). One extraction rule set covers every corner
+# of the kit, so both timing corners read the same SPEF.
 define_process_corner -ext_model_index 0 X
 set spef $out/eco.spef
+proc read_routed_parasitics {spef} {
+  if {![file exists $spef]} {
+    error "eco: no extracted parasitics $spef"
+  }
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+# Extraction after the route, for the figures after repair only
 proc extract_for_timing {spef} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
@@ -116,7 +127,7 @@ proc peak_memory {} {
 }
 
 # Figures before repair
-extract_for_timing $spef
+read_routed_parasitics $out/drt.spef
 set before [timing_summary before]
 lassign [violating_nets $reports/drt_drc.rpt] router_before report_nets
 puts "eco: before router violations $router_before on [llength $report_nets] nets"
@@ -137,7 +148,6 @@ foreach check {slew capacitance} {
 }
 if {!$failing} {
   puts "eco: nothing to repair, route.odb is drt.odb"
-  file delete $spef
   file copy -force $out/drt.odb $out/route.odb
   exit
 }
@@ -162,9 +172,7 @@ if {$top_layer eq "M7"} {
 }
 global_route -start_incremental -allow_congestion
 estimate_parasitics -placement
-foreach corner {ss ff} {
-  read_spef -corner $corner $spef
-}
+read_routed_parasitics $out/drt.spef
 puts [format "eco: repair basis ss setup wns %.1f ff hold wns %.1f" \
   [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
 

@@ -100,7 +100,11 @@ add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 # keep them under the M8 straps at mid-height and at the core's edges and
 # under straps evenly between, at most three apart, which holds the M6 tracks
 # that they block over a tile below run 013's count. The mid-height pair's
-# stacks are filled to 14 rows of cuts.
+# stacks are filled to 8 rows of cuts: their M6 pads are then 600 nm tall,
+# within the deck's 640 nm for M6 (M6.W.2). Run 022 had 14 rows, 1,068 nm of
+# M6 at every such stack. Each filled stack gets one M6 pad over the union of
+# its cuts' M6 enclosures, as pdngen gives its own stacks, since pads of
+# different widths left notches that the deck reads as bends (M6.AUX.3).
 proc after_grid {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -111,10 +115,11 @@ proc after_grid {} {
     }
   }
   set middle [expr {([[lindex $tiles 0] yMin] + [[lindex $tiles 0] yMax]) / 2}]
-  set mid_rows 14
+  set mid_rows 8
   set removed 0
   set filled 0
   set made [dict create]
+  set pads [dict create]
 
   foreach name {VDD VSS} {
     set net [$block findNet $name]
@@ -191,7 +196,12 @@ proc after_grid {} {
         incr removed
         continue
       }
-      if {$row != $mid || $via eq ""} continue
+      if {$row != $mid} continue
+      if {$via eq ""} {
+        # pdngen's M6 pad, made again below over the filled stack
+        odb::dbSBox_destroy $box
+        continue
+      }
 
       # Fill the stack, centred on the M8 strap
       lassign [lindex $fed $row] low high
@@ -209,12 +219,95 @@ proc after_grid {} {
       }
       set shape_type [$box getWireShapeType]
       odb::dbSBox_destroy $box
-      odb::dbSBox_create $swire [dict get $made $full_name] $x [expr {($low + $high) / 2}] $shape_type
+      set centre [expr {($low + $high) / 2}]
+      odb::dbSBox_create $swire [dict get $made $full_name] $x $centre $shape_type
       incr filled
+      # The M6 enclosure of this cut layer, for the stack's pad
+      foreach via_box [[dict get $made $full_name] getBoxes] {
+        if {[$via_box getTechLayer] eq "NULL" || [[$via_box getTechLayer] getName] ne "M6"} continue
+        set key [list $swire $x $centre]
+        set extent [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+        if {[dict exists $pads $key]} {
+          lassign [dict get $pads $key] x0 y0 x1 y1
+          set extent [list [expr {min($x0, [lindex $extent 0])}] [expr {min($y0, [lindex $extent 1])}] \
+            [expr {max($x1, [lindex $extent 2])}] [expr {max($y1, [lindex $extent 3])}]]
+        }
+        dict set pads $key $extent
+      }
     }
   }
+  set m6 [$tech findLayer M6]
+  dict for {key extent} $pads {
+    lassign $key swire x y
+    lassign $extent x0 y0 x1 y1
+    odb::dbSBox_create $swire $m6 [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] DRCFILL
+  }
+  puts "pdn: [dict size $pads] M6 pads over the filled stacks"
+
+  trim_sram_rails
   puts "pdn: $removed stack vias and pads removed over the tiles, $filled filled at mid-height"
 
   check_power_grid -net VDD
   check_power_grid -net VSS
+}
+
+# Rails along the SRAMs' edges
+# Each SRAM's south edge lies on a row boundary, so pdngen leaves the VSS
+# rail there (M1 and M2, 18 nm wide) running over the macro's bottom 9 nm,
+# into its M2 obstruction (run 022: 4 shorts to VSS, one per SRAM). Such a
+# rail is cut at the macro's west and east edges, where pdngen ends the rails
+# of the rows beside it, and the M1 to M2 vias over the macro go too.
+proc trim_sram_rails {} {
+  set block [ord::get_db_block]
+  set cut 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} continue
+    set bb [$inst getBBox]
+    set x0 [$bb xMin]
+    set x1 [$bb xMax]
+    foreach name {VDD VSS} {
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box yMax] <= [$bb yMin] || [$box yMin] >= [$bb yMax]} continue
+          if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+          if {[$box isVia]} {
+            # The rail's M1 to M2 cut row, made again on each side
+            set via [$box getBlockVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1" || ![$via hasParams]} continue
+            set params [$via getViaParams]
+            set pitch [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+            set enclosure [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+            lassign [$box getViaXY] - y
+            lassign [list [$box xMin] [$box xMax] [$box getWireShapeType]] bx0 bx1 type
+            odb::dbSBox_destroy $box
+            foreach {a b} [list $bx0 $x0 $x1 $bx1] {
+              set columns [expr {($b - $a - 2 * $enclosure - [$params getXCutSize]) / $pitch + 1}]
+              if {$columns < 1} continue
+              set name "[$via getName]_c$columns"
+              set piece [$block findVia $name]
+              if {$piece eq "NULL"} {
+                $params setNumCutCols $columns
+                set piece [odb::dbVia_create $block $name]
+                $piece setViaParams $params
+              }
+              odb::dbSBox_create $swire $piece [expr {($a + $b) / 2}] $y $type
+            }
+            continue
+          }
+          set layer [$box getTechLayer]
+          if {[$layer getName] ni {M1 M2}} continue
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]] bx0 by0 bx1 by1 type
+          odb::dbSBox_destroy $box
+          if {$bx0 < $x0} {
+            odb::dbSBox_create $swire $layer $bx0 $by0 $x0 $by1 $type
+          }
+          if {$bx1 > $x1} {
+            odb::dbSBox_create $swire $layer $x1 $by0 $bx1 $by1 $type
+          }
+          incr cut
+        }
+      }
+    }
+  }
+  puts "pdn: $cut rails cut back from the SRAMs' edges"
 }

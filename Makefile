@@ -160,7 +160,7 @@ lane_tile-abstract: lane_tile-place
 rxdsp-synth:
 	$(call stage,rxdsp,synth,flow/synth.tcl $(TOP_RTL),$(YOSYS) flow/synth.tcl)
 rxdsp-floorplan: rxdsp-synth lane_tile-abstract
-	$(call stage,rxdsp,floorplan,$(COMMON_TCL) flow/floorplan.tcl flow/scan.tcl flow/rxdsp.floorplan.tcl flow/rxdsp.regions.tcl flow/rxdsp.repeaters.tcl $(BUILD)/rxdsp/synth.v $(rxdsp_MACRO_LEFS) $(rxdsp_MACRO_LIBS_SS),$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,rxdsp,floorplan,$(COMMON_TCL) flow/floorplan.tcl flow/scan.tcl flow/rxdsp.floorplan.tcl flow/rxdsp.regions.tcl flow/rxdsp.repeaters.tcl $(rxdsp_SDC) $(BUILD)/rxdsp/synth.v $(rxdsp_MACRO_LEFS) $(rxdsp_MACRO_LIBS_SS),$(OPENROAD) flow/floorplan.tcl)
 rxdsp-pdn: rxdsp-floorplan
 	$(call stage,rxdsp,pdn,$(COMMON_TCL) flow/pdn.tcl flow/rxdsp.pdn.tcl $(BUILD)/rxdsp/floorplan.odb,$(OPENROAD) flow/pdn.tcl)
 rxdsp-gplace: rxdsp-pdn

@@ -153,6 +153,15 @@ proc place_level_pins {} {
 # places, held FIRM. Global placement places the rest, and its cells that
 # land outside their region are pulled back in (flow/rxdsp.regions.tcl).
 proc place_level_cells {} {
+  # Port buffers
+  # Every input but the clocks gets a buffer of its own before any logic
+  # (sign-off's electrical check). Run 022 had 100 AXI inputs straight into
+  # gates, and the converter's inputs went straight into their registers,
+  # where the buffer's delay also counts toward their hold at FF. The SDC
+  # names the clocks, which buffer_ports leaves alone, and scan_en, which is
+  # under case analysis and drives a buffer already.
+  read_sdc_strict $::env(SDC)
+  buffer_ports -inputs
   uplevel #0 source $::env(FLOW_DIR)/rxdsp.regions.tcl
   uplevel #0 source $::env(FLOW_DIR)/rxdsp.repeaters.tcl
   global_placement -density 0.6 -pad_left 1 -pad_right 1

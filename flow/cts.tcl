@@ -94,14 +94,45 @@ proc nearest_register_clock {iterm root} {
   return $best
 }
 
+# Each SRAM's two clock pins load 25 fF each in its view, about 25 register
+# clock pins. On a register's leaf net they gave that leaf 98.6 ps of slew
+# at TT (run 022). So each SRAM gets a leaf buffer of its own, of the kind
+# that drives the register leaf, on the net that feeds that leaf, next to
+# the SRAM's clock pins: the same depth of tree as the registers beside it.
+set sram_leaves [dict create]
 foreach item $sram_clocks {
   lassign $item iterm root
   set net [nearest_register_clock $iterm $root]
   if {$net eq ""} {
     error "cts: no register clock net near [[$iterm getInst] getName]"
   }
-  $iterm connect $net
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+  set sram [[$iterm getInst] getName]
+  set leaf_driver ""
+  foreach leaf_iterm [$net getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf_driver [$leaf_iterm getInst]
+    }
+  }
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    $iterm connect $net
+    puts "cts: $sram/[[$iterm getMTerm] getName] on [$net getName]"
+    continue
+  }
+  if {![dict exists $sram_leaves $sram]} {
+    set index [dict size $sram_leaves]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_leaf_$index]
+    set leaf [odb::dbNet_create $block sram_clock_leaf_net_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf
+    set pin [$iterm getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    dict set sram_leaves $sram $leaf
+    puts "cts: $sram gets [$buffer getName] ([[$leaf_driver getMaster] getName]) beside [$leaf_driver getName]"
+  }
+  $iterm connect [dict get $sram_leaves $sram]
+  puts "cts: $sram/[[$iterm getMTerm] getName] on [[dict get $sram_leaves $sram] getName]"
 }
 
 # The SRAM pins changed nets, which leaves the estimates stale (EST-0104)
@@ -126,6 +157,10 @@ estimate_parasitics -placement
 # top's spine names its region taps clock_tap_REGION_net, and repair may
 # clone one), or a
 # tile's clock pin, where the tile's own tree counts on top of the arrival.
+# The tree builder names every net below a tap after the tap's net
+# (clknet_leaf_4_clock_tap_west_net), so the tap's net is matched by its
+# whole name. Matched by its end, every leaf buffer became a root of its
+# own, and run 022 put chains of 8 to 16 BUFx4 in front of each leaf.
 proc branch_root {net} {
   for {set depth 0} {$depth < 60} {incr depth} {
     set driver ""
@@ -140,7 +175,7 @@ proc branch_root {net} {
     if {![string match BUF* [[$driver getMaster] getName]]} {
       return [$driver findITerm CLK]
     }
-    if {[regexp {^[a-z]+_regs$|clock_tap_[a-z0-9]+_net$} [$net getName]]} {
+    if {[regexp {^[a-z]+_regs$|^clock_tap_[a-z0-9]+_net$} [$net getName]]} {
       return [$driver findITerm A]
     }
     set net [[$driver findITerm A] getNet]

@@ -2,19 +2,27 @@
 
 # clk enters at the north center. A balanced spine of our own buffers runs
 # from there along the north edge, as a binary tree over the die: the root
-# feeds a node at the center of each half, each of those a node in the
-# channel between each pair of tiles, and those nodes drive the tiles' clk
-# pins and one tap for each region. The tree builder then grows each
-# region's tree below its tap and each clock gate's tree below the gate. The
-# spine keeps the top's registers and the tiles within a few buffer levels
-# of the pin, and the branch balance that follows evens out what is left.
+# feeds an arm driver for each half, each arm a node at the center of its
+# half, each of those a node in the channel between each pair of tiles, and
+# those nodes drive the tiles' clk pins and one tap for each region. The
+# tree builder then grows each region's tree below its tap and each clock
+# gate's tree below the gate. The spine keeps the top's registers and the
+# tiles within a few buffer levels of the pin, and the branch balance that
+# follows evens out what is left.
 
 set spine_root_master BUFx12f_ASAP7_75t_L
 set spine_node_master BUFx12f_ASAP7_75t_L
 set spine_tap_master BUFx8_ASAP7_75t_L
 
-# Height of the spine, a few rows under the core's north edge
+# Heights of the root, a few rows under the core's north edge at the pin,
+# and of the rest of the spine, as a share of the core height.
+# The M6 tracks under the north edge carry the broadcast and metric buses,
+# and the lane and soft buses run at 33 to 40 um. In run 022 the spine ran
+# under the north edge, and global routing took its west arm off those
+# tracks and down to 57 to 76 um, where it was slower than the estimates on
+# which the branches are balanced. The spine now runs in that free band.
 set spine_inset 2.16
+set spine_height 0.6
 
 proc spine_center_x {box} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -42,7 +50,8 @@ proc build_clock_spine {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set clock_net [[$block findBTerm clk] getNet]
-  set y [expr {[$core yMax] - [ord::microns_to_dbu $::spine_inset]}]
+  set root_y [expr {[$core yMax] - [ord::microns_to_dbu $::spine_inset]}]
+  set y [expr {[$core yMin] + round($::spine_height * ([$core yMax] - [$core yMin]))}]
 
   # Tiles west to east and the spans of regions and channels
   set tiles {}
@@ -79,7 +88,7 @@ proc build_clock_spine {} {
       lappend sinks $iterm
     }
   }
-  set root_net [spine_buffer clock_spine_root $::spine_root_master $clock_net $sinks $pin_x $y]
+  set root_net [spine_buffer clock_spine_root $::spine_root_master $clock_net $sinks $pin_x $root_y]
   set tree_nets [list]
   set half_x [dict create]
   dict set half_x west [expr {([lindex [dict get $spans pair0] 1] + [lindex [dict get $spans pair1] 0]) / 2}]
@@ -131,6 +140,19 @@ proc build_clock_spine {} {
     incr index
   }
 
+  # Arm drivers
+  # The pin is east of the die's middle, so the west half node lies further
+  # from it than the east one. Driven from the root, the west arm was long
+  # enough for repair_clock_nets to give it an SLVT buffer of its own (run
+  # 022), which the east arm did not have. Each arm now starts at its own
+  # driver in the center region, as far from its half node as the nearer
+  # half node is from the pin, so that both arms have the same cells and
+  # the same wire length.
+  set reach [expr {min($pin_x - [dict get $half_x west], [dict get $half_x east] - $pin_x)}]
+  set arm_x [dict create]
+  dict set arm_x west [expr {[dict get $half_x west] + $reach}]
+  dict set arm_x east [expr {[dict get $half_x east] - $reach}]
+
   # Half and pair nodes
   dict for {half pairs} $half_pairs {
     set half_sinks {}
@@ -141,7 +163,8 @@ proc build_clock_spine {} {
         }
       }
     }
-    set half_net [spine_buffer clock_spine_$half $::spine_node_master $root_net $half_sinks [dict get $half_x $half] $y]
+    set arm_net [spine_buffer clock_spine_${half}_arm $::spine_node_master $root_net {} [dict get $arm_x $half] $y]
+    set half_net [spine_buffer clock_spine_$half $::spine_node_master $arm_net $half_sinks [dict get $half_x $half] $y]
     foreach pair $pairs {
       set sinks {}
       foreach leaf [dict get $pair_leaves $pair] {

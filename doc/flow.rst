@@ -98,6 +98,9 @@ Stages
    * - detailed route
      - ``route_detail.tcl``
      - ``drt.odb``, ``reports/drt_drc.rpt``
+   * - extraction of the detailed route
+     - ``extract.tcl``
+     - ``drt.spef``
    * - route ECO
      - ``route_eco.tcl``, ``repair.tcl``
      - ``route.odb``, ``reports/eco_drc.rpt``, ``reports/eco_drt.log``
@@ -237,8 +240,14 @@ The figures below are for B = 7.
    * - SRAM halo
      - 2.16 um on every side (soft blockage)
 
-The floorplan stage of the top does more than place macros and pins. A
-first global placement without timing gives every cell a height, the
+The floorplan stage of the top does more than place macros and pins.
+Every input but the two clocks first gets a BUFx2 of its own
+(``buffer_ports``, with the SDC read so that it knows the clocks and leaves
+``scan_en``, which is under case analysis and drives a buffer already).
+Run 022 had 100 AXI inputs straight into gates, which fails sign-off's
+electrical check, and the converter's inputs went straight into their
+registers, where a buffer's delay also counts toward their hold at FF. A
+first global placement without timing then gives every cell a height, the
 cells move into their regions (``flow/rxdsp.regions.tcl``), and
 ``flow/rxdsp.repeaters.tcl`` plans the repeaters of every net that reaches
 more than 150 um, in the channels, held FIRM. Only the repeaters keep
@@ -331,11 +340,12 @@ port to every SE pin, which sign-off never times at speed.
 The clock tree stage builds the trees with BUFx4 to BUFx12f, on wires
 estimated at M5's resistance (the platform's clock estimate is for a much
 thinner layer). At the top, ``flow/rxdsp.clock.tcl`` first builds a spine
-of BUFx12f from the ``clk`` pin at the north center: a node at the middle
-of each half of the die and one in each pair channel, a few rows under the
-north edge. Each pair node drives the clock pins of the two tiles beside it
-and the taps of its channel (and the outer pair nodes those of the west or
-east region), and the root drives the center's taps. Every region has one
+of BUFx12f from the ``clk`` pin at the north center: an arm driver for
+each half in the center region, a node at the middle of each half and one
+in each pair channel, all at 60% of the core height. Each pair node drives
+the clock pins of the two tiles beside it and the taps of its channel (and
+the outer pair nodes those of the west or east region), and the root
+drives the center's taps. Every region has one
 BUFx8 tap for its registers and one for its clock gates, and ``aclk`` has
 the same pair of taps in each of its two regions (west and center), fed
 from its pin. The tree builder then grows a tree below each tap and each
@@ -344,14 +354,18 @@ are held FIRM while it runs, because it clones the driver of a root net
 whose sinks lie far apart and builds no tree below the clone (run 017 left
 128 register-file flops on one such clone). At the top, the SRAMs' clock pins come off the clock
 net for the tree builder, which would otherwise put them on the macro tree
-with the tiles and clock them far ahead of the flops beside them. They then
-join the leaf net of the nearest register that is buffered from the same
-root. The branch balance then takes each branch's mean register arrival at SS
+with the tiles and clock them far ahead of the flops beside them. Each
+SRAM then gets a leaf buffer of its own, of the kind that drives the leaf
+of the nearest register buffered from the same root, fed from the same net
+as that leaf. The SRAM's clock pins load 25 fF each in its view, and on a
+register's leaf they gave that leaf 98.6 ps of slew at TT (run 022).
+The branch balance then takes each branch's mean register arrival at SS
 (a register tap's tree, a clock gate's tree, or a tile, whose view adds
 its own insertion delay, ``max_clock_tree_path``, 221 ps at SS) and puts
 BUFx4 delay buffers at the root of every branch more than 20 ps earlier
-than the latest, about half of the gap in each round. Since the register
-taps and the gate taps are apart, no delay moves another branch. In run
+than the latest, about half of the gap in each round. A register tap's
+branch is delayed at the tap, ahead of the tree below it. Since the
+register taps and the gate taps are apart, no delay moves another branch. In run
 017 the latest branch arrives at 525 ps and every branch lies within 20 ps
 of it after eight rounds.
 
@@ -380,9 +394,12 @@ starts from a clean global route. Detailed routing uses M2 to M5 in the
 tile and M2 to M7 at the top, and stops after 16 iterations, since the
 top's violations stop falling by the 15th.
 
-The route ECO stage then extracts the routed database with OpenRCX and
-reads the SPEF at SS and FF. It repairs when setup or hold fails at either
-corner (hold in both scan modes), when a pin breaks its slew or
+The extraction stage then extracts the routed database with OpenRCX in a
+session of its own, and the route ECO stage reads that SPEF at SS and FF.
+OpenRCX rewrites the routed wires in memory when it builds its segments,
+and a detailed route later in the same session read them as about 800,000
+shorts in its first pass and then crashed (run 027). The ECO stage
+repairs when setup or hold fails at either corner (hold in both scan modes), when a pin breaks its slew or
 capacitance limit, or when the router's report lists a violation. A route
 with nothing to repair passes through unchanged, byte for byte, so that
 the tile's later stages keep their stamps. Otherwise it runs
@@ -463,15 +480,7 @@ Not done yet
 Shift mode is constrained and signed off, but the flow itself reports only
 the functional mode. The PDN's IR drop is measured by sign-off only.
 
-The route ECO stage has not yet written a route of the top. In run 022 it
-repaired the route in its own estimate (641 cells, 1,412 nets to route
-again), but the detailed router's first pass on the routed database found
-2,178,085 violations, and the router then crashed with a segmentation
-fault. Its first trial, on run 017's route (run 020), had been stopped in
-its first pass at 19.6 GB. Keeping
-guides only on the nets to route again did not change that (run 024),
-while a plain detailed route of the unchanged database stayed near 200
-violations (run 025) and connecting the new cells' supplies before the
-route changed nothing (run 026), so the cause lies in what the stage
-changes before its route and is not yet found. Run 022's finish, views, picture and sign-off
-were taken from its detailed route, copied by hand as ``route.odb``.
+The route ECO stage crashed on the top in runs 020 to 026, because it
+extracted the routed database in its own session before its detailed
+route (run 027). It now reads the SPEF of the extraction stage, and run
+028 is the first top whose route it repaired to the end.

@@ -647,15 +647,25 @@ in run 017, so the floorplan gives every tied pin its own tie cell.
 Clock spine
 ~~~~~~~~~~~
 
-``clk`` enters at the north center and runs as a spine of BUFx12f along
-the north edge: the root at the pin feeds a node in the middle of each
-half of the die, and each of those feeds a node in the two pair channels
-of its half. A pair node drives the clock pins of the tiles on both sides
-of its channel, the taps of its pair sum, and for the outer pairs the taps
-of the west or east region. The root drives the center's taps. Every
-region has two BUFx8 taps, one for its registers and one for its clock
-gates. ``aclk`` has the same two taps in each region that it clocks (west and center), fed from its pin. Below each tap
-and each clock gate the tree builder grows an ordinary tree.
+``clk`` enters at the north center and runs as a spine of BUFx12f. The
+root at the pin feeds an arm driver for each half, placed in the center
+region so that both arms have the same length although the pin lies east
+of the die's middle. Each arm feeds a node in the middle of its half, and
+each of those feeds a node in the two pair channels of its half. A pair
+node drives the clock pins of the tiles on both sides of its channel, the
+taps of its pair sum, and for the outer pairs the taps of the west or east
+region. The root drives the center's taps. Every region has two BUFx8
+taps, one for its registers and one for its clock gates. ``aclk`` has the
+same two taps in each region that it clocks (west and center), fed from
+its pin. Below each tap and each clock gate the tree builder grows an
+ordinary tree.
+
+Everything below the root sits at 60% of the core height. The M6 tracks
+under the north edge carry the broadcast and metric buses, and a spine
+there is detoured by the router. A global route of run 022's clock tree
+took the west arm down to 57 to 76 um, and the converter's input
+registers arrived 68 ps after the mean at sign-off, although the estimates
+had balanced them within 21 ps.
 
 The tile's own tree adds 221 ps at SS (``max_clock_tree_path`` of its
 view), so a tile is one of the latest branches although its pin is only
@@ -794,8 +804,8 @@ per cut, a stack of n rows has 28.2/n ohm.
      - 0.9
    * - tiles, mid-height pair
      - the tile's own, 0.12 um every 5.4 um
-     - 14
-     - 2.0
+     - 8
+     - 3.5
    * - tiles, other kept straps
      - the tile's own
      - 2
@@ -807,7 +817,12 @@ column in run 013's route). Over the tiles we therefore keep the two-row
 stacks under only seven M8 straps of each supply: the mid-height pair, the
 straps at the core's edges and straps evenly between, at most three straps
 apart. The script removes the others after ``pdngen`` and fills the
-mid-height stacks to 14 rows. The top's M5 blockage over the tiles is made
+mid-height stacks to 8 rows. Their M6 pad is then 600 nm tall, inside the
+deck's 640 nm for a vertical M6 piece (M6.W.2). Run 022 had 14 rows, and
+each such stack left 1,068 nm of M6 with notches where the V5 and V6
+enclosures differ, which the deck reads as bends (M6.AUX.3). Each filled
+stack now gets one M6 pad over the union of its enclosures, as ``pdngen``
+draws for its own stacks. The top's M5 blockage over the tiles is made
 before ``pdngen``, so the core's M5 straps stop at the tiles. In run 013
 they ran over the tiles' own M5 wiring and fed nothing. The table counts
 the tracks on which a minimum-width wire would come within 0.072 um of a
@@ -860,6 +875,13 @@ eight-row stacks up to M8. An SRAM gets about 16 stacks per supply, which
 we estimate at 0.7 mV for 12.9 mA. The grid's halo closes the gap between
 neighbouring SRAMs, because ``pdngen`` cannot repair the sliver of core grid
 that 2.16 um halos leave between them.
+
+Each SRAM's south edge lies on a row boundary, where ``pdngen`` leaves the
+VSS rail (M1 and M2, 18 nm wide) running across the macro, 9 nm into its
+M2 obstruction. Run 022 had one such short for each SRAM. The script cuts
+these rails at the macro's west and east edges, as ``pdngen`` ends the
+rails of the rows beside it, and gives each remaining piece its own row of
+M1 to M2 cuts.
 
 Results
 ~~~~~~~

@@ -7,9 +7,9 @@ set kinds {
   {^TAPCELL|^PHY_EDGE|^FILLER}  taps
   {^repeater_}                  planned_repeaters
   {^hold[0-9]}                  hold_buffers
-  {^(clkbuf|clkload|clock_|clone_)} clock_tree
+  {^(clkbuf|clkload|clock_|clone_|sram_clock_)} clock_tree
   {^(wire|max_length|rebuffer|split|load_slew|buffer)[0-9]} repair_buffers
-  {_buffer_}                    port_buffers
+  {^input[0-9]|_buffer_}        port_buffers
   {^TIE}                        ties
 }
 

@@ -46,3 +46,7 @@ rxdsp,022,sign-off of the detailed route without repair (SIGNOFF OPEN),-23.1,-38
 rxdsp,024,route ECO stage on run 022 with guides kept only on the 1412 nets to route again (stopped at 794448 violations halfway through the first pass),not run,not run,not run,not run,not run,not run,not run
 rxdsp,025,detailed route of run 022's unchanged drt.odb read back (stopped at 212 violations at 40% of the first pass),not run,not run,not run,not run,212,not run,not run
 rxdsp,026,route ECO stage on run 022 with the new cells' supplies connected before the route (stopped at 805172 violations at 30% of the first pass),not run,not run,not run,not run,not run,not run,not run
+rxdsp,027,extraction then detailed route of run 022's unchanged drt.odb in one session (stopped at 847158 violations at 30% of the first pass),not run,not run,not run,not run,not run,not run,not run
+rxdsp,027,route ECO stage on run 022 with extraction in its own stage (figures before repair; stopped in its third pass: 16570 then 3795 violations),-34.3,-49.8,-66.3,not run,not run,not run,not run
+rxdsp,028,global route (estimates; port buffers; spine at 60% height),-14.6,-18.0,-55.5,0,not run,not run,27210
+rxdsp,028,detailed route (16 iterations; extracted; hold worst of SS and FF),-67.8,-161.5,-109.8,0,170,not run,27210

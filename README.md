@@ -16,23 +16,22 @@ The design is **not signed off**. The lane tile is routed to GDS and its
 whole `signoff run` passes (run 010, run again as run 018 with its IR drop
 measured from the sites of the top's via stacks: SIGNOFF PASS, 0.54%).
 
-The top's newest layout is run 022: regions by hierarchy, planned
-repeaters in the channels, a clock spine with delay-balanced branches,
-scan chains one clock branch at a time, and hold repair with the
-library's hold buffers, which left 1,469 hold cells where run 021 had
-3,987. Its detailed route converged to 92 violations in 16 iterations, 75
-of them in pair channel 1. The route ECO stage that repairs the route
-crashed in its own detailed route, so the top's whole `signoff run` was
-taken on the detailed route without repair (SIGNOFF OPEN): setup -12.6 ps
-at SS, hold -60.6 ps at FF on 340 endpoints (converter inputs, broadcast
-and lane relays into the tiles), 310 slew violations, 92 router
+The top's newest layout is run 028: regions by hierarchy, planned
+repeaters in the channels, a buffer on every input port, a clock spine at
+60% of the core height with delay-balanced branches, each SRAM on a clock
+leaf of its own, and hold repair with the library's hold buffers. Its
+detailed route converged to 170 violations in 16 iterations, 169 of them
+in pair channel 1. The route ECO stage, which crashed on every earlier top
+because it extracted the route in its own session before routing again
+(run 027), now reads the SPEF of an extraction stage and repairs the
+route. The newest whole `signoff run` of the top is still run 022's, taken
+on its detailed route without repair (SIGNOFF OPEN): setup -12.6 ps at SS,
+hold -60.6 ps at FF on 340 endpoints, 310 slew violations, 92 router
 violations, 7 LVS shorts and 1.90% of IR drop against 1.3%. Lock, design,
 bench, equivalence, the RTL and gate-level runs, coverage, mutants,
-crossings, power and the rest pass. The flat run has positive setup on the
-stall (+5.9 ps) and the broadcast (+63.5 ps), where run 013 missed the
-broadcast by 328.9 ps, but misses hold on both and skew across the
-hierarchy. Every miss stands in `signoff/pending` with its figure and
-cause, and `runs/022_top_hold_cells.rst` gives the whole run.
+crossings, power and the rest pass. Every miss stands in `signoff/pending`
+with its figure and cause, and `runs/022_top_hold_cells.rst` and
+`runs/028_top_port_buffers_spine.rst` give the runs.
 
 The RTL is frozen at commit fbca7e2 (`runs/011_rtl_freeze.rst`). A later
 RTL change needs a reason from a report, a review or a failing test.
@@ -74,34 +73,34 @@ typical-only view, so they are estimates.
 
 ## What is open
 
-- The route ECO stage (`flow/route_eco.tcl`) crashed on the top in run
-  022: after repair, the detailed router's first pass on the routed
-  database found 2,178,085 violations and the router then stopped with a
-  segmentation fault. Keeping guides only on the 1,412 nets to route again
-  did not change that (run 024, stopped at 794,448 violations halfway
-  through the first pass), nor did connecting the new cells' supplies
-  before the route (run 026), while a plain detailed route of the
-  unchanged database stays near 200 violations (run 025). The cause lies
-  in what the stage changes before its route and is not yet found. Until the stage
-  works, the top's route keeps the hold misses, slew violations and router
-  violations that the stage is there to repair.
+- Run 028 has not yet had its whole `signoff run`. Its port buffers, grid
+  repairs (the M6 pads of the mid-height stacks and the VSS rails at the
+  SRAMs) and SRAM clock leaves answer misses of run 022's sign-off, and
+  are measured there only at the stage that makes them.
+- Run 028's detailed route, before repair, misses setup by 67.8 ps on the
+  tiles' scan outputs to `scan_out` and hold by 109.8 ps on `scan_in`
+  into the tiles, at SS on extracted wires. The route ECO stage repairs
+  these.
 - Top hold. The converter's input registers count from the mean clock
   arrival and sit about 20 ps after it, so each input needs about 90 ps
   of hold buffering at FF; the broadcast and the center lane relays into
   the tiles miss hold at FF too (run 022: 340 endpoints, -60.6 ps).
-- Pair channel 1 holds 75 of the 92 router violations and the LVS
-  shorts: its band is filled over 95% by the pair sum's gates and repair
+- Pair channel 1 holds 169 of run 028's 170 router violations (75 of run
+  022's 92) and run 022's LVS shorts. Its 5.4 um bins between 65 and
+  92 um of height are 91% to 96% full of the pair sum's gates and repair
   buffers.
 - Clock skew across the hierarchy (269.0 ps at SS in the flat run), port
   register skew (67.5 ps against 45.5 ps) and clock slew at TT on the
   broadcast registers (98.6 ps against 60 ps).
-- The AXI inputs have no port buffer (100 ports).
 - Top IR drop: 1.90% against the top's 1.3%. Sign-off counts each SRAM
   at 9.05 mW (6.05 mW from its typical-only view plus the 3 mW that the
   limits add), where the specification assumes 3 mW per SRAM.
-- The top's Liberty views now match flat timing on every input within
-  0.4 ps, but their early clock-to-output is up to 19 ps late at SS, so
-  `make liberty-check` fails.
+- The top's Liberty views match flat timing on every input within 0.4 ps,
+  but their early clock-to-output is up to 19 ps late at SS, so `make
+  liberty-check` fails. The views hold one clock-to-output arc for each
+  edge, which OpenSTA's `write_timing_model` takes from the late path, and
+  the early clock path to the output registers is 19 ps shorter than the
+  late one in flat timing even without derates (run 022).
 - Each miss stands in `signoff/pending` with its figure.
 
 ## Layout of the repository

@@ -236,7 +236,7 @@ The figures below are for B = 7.
    * - west, center, east regions
      - 17.28, 32.4 and 13.824 um
    * - top cells at the floorplan, with taps, ties and 1,835 planned repeaters
-     - 4,296 um2, 51.1% of the free core
+     - 4,319 um2, 51.4% of the free core (run 028, with 309 port buffers)
    * - SRAM halo
      - 2.16 um on every side (soft blockage)
 

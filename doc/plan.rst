@@ -636,7 +636,8 @@ buffers each, so the band stays at 60%.
    * - plain channels
      - 2.592 um
    * - top cells at the floorplan, with taps, ties and repeaters
-     - 4,296 um2 over 8,401 um2 of free core (51.1%)
+     - 4,319 um2 over 8,401 um2 of free core (51.4%, run 028, with 309
+       port buffers)
    * - planned repeaters
      - 1,835 (0, 837, 97, 319, 582 and 0 from west to east)
 

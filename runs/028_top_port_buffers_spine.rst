@@ -96,3 +96,170 @@ Both scan misses are on paths from a port through a tile to a port or
 from a port into a tile. In run 022 the scan outputs missed setup by 23.1
 ps at most. Why they moved this far with the new spine was
 not yet traced.
+
+Route ECO stage
+---------------
+
+The stage ran to the end for the first time on the top (4,582 s at 12
+threads, 23.5 GB at peak). It added 801 cells (665 HB4xp67 hold cells and
+136 buffers from BUFx6f to BUFx16f), resized 71 and routed 1,813 nets
+again. Its detailed route went from 10,147 violations after the first
+pass to 30 after the sixteenth. Figures from its log, on extracted wires
+before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - setup WNS at SS
+     - -67.8 ps
+     - -206.0 ps (TNS -3,562 ps)
+   * - hold WNS at SS / FF
+     - -109.8 / -92.1 ps
+     - +1.8 / +2.7 ps
+   * - hold WNS in shift mode at SS / FF
+     - +15.4 / -7.4 ps
+     - +30.8 / +7.8 ps
+   * - pins over the slew / capacitance limit at SS
+     - 384 / 0
+     - 274 / 15
+   * - router violations
+     - 170
+     - 30
+
+Hold is closed, but setup at SS fell apart on the pair sums of pair
+channel 1. The worst path runs from ``g_pair[1].u_pair_sum.pair_sum[117]``
+to ``u_half_sum_west.half_sum[139]`` (36 such endpoints, -206.0 ps). On
+the final route the register's clock pin sees 271 ps of slew and 90.6 ps
+of wire delay on its leaf, and its QN net carries 80.7 fF with 420 ps of
+slew, so the OR2 behind it takes 353 ps. Both nets were among those that
+the stage routed again in the congested channel, and the router took them
+far around it. Other paths that lost slack the same way end at the tiles'
+``bcast`` (-77.0 ps), ``run_next`` (-68.4 ps) and ``lane_in`` (-55.8 ps)
+pins. The stage cannot repair what its own route does afterwards, so the
+fix has to come before it: room in pair channel 1.
+
+Sign-off
+--------
+
+``signoff run signoff/rxdsp.toml --record -j 8`` on run 028's final
+layout (the tile's views and GDS unchanged). Figures at SS unless stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 022 (no repair after the route)
+     - Run 028 (after the route ECO stage)
+   * - setup
+     - -12.6 ps on 2 endpoints, -23.1 ps on ``scan_out[2]``
+     - -206.0 ps on 43 endpoints (pair channel 1's pair sums into the
+       half sums), -28.9 ps on ``scan_out[12]``
+   * - hold at SS, TT and FF, both modes
+     - -60.6 ps at FF on 340 endpoints
+     - met
+   * - port register skew (limit 45.5 ps)
+     - 67.5 ps SS, 65.4 ps TT, 62.5 ps FF
+     - 48.7 ps SS, 48.9 ps TT, 47.1 ps FF
+   * - clock slew at TT (limit 60 ps)
+     - 98.6 ps on 22 SRAM-leaf pins
+     - 262.8 ps on 13 pins, all behind the pair-1 leaf that the ECO
+       stage routed again
+   * - slew and capacitance
+     - 310 pins over the slew limit, worst 479 ps
+     - 274 pins over the slew limit (worst 1.40 ns) and 14 over the
+       capacitance limit, in pair channel 1
+   * - routing
+     - 92 router violations, 13 shorts (4 of them VSS into the SRAMs)
+     - 30 router violations: 24 M2 spacing and V2 cut spacing at the
+       west edges of tiles 1 and 3, the rest in pair channel 1; 1 short
+       (VDD on M3), none at the SRAMs
+   * - LVS
+     - 7 shorts
+     - 1 short (VDD to ``g_pair[1].u_pair_sum.metric_west[99]`` on M3)
+   * - static IR drop (limit 1.3%)
+     - 1.90%
+     - 1.84% (12.9 mV at the SRAMs)
+   * - DRC beyond a stock block's classes (142 of 708 windows)
+     - 118 markers (88 M6.AUX.3, 22 M6.W.2)
+     - none
+   * - port buffers
+     - 100 AXI ports straight into logic
+     - passed
+   * - power at TT with the workload
+     - 107.1 mW
+     - 51.7 mW (not yet traced)
+
+The first run on this layout ended in SIGNOFF FAIL for two reasons that
+were ours: ``signoff/pending`` still held the DRC row, under which nothing
+failed any more, and the build folder held no sign-off report of the tile,
+which ``levels`` needs for the tile's GDS. The tile's report of run 018,
+on the same GDS byte for byte, was copied in, the row removed, and the
+whole run repeated with ``--record``.
+
+Placed cells of the top without fill, from ``flow/cell_census.tcl`` on
+``final.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Run 022
+     - Run 028
+   * - logic
+     - 19,839
+     - 19,839
+   * - planned repeaters
+     - 1,814
+     - 1,819
+   * - repair buffers
+     - 1,941 (global route)
+     - 2,012
+   * - port buffers
+     - 16
+     - 325
+   * - hold buffers
+     - 1,469 (global route)
+     - 1,906
+   * - clock tree
+     - 2,958
+     - 1,856
+   * - ties
+     - 254
+     - 254
+   * - all but taps and fill
+     - 28,291
+     - 28,011
+
+The project's checks on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 022
+     - Run 028
+   * - ``make scan-flush``
+     - PASS
+     - PASS, the top's 16 chains and the tile's 4
+   * - ``make flat-timing``, stall setup / hold at SS
+     - +5.9 / -39.3 ps
+     - -101.3 ps (``g_tile[7].u_tile/run_reg``) / +31.2 ps
+   * - ``make flat-timing``, broadcast setup at SS / hold at FF
+     - +63.5 / -66.2 ps
+     - -106.7 ps (tile 0) / +4.7 ps
+   * - ``make flat-timing``, hold WNS of all paths at SS / FF
+     - not in run 022's record
+     - +5.6 / -11.2 ps
+   * - ``make flat-timing``, clk skew across the hierarchy at SS / FF
+     - 269.0 / 162.8 ps
+     - 156.5 / 116.3 ps
+   * - ``make liberty-check``
+     - FAIL, early clock-to-output up to 19.2 ps late
+     - FAIL, the same, up to 18.4 ps
+   * - ``make workload-gates``
+     - PASS
+     - PASS, on run 028's final netlists, 8.000 symbols per cycle over
+       4,141 cycles (623 s compile)

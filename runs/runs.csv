@@ -50,3 +50,5 @@ rxdsp,027,extraction then detailed route of run 022's unchanged drt.odb in one s
 rxdsp,027,route ECO stage on run 022 with extraction in its own stage (figures before repair; stopped in its third pass: 16570 then 3795 violations),-34.3,-49.8,-66.3,not run,not run,not run,not run
 rxdsp,028,global route (estimates; port buffers; spine at 60% height),-14.6,-18.0,-55.5,0,not run,not run,27210
 rxdsp,028,detailed route (16 iterations; extracted; hold worst of SS and FF),-67.8,-161.5,-109.8,0,170,not run,27210
+rxdsp,028,route ECO stage (801 cells added; extracted after its route),-206.0,-3562.2,1.8,0,30,not run,28011
+rxdsp,028,sign-off after the route ECO stage (SIGNOFF OPEN),-206.0,-3539.0,3.9,0,30,5074.6,28011

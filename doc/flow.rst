@@ -246,7 +246,9 @@ Every input but the two clocks first gets a BUFx2 of its own
 ``scan_en``, which is under case analysis and drives a buffer already).
 Run 022 had 100 AXI inputs straight into gates, which fails sign-off's
 electrical check, and the converter's inputs went straight into their
-registers, where a buffer's delay also counts toward their hold at FF. A
+registers, where a buffer's delay also counts toward their hold at FF.
+Timing repair may still remove such a buffer, and in run 028 it removed
+six, on ``scan_in`` ports that feed a tile's pin directly. A
 first global placement without timing then gives every cell a height, the
 cells move into their regions (``flow/rxdsp.regions.tcl``), and
 ``flow/rxdsp.repeaters.tcl`` plans the repeaters of every net that reaches

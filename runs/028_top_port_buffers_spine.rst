@@ -187,17 +187,19 @@ layout (the tile's views and GDS unchanged). Figures at SS unless stated:
      - none
    * - port buffers
      - 100 AXI ports straight into logic
-     - passed
+     - 6 ``scan_in`` ports straight into their tile's pin: timing repair
+       removed the buffers that the floorplan gave them
    * - power at TT with the workload
      - 107.1 mW
-     - 51.7 mW (not yet traced)
+     - 104.6 mW
 
 The first run on this layout ended in SIGNOFF FAIL for two reasons that
 were ours: ``signoff/pending`` still held the DRC row, under which nothing
 failed any more, and the build folder held no sign-off report of the tile,
-which ``levels`` needs for the tile's GDS. The tile's report of run 018,
+which ``levels`` needs for the tile's GDS (the tile's power was then left
+out too, and the first run gave 51.7 mW). The tile's report of run 018,
 on the same GDS byte for byte, was copied in, the row removed, and the
-whole run repeated with ``--record``.
+whole run repeated with ``--record``. The table gives the second run.
 
 Placed cells of the top without fill, from ``flow/cell_census.tcl`` on
 ``final.odb``:

@@ -71,7 +71,7 @@ typical-only view, so they are estimates.
 | scan | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | `make scan-flush`, run 028 |
 | DRC and LVS | clean | tile clean; top DRC clean beyond a stock block's classes in the deck's 142 windows, 1 LVS short, 30 router violations (run 022: 118 DRC markers, 7 shorts, 92) | runs 010, 028 |
 | static IR drop | under 2% per rail; tile 0.6%, top 1.3% | tile 0.54% (VDD) from the top's via-stack sites; top 1.84% from the bump array; 2.38% on VDD and 2.23% on VSS together | runs 018, 028, `make check-targets` |
-| power | | tile 6.6 mW, whole macro 51.7 mW at TT with the workload (run 022: 107.1 mW; the difference is not yet traced) | runs 010, 028 |
+| power | | tile 6.6 mW, whole macro 104.6 mW at TT with the workload (run 022: 107.1 mW) | runs 010, 028 |
 
 ## What is open
 
@@ -84,6 +84,10 @@ typical-only view, so they are estimates.
   the flat run's stall and broadcast miss setup by about 100 ps. The pair
   sum of channel 1 sits lower and denser than its band calls for, which
   is the next thing to trace.
+- Six `scan_in` ports reach their tile's pin with no buffer, because
+  timing repair removed the port buffers that the floorplan gave them
+  (sign-off's electrical check). The port buffers need to be held against
+  removal.
 - Port register skew: 48.7 ps against 45.5 ps (run 022: 67.5 ps). The
   converter's input registers arrive last.
 - Clock skew across the hierarchy: 156.5 ps at SS in the flat run against

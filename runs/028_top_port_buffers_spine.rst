@@ -136,9 +136,10 @@ the final route the register's clock pin sees 271 ps of slew and 90.6 ps
 of wire delay on its leaf, and its QN net carries 80.7 fF with 420 ps of
 slew, so the OR2 behind it takes 353 ps. Both nets were among those that
 the stage routed again in the congested channel, and the router took them
-far around it. Other paths that lost slack the same way end at the tiles'
-``bcast`` (-77.0 ps), ``run_next`` (-68.4 ps) and ``lane_in`` (-55.8 ps)
-pins. The stage cannot repair what its own route does afterwards, so the
+far around it. Other paths also lost slack in the stage, ending at the
+tiles' ``bcast`` (-77.0 ps), ``run_next`` (-68.4 ps) and ``lane_in``
+(-55.8 ps) pins. Whether they run through the same detours was not
+traced. The stage cannot repair what its own route does afterwards, so the
 fix has to come before it: room in pair channel 1.
 
 Sign-off

@@ -165,7 +165,7 @@ rxdsp-pdn: rxdsp-floorplan
 	$(call stage,rxdsp,pdn,$(COMMON_TCL) flow/pdn.tcl flow/rxdsp.pdn.tcl $(BUILD)/rxdsp/floorplan.odb,$(OPENROAD) flow/pdn.tcl)
 rxdsp-gplace: rxdsp-pdn
 	$(call stage,rxdsp,gplace,$(COMMON_TCL) flow/gplace.tcl flow/rxdsp.regions.tcl flow/rxdsp_func.sdc $(BUILD)/rxdsp/pdn.odb,$(OPENROAD) flow/gplace.tcl)
-	$(call stage,rxdsp,stitch,$(COMMON_TCL) flow/stitch.tcl flow/scan.tcl flow/rxdsp.scan.tcl flow/rxdsp.regions.tcl $(BUILD)/rxdsp/gplace.odb $(rxdsp_BLOCK_CHAINS),$(OPENROAD) flow/stitch.tcl)
+	$(call stage,rxdsp,stitch,$(COMMON_TCL) flow/stitch.tcl flow/scan.tcl flow/rxdsp.scan.tcl flow/rxdsp.regions.tcl flow/rxdsp.repeaters.tcl $(BUILD)/rxdsp/gplace.odb $(rxdsp_BLOCK_CHAINS),$(OPENROAD) flow/stitch.tcl)
 rxdsp-place: rxdsp-gplace
 	$(call stage,rxdsp,place,$(COMMON_TCL) flow/place.tcl flow/repair.tcl flow/rxdsp_func.sdc $(BUILD)/rxdsp/stitch.odb,$(OPENROAD) flow/place.tcl)
 	$(call stage,rxdsp,report,$(COMMON_TCL) flow/report.tcl flow/rxdsp_func.sdc $(BUILD)/rxdsp/place.odb,STAGE=place $(OPENROAD) flow/report.tcl)
@@ -187,7 +187,7 @@ lane_tile_CTS_SCRIPTS =
 rxdsp_CTS_SCRIPTS = flow/rxdsp.clock.tcl flow/rxdsp.regions.tcl
 # and the global-route stage
 lane_tile_GRT_SCRIPTS =
-rxdsp_GRT_SCRIPTS = flow/rxdsp.route_blockages.tcl
+rxdsp_GRT_SCRIPTS = flow/rxdsp.route_blockages.tcl flow/rxdsp.repeaters.tcl
 STD_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 GDS_TOOLS = $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -332,5 +332,42 @@ proc plan_repeaters {} {
     incr number
   }
   puts "repeaters: $index in all"
+  hold_planned_nets 1
   return $index
+}
+
+# Nets of the planned chains, held from repair until the global route
+# The placement and clock-tree stages estimate every wire with the kit's
+# mean signal RC (0.0323 ohm and 0.173 fF per um), whose resistance is 2.7
+# times M6's (0.0119 ohm per um), while the span above was derived on M6.
+# In run 028 their repair put 1,799 buffers on 761 nets, most of them BUFx12
+# and BUFx12f "wire" buffers in front of planned repeaters (115 in pair
+# channel 0, and 166 on the broadcast in pair channel 1, where they filled
+# the pair sum's band and pushed its logic 10 to 15 um down). Every net at
+# a planned repeater's input or output is therefore held (dont-touch) from
+# the floorplan through the clock-tree stage, and the global-route stage
+# lets go of them before its repair, which reads the routed layers
+# (flow/rxdsp.route_blockages.tcl).
+proc planned_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match repeater_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets $net 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc hold_planned_nets {hold} {
+  set nets [planned_nets]
+  foreach net $nets {
+    $net setDoNotTouch $hold
+  }
+  puts "repeaters: [llength $nets] planned nets [expr {$hold ? "held from" : "released to"}] repair"
 }

@@ -29,3 +29,8 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]
   }
 }
+
+# The planned chains' nets, held from repair since the floorplan, go back to
+# repair here, whose estimates read the routed layers
+source $::env(FLOW_DIR)/rxdsp.repeaters.tcl
+hold_planned_nets 0

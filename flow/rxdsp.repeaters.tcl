@@ -274,12 +274,14 @@ proc plan_repeaters {} {
   # the same net and side
   set count [dict create]
   set current [dict create]
+  set first {}
   set index 0
   foreach request $requests {
     lassign $request channel band net side beyond
     set key "[$net getName] $side"
     if {![dict exists $current $key]} {
       dict set current $key $net
+      lappend first $key $net
     }
     set from_net [dict get $current $key]
 
@@ -332,8 +334,58 @@ proc plan_repeaters {} {
     incr number
   }
   puts "repeaters: $index in all"
+  source_repeaters [lsort -unique [lmap {key net} $first {set net}]]
   hold_planned_nets 1
   return $index
+}
+
+# A buffer at the start of each planned chain
+# A chain's first stretch, up to the span above, was driven by the logic
+# that drives the net: in run 029, 600 of the 603 planned nets over the
+# slew limit at global route were first stretches driven by an SDFHx1's QN
+# (388) or an INVx1 to INVx3 (212). Repair then buffered them part way
+# along, and the broadcast's buffers filled pair channel 1's band. Each
+# chain whose driver is not a tile pin now starts at a BUFx4 on the free
+# site nearest its driver, inside the driver's region and held FIRM like
+# the channel repeaters, which takes the chain's tile pins and repeaters
+# and leaves the driver its local loads.
+proc source_repeaters {nets} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::repeater_master]
+  set spans [region_spans]
+  set sites [site_map]
+  set count 0
+  foreach net $nets {
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$inst getMaster] isBlock] || [string match repeater_* [$inst getName]]} {
+        lappend far $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || ![llength $far]} {
+      continue
+    }
+    set name "repeater_source_$count"
+    set buffer [odb::dbInst_create $block $master $name]
+    set far_net [odb::dbNet_create $block "${name}_net"]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    set inst [$driver getInst]
+    lassign [dict get $spans [nearest_region $inst $spans]] low high
+    set box [$inst getBBox]
+    legal_site sites $buffer [$box xMin] [$box yMin] $low $high
+    $buffer setPlacementStatus FIRM
+    incr count
+  }
+  puts "repeaters: $count chains start at a buffer beside their driver"
 }
 
 # Nets of the planned chains, held from repair until the global route

@@ -235,8 +235,8 @@ The figures below are for B = 7.
      - 3.888 um beside the pair sums (four), 2.592 um otherwise (two)
    * - west, center, east regions
      - 17.28, 32.4 and 13.824 um
-   * - top cells at the floorplan, with taps, ties and 1,835 planned repeaters
-     - 4,319 um2, 51.4% of the free core (run 028, with 309 port buffers)
+   * - top cells at the floorplan, with taps, ties and 2,983 planned buffers
+     - 4,436 um2, 52.8% of the free core (run 030, with 309 port buffers)
    * - SRAM halo
      - 2.16 um on every side (soft blockage)
 
@@ -247,13 +247,32 @@ Every input but the two clocks first gets a BUFx2 of its own
 Run 022 had 100 AXI inputs straight into gates, which fails sign-off's
 electrical check, and the converter's inputs went straight into their
 registers, where a buffer's delay also counts toward their hold at FF.
-Timing repair may still remove such a buffer, and in run 028 it removed
-six, on ``scan_in`` ports that feed a tile's pin directly. A
+The scan ports have no net until the chains are stitched after global
+placement, so in run 028 six ``scan_in`` ports whose chain starts at a
+tile reached the tile's pin with no buffer. Since run 029 the stitch
+stage gives every ``scan_in`` port a BUFx2 of its own beside its pin
+(``flow/rxdsp.scan.tcl``), as it does for ``scan_out``. A
 first global placement without timing then gives every cell a height, the
 cells move into their regions (``flow/rxdsp.regions.tcl``), and
 ``flow/rxdsp.repeaters.tcl`` plans the repeaters of every net that reaches
 more than 150 um, in the channels, held FIRM. Only the repeaters keep
-their places. The global placement stage then places everything else
+their places. The nets at every planned repeater's input and output are
+held from repair (dont-touch) until the global-route stage, because the
+placement and clock-tree stages estimate every wire with the kit's mean
+signal RC, whose resistance per um is 2.7 times M6's, while the span was
+derived on M6. In run 028 that estimate put 1,799 buffers on 761 nets at
+the placement stage, 166 of them on the broadcast inside pair channel 1,
+where they filled the pair sum's band; in run 029, with the nets held,
+the placement stage added 547 buffers on 105 nets. The global-route stage
+lets go of the nets before its repair, which reads the routed layers, and
+the stitch stage lets go of them while it connects the chains, since the
+database refuses new pins on a held net (ODB-0373). Held or not, the
+first stretch of a chain is only as good as its driver, and at run 029's
+global route 600 planned nets from small flops and inverters missed the
+slew limit and took 1,007 repair buffers. Since run 030 each chain
+starts at a planned BUFx4 beside its driver (``source_repeaters``), so
+1,835 repeaters in the channels and 1,148 at the chains' starts make
+2,983 planned buffers. The global placement stage then places everything else
 without bounds and pulls the cells that land outside their region back in,
 after letting them settle between their neighbours' pins. Global placement
 with fixed registers diverged and OpenROAD's placement groups miscount the

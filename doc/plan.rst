@@ -622,6 +622,21 @@ three regions stand at 72%, 71% and 68%. A trial with the pair band at
 bins over 95%, which hold the pair sum's gates and about 12 um2 of repair
 buffers each, so the band stays at 60%.
 
+Those repair buffers were not the pair sum's. In runs 028 and 029 the
+broadcast's chains from the center to tiles 0 to 2 got 124 to 166 BUFx12
+and BUFx12f from repair inside pair channel 1, where they took the band
+and pushed the pair sum's gates 10 to 15 um further down. The first
+stretch of each chain, up to 150 um to its first channel repeater, was
+driven by whatever drove the net: at run 029's global route 600 of the 603
+planned nets over the slew limit were such stretches, driven by an
+SDFHx1's QN or an INVx1 to INVx3. Since run 030 each chain whose driver is
+not a tile pin starts at a planned BUFx4 on the free site nearest its
+driver, in the driver's region, which takes the chain's tile pins and
+repeaters and leaves the driver its local loads. Global-route repair then
+added 95 buffers on 59 nets (1,007 on 623 in run 029), and pair channel
+1 holds 35% of its row area after global route (47% in run 029), with
+its lower half nearly empty.
+
 .. list-table::
    :header-rows: 1
 
@@ -636,10 +651,12 @@ buffers each, so the band stays at 60%.
    * - plain channels
      - 2.592 um
    * - top cells at the floorplan, with taps, ties and repeaters
-     - 4,319 um2 over 8,401 um2 of free core (51.4%, run 028, with 309
+     - 4,436 um2 over 8,401 um2 of free core (52.8%, run 030, with 309
        port buffers)
-   * - planned repeaters
-     - 1,835 (0, 837, 97, 319, 582 and 0 from west to east)
+   * - planned repeaters in the channels
+     - 1,835 (0, 833, 106, 314, 582 and 0 from west to east, run 030)
+   * - planned buffers at the start of a chain
+     - 1,148, beside each chain's driver in its region (run 030)
 
 Synthesis leaves one tie cell of each kind for the whole die. The low one
 fed 60 tile pins and four output buffers 500 um apart, with 2.2 ns of slew

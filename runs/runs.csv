@@ -52,3 +52,6 @@ rxdsp,028,global route (estimates; port buffers; spine at 60% height),-14.6,-18.
 rxdsp,028,detailed route (16 iterations; extracted; hold worst of SS and FF),-67.8,-161.5,-109.8,0,170,not run,27210
 rxdsp,028,route ECO stage (801 cells added; extracted after its route),-206.0,-3562.2,1.8,0,30,not run,28011
 rxdsp,028,sign-off after the route ECO stage (SIGNOFF OPEN),-206.0,-3539.0,3.9,0,30,5074.6,28011
+rxdsp,029,global route (estimates; planned chains' nets held from repair until global route),-11.2,-35.7,-40.6,0,not run,not run,26879
+rxdsp,029,detailed route (stopped after 4 iterations for run 030: 14507 then 3502; 3140; 829 violations),not run,not run,not run,0,829,not run,26879
+rxdsp,030,global route (estimates; a planned BUFx4 at the start of each chain; floorplan to global route at 3 threads),-18.6,-35.4,-33.6,0,not run,not run,27293

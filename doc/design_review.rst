@@ -217,8 +217,8 @@ plan. Its first draft ran the buses in a corridor north of shortened tiles.
        straps (``signoff/tile_sources.tcl``), and the split stays 0.6% and
        1.3%.
      - The tile's ir check with those sources (0.54% VDD, 0.39% VSS) and
-       the IR sum of ``make check-targets`` (run 028: 2.38% on VDD and
-       2.23% on VSS with the top's 1.84%, over the 2% limit, open).
+       the IR sum of ``make check-targets`` (run 030: 2.41% on VDD and
+       2.27% on VSS with the top's 1.87%, over the 2% limit, open).
    * - R20
      - An outline derived without repeaters starts the regions near 65%
        once about 7,000 buffers are added.
@@ -226,7 +226,8 @@ plan. Its first draft ran the buses in a corridor north of shortened tiles.
      - The planned repeaters are in the top's starting netlist, and the
        outline is derived from all top cells.
      - The utilization check of ``make check-targets`` on the floorplan
-       database (run 028: 51.4% with the port buffers; run 022: 51.1%
+       database (run 030: 52.8% with the port buffers and 1,148 planned
+       buffers at the chains' starts; run 028: 51.4%; run 022: 51.1%
        with 1,835 repeaters).
    * - R21
      - A draft spoke of one remaining pad register. The loop has two

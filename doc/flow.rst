@@ -504,4 +504,9 @@ the functional mode. The PDN's IR drop is measured by sign-off only.
 The route ECO stage crashed on the top in runs 020 to 026, because it
 extracted the routed database in its own session before its detailed
 route (run 027). It now reads the SPEF of the extraction stage, and run
-028 is the first top whose route it repaired to the end.
+028 is the first top whose route it repaired to the end. On run 030 it
+met hold but routed 587 nets again, 15 of which came out at 1.5 to 2.8
+times the capacitance that they had after the detailed route, although
+their pins did not change, and setup fell from -45.7 to -954.3 ps on
+the broadcast chains among them. Why the stage takes those wires apart
+and routes them so much longer is not yet traced.

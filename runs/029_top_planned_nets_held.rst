@@ -148,3 +148,153 @@ port's registers (-8.8 ps); the clock-tree stage repairs hold on
 placement estimates, and the route ECO stage repairs it again.
 
 Run 030 goes on to the detailed route.
+
+Run 030: detailed route and route ECO stage
+-------------------------------------------
+
+Detailed route at 12 threads (about 80 minutes): 14,090 violations after
+the first pass, 45 after the eighth iteration and 12 at the end, on three
+nets at the edges of tiles 7 and in pair channels 0 and 2, none in pair
+channel 1 (run 028: 170, 169 of them in pair channel 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, extracted (OpenRCX), before and after the route ECO stage
+     - Run 028
+     - Run 030
+   * - setup WNS at SS before the stage
+     - -67.8 ps
+     - -45.7 ps (TNS -226.5 ps)
+   * - hold WNS at FF before the stage (func / shift)
+     - -109.8 ps
+     - -28.4 / -1.2 ps
+   * - slew violations before the stage
+     - 384
+     - 296
+   * - cells the stage added
+     - 801 (665 HB4xp67)
+     - 219 (123 HB4xp67, 63 BUFx6f, 32 BUFx16f, 1 BUFx12), 59 resized
+   * - nets routed again
+     - 1,813
+     - 587
+   * - router violations after the stage
+     - 30
+     - 19
+   * - setup WNS / TNS at SS after the stage
+     - -206.0 / -3,562.2 ps
+     - -954.3 / -9,509.9 ps
+   * - hold WNS at FF after the stage
+     - +1.8 ps
+     - +3.8 ps
+   * - slew violations after the stage
+     - 274
+     - 81
+   * - stage runtime and peak memory
+     - 4,582 s, 23.5 GB
+     - 4,771 s, 22.9 GB
+
+The route ECO stage met hold, but setup fell from -45.7 to -954.3 ps. The
+worst path runs from ``u_broadcast.bcast[131]_reg`` through its chain's
+start buffer ``repeater_source_232`` to the channel repeater
+``repeater_1118`` and tile 0: the start buffer's net carries 159 fF and
+989 ps of wire delay, and ``repeater_1118/A`` sees 2.99 ns of slew. A
+script compared every net's total capacitance in the detailed route's
+SPEF with that of the final SPEF: 15 nets grew to more than 1.5 times
+their capacitance and over 20 fF, all of them among the nets that the ECO
+stage routed again, and the five largest are chain starts of the
+broadcast (``repeater_source_232_net`` 63.7 to 151.3 fF,
+``repeater_source_808_net`` 53.5 to 147.4 fF, ``repeater_source_1113_net``
+62.5 to 139.3 fF, ``repeater_source_290_net`` 52.7 to 103.3 fF,
+``repeater_source_224_net`` 61.4 to 93.7 fF). Their pins are the same
+before and after the stage; why the stage took them apart (a changed pin
+signature, or a load that repair sized and legalization put back) and why
+their new routes are two to three times longer is not yet traced.
+
+Cells after the route ECO stage (``flow/cell_census.tcl`` on final.odb):
+19,839 logic, 2,951 planned buffers, 715 repair buffers, 333 port
+buffers, 1,503 hold buffers, 1,917 clock tree, 254 ties: 27,512 without
+7,933 taps and end caps. With the eight tiles (30,419 each) that makes
+270,864.
+
+Run 030: sign-off
+-----------------
+
+``signoff run signoff/rxdsp.toml --record -j 8`` on run 030's final
+layout, with the tile's sign-off report in the same build folder. The
+first run failed the clocks check only because its pending row had
+nothing left to cover; the row was removed and the run repeated, and the
+second run is the one in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 028
+     - Run 030
+   * - slack
+     - setup -206.0 ps (43 endpoints, pair channel 1's pair sums),
+       -28.9 ps on ``scan_out[12]``; hold met
+     - setup -954.3 ps (50 endpoints, the broadcast chains that the ECO
+       stage routed again), -5.5 ps on ``scan_out[2]``; hold -1.8 ps at
+       FF on 2 ``stokes_data`` inputs, met elsewhere
+   * - clocks
+     - port register skew 48.7 ps, clock slew 262.8 ps (open)
+     - port register skew 35.7 ps (SS), 34.9 ps (TT), 32.9 ps (FF)
+       against 45.5 ps; clock slew 26.8 ps against 60 ps (pass)
+   * - electrical
+     - 274 slew, 14 capacitance; 6 ports without a buffer
+     - 81 slew (worst 2.99 ns at ``repeater_1118/A``), 1 capacitance
+       (48.8 fF against 46.1 fF); every port buffered (pass)
+   * - routing
+     - 30 violations, 1 short
+     - 18 violations: 6 V2 cut spacing and 6 M2 spacing at the west
+       edges of tiles 3 and 7, 4 M3 spacing to VSS and 2 signal shorts in
+       pair channel 1 near (214, 95) um
+   * - lvs
+     - 1 short (VDD to a signal)
+     - 2 shorts between signals, the same two
+   * - ir
+     - 1.84%
+     - 1.87% (VDD), 1.88% (VSS), at the SRAMs
+   * - drc
+     - pass, 142 of 708 windows
+     - pass, 142 of 708 windows (79,160 markers in the 18 rules that
+       stock blocks break too)
+   * - power
+     - 104.6 mW
+     - 104.2 mW
+   * - the rest (lock, design, bench, size, placement, structure,
+       coverage, grid, crossings, equiv, parasitics, corners, macros,
+       exceptions, constrained, sdc, gatesim, rtl, mutants, levels, goals)
+     - pass
+     - pass
+
+Project checks on run 030
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing``
+     - FAIL. Stall: setup +75.9 ps at SS, hold +27.1 ps at SS and +5.6 ps
+       at FF (run 028: setup -101.3 ps). Broadcast: setup -996.2 ps at SS
+       and -628.0 ps at FF at ``g_tile[0].u_tile/broadcast[131]_reg/D``,
+       hold +29.4 and +3.8 ps. Hold of all paths +1.3 ps (SS, func), -0.5
+       ps (SS, shift), -2.5 ps (FF). Skew across the hierarchy 132.6 ps at
+       SS against 100 ps, 89.3 ps at FF (run 028: 156.5 and 116.3 ps).
+   * - ``make scan-flush``
+     - PASS, 4 tile chains and 16 top chains
+   * - ``make liberty-check``
+     - FAIL. Inputs agree within 2 ps; the early clock-to-output is 8.5 to
+       18.3 ps later than flat timing at SS on nine outputs and 8.4 ps at
+       FF on two, against 8 ps (run 028: up to 18.4 ps)
+   * - ``make workload-gates``
+     - PASS, 8.000 symbols per cycle over 4,141 cycles (582 s to build,
+       118 s to run)
+   * - ``make check-targets``
+     - FAIL on the IR sum only: 0.539% + 1.871% = 2.410% on VDD, 2.268%
+       on VSS; utilization 52.8%, SLVT share 13.2% at the top, the other
+       20 items pass

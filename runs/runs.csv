@@ -55,3 +55,6 @@ rxdsp,028,sign-off after the route ECO stage (SIGNOFF OPEN),-206.0,-3539.0,3.9,0
 rxdsp,029,global route (estimates; planned chains' nets held from repair until global route),-11.2,-35.7,-40.6,0,not run,not run,26879
 rxdsp,029,detailed route (stopped after 4 iterations for run 030: 14507 then 3502; 3140; 829 violations),not run,not run,not run,0,829,not run,26879
 rxdsp,030,global route (estimates; a planned BUFx4 at the start of each chain; floorplan to global route at 3 threads),-18.6,-35.4,-33.6,0,not run,not run,27293
+rxdsp,030,detailed route (16 iterations; extracted; hold worst of SS and FF),-45.7,-226.5,-28.4,0,12,not run,27293
+rxdsp,030,route ECO stage (219 cells added; 587 nets routed again; extracted after its route),-954.3,-9509.9,3.8,0,19,not run,27512
+rxdsp,030,sign-off after the route ECO stage (SIGNOFF OPEN),-954.3,-9502.0,-1.8,0,18,4887.3,27512

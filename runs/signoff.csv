@@ -15,15 +15,15 @@ lane_tile,timed_endpoints,10152
 lane_tile,wire_length_um,114880
 rxdsp,bench_cycles,4097
 rxdsp,bench_symbols_per_cycle,8
-rxdsp,cell_area_um2,5074.58
+rxdsp,cell_area_um2,4887.27
 rxdsp,core_area_um2,63721.8
 rxdsp,die_area_um2,66715.3
 rxdsp,excepted_endpoints,0
 rxdsp,exceptions,2
-rxdsp,hold_slack_ns,0.003921
+rxdsp,hold_slack_ns,-0.001845
 rxdsp,period_ns,0.909
-rxdsp,power_mw,104.558
-rxdsp,setup_slack_ns,-0.206041
+rxdsp,power_mw,104.224
+rxdsp,setup_slack_ns,-0.954314
 rxdsp,synth_cells,19857
 rxdsp,timed_endpoints,31586
-rxdsp,wire_length_um,780071
+rxdsp,wire_length_um,742750

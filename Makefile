@@ -188,6 +188,9 @@ rxdsp_CTS_SCRIPTS = flow/rxdsp.clock.tcl flow/rxdsp.regions.tcl
 # and the global-route stage
 lane_tile_GRT_SCRIPTS =
 rxdsp_GRT_SCRIPTS = flow/rxdsp.route_blockages.tcl flow/rxdsp.repeaters.tcl
+# A level's own route ECO script, which sources the shared one
+lane_tile_ECO_SCRIPTS =
+rxdsp_ECO_SCRIPTS = flow/rxdsp.route_eco.tcl
 STD_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 GDS_TOOLS = $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -201,7 +204,7 @@ $(1)-grt: $(1)-cts
 $(1)-route: $(1)-grt
 	$$(call stage,$(1),drt,$(COMMON_TCL) flow/route_detail.tcl $(BUILD)/$(1)/grt.odb,$$(call route_env,$(1)) $(OPENROAD) flow/route_detail.tcl)
 	$$(call stage,$(1),extract,$(COMMON_TCL) flow/extract.tcl $(BUILD)/$(1)/drt.odb,$(OPENROAD) flow/extract.tcl)
-	$$(call stage,$(1),eco,$(COMMON_TCL) flow/route_eco.tcl flow/repair.tcl $$($(1)_SDC) $(BUILD)/$(1)/drt.odb $(BUILD)/$(1)/drt.spef,$$(call route_env,$(1)) $(OPENROAD) flow/route_eco.tcl)
+	$$(call stage,$(1),eco,$(COMMON_TCL) flow/route_eco.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO_SCRIPTS) $(BUILD)/$(1)/drt.odb $(BUILD)/$(1)/drt.spef,$$(call route_env,$(1)) $(OPENROAD) $$(firstword $$($(1)_ECO_SCRIPTS) flow/route_eco.tcl))
 $(1)-final: $(1)-route
 	$$(call stage,$(1),finish,$(COMMON_TCL) flow/finish.tcl $$($(1)_SDC) $(BUILD)/$(1)/route.odb,$$(call route_env,$(1)) $(OPENROAD) flow/finish.tcl)
 $(1)-gds: $(1)-final

@@ -102,7 +102,8 @@ Stages
      - ``extract.tcl``
      - ``drt.spef``
    * - route ECO
-     - ``route_eco.tcl``, ``repair.tcl``
+     - ``route_eco.tcl``, ``repair.tcl`` (the top runs ``rxdsp.route_eco.tcl``,
+       which sources them)
      - ``route.odb``, ``reports/eco_drc.rpt``, ``reports/eco_drt.log``
    * - fill, netlist, extraction
      - ``finish.tcl``
@@ -433,6 +434,22 @@ free site. Every signal net whose pins changed or moved and every net in
 the router's report then loses its wire, and the detailed router routes
 them again from their guides. Should the router stop with DRT-1231 on an
 untouched pin, that pin's net loses its wire too and the route runs again.
+At the top, ``rxdsp.route_eco.tcl`` wraps two commands that the shared
+script calls, before it sources it. Its incremental global route ignores
+capacity (``-infinite_cap``). With capacity counted, run 030's
+incremental route found congestion that the full global route had not had
+(``GRT-0273``), and the stage's detailed route came back with 15 nets
+routed round the tiles' ends at up to 2.8 times their capacitance (see
+``runs/031_top_eco_guides.rst``). The macros' blockages still hold with
+capacity ignored, and the detailed router settles the tracks that the new
+guides share. Before the detailed route it adds a V2 keep-out 23 nm wide
+beside both vertical edges of every tile. That keep-out did not serve
+(run 031): the router still left V2 cuts on the M3 track 27 nm west of
+the tiles' west edges, now across it, and flagged legal cuts 45 nm east of
+the east edges for their spacing to it. An M3 keep-out over that track
+and repair to margins (run 032) stopped the stage's detailed router at
+its start with ``DRT-0218`` (a guide not connected to its net's pins) and
+are not in the flow.
 The log gives the slack, slew and router figures before and after, and the
 cells added by master. ``finish.tcl`` fills every row with the
 filler of each flavour, renames any net that shares an instance's name
@@ -505,8 +522,12 @@ The route ECO stage crashed on the top in runs 020 to 026, because it
 extracted the routed database in its own session before its detailed
 route (run 027). It now reads the SPEF of the extraction stage, and run
 028 is the first top whose route it repaired to the end. On run 030 it
-met hold but routed 587 nets again, 15 of which came out at 1.5 to 2.8
-times the capacitance that they had after the detailed route, although
-their pins did not change, and setup fell from -45.7 to -954.3 ps on
-the broadcast chains among them. Why the stage takes those wires apart
-and routes them so much longer is not yet traced.
+met hold but routed 15 nets at 1.5 to 2.8 times the capacitance that they
+had after the detailed route, and setup fell from -45.7 to -954.3 ps.
+With its incremental global route ignoring capacity (run 031) setup after
+the stage is -7.2 ps, but the stage repairs the nets that it changes on
+placement estimates and routes them afterwards, so sign-off still finds
+small setup, hold and slew misses (``runs/031_top_eco_guides.rst``). A
+second round of repair on the routed database needs a session of its own,
+since a detailed route after an extraction in the same session fails
+(run 027).

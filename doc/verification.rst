@@ -120,7 +120,7 @@ lock,design,bench,mutants,coverage`` passes every run of the bench, catches
 lines and 99.5% of the branches. The two lines not reached are the carry
 of the upper half of a 32-bit count, which no short run can reach. The
 tile's whole sign-off run (run 010) also passes the bench on the tile's
-synthesized and final netlists, and the top's whole sign-off run (run 030)
+synthesized and final netlists, and the top's whole sign-off run (run 031)
 passes it on the top's synthesized and final netlists, with the tiles as
 RTL.
 
@@ -238,9 +238,9 @@ final netlist in all eight places, in Verilator with zero-delay cell models
 and a random start state, and prints the bench's own verdict. It is too
 slow for CI (about 9 minutes to build and 1.5 minutes to run). On the
 run-013 netlists all 1,969 words matched the model and the bench printed
-``FIGURE symbols_per_cycle 8.000`` (run 016). On run 028's and run 030's
-netlists it passes with 8.000 symbols per cycle over 4,141 cycles (run
-030: 582 s to build, 118 s to run). ``make workload-power`` reads
+``FIGURE symbols_per_cycle 8.000`` (run 016). On run 028's, run 030's and
+run 031's netlists it passes with 8.000 symbols per cycle over 4,141
+cycles (run 031: 781 s to build, 147 s to run, beside other jobs). ``make workload-power`` reads
 the activity of that run (SAIF) into flat OpenSTA at TT and gives the
 macro's power with every pin annotated: 97.1 mW, or 109.1 mW with the 3 mW
 per SRAM that sign-off adds, against sign-off's 108.9 mW. The figures rest

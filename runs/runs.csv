@@ -58,3 +58,6 @@ rxdsp,030,global route (estimates; a planned BUFx4 at the start of each chain; f
 rxdsp,030,detailed route (16 iterations; extracted; hold worst of SS and FF),-45.7,-226.5,-28.4,0,12,not run,27293
 rxdsp,030,route ECO stage (219 cells added; 587 nets routed again; extracted after its route),-954.3,-9509.9,3.8,0,19,not run,27512
 rxdsp,030,sign-off after the route ECO stage (SIGNOFF OPEN),-954.3,-9502.0,-1.8,0,18,4887.3,27512
+rxdsp,031,route ECO stage on run 030's detailed route (incremental global route without capacity; 23 nm V2 keep-out; 219 cells added; 587 nets routed again; extracted after its route),-7.2,-15.7,2.8,0,60,not run,27512
+rxdsp,031,sign-off after the route ECO stage (SIGNOFF OPEN),-4.5,-8.5,-1.8,0,60,4887.3,27512
+rxdsp,032,route ECO stage on run 030's detailed route (M3 keep-out at the tiles' west edges; repair margins; 800 cells added; stopped by DRT-0218 before the detailed route),not run,not run,not run,0,not run,not run,not run

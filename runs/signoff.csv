@@ -20,10 +20,10 @@ rxdsp,core_area_um2,63721.8
 rxdsp,die_area_um2,66715.3
 rxdsp,excepted_endpoints,0
 rxdsp,exceptions,2
-rxdsp,hold_slack_ns,-0.001845
+rxdsp,hold_slack_ns,-0.001756
 rxdsp,period_ns,0.909
-rxdsp,power_mw,104.224
-rxdsp,setup_slack_ns,-0.954314
+rxdsp,power_mw,104.214
+rxdsp,setup_slack_ns,-0.004469
 rxdsp,synth_cells,19857
 rxdsp,timed_endpoints,31586
-rxdsp,wire_length_um,742750
+rxdsp,wire_length_um,735445

@@ -10,39 +10,39 @@ window held in four SRAMs, picks and unwraps the phase of each
 polarization and broadcasts cosine, sine and the active taps back to the
 tiles.
 
-![Top after the route ECO stage (run 030), M6 in cyan and M7 in pink](runs/030_rxdsp_final.png)
+![Top after the route ECO stage (run 031), M6 in cyan and M7 in pink](runs/031_rxdsp_final.png)
 
 The design is **not signed off**. The lane tile is routed to GDS and its
 whole `signoff run` passes (run 010, run again as run 018 with its IR drop
 measured from the sites of the top's via stacks: SIGNOFF PASS, 0.54%).
 
-The top's newest layout is run 030: regions by hierarchy, planned
-repeaters in the channels with a planned buffer at the start of every
-chain, a buffer on every input port (the scan inputs included), a clock
-spine at 60% of the core height with delay-balanced branches, each SRAM on
-a clock leaf of its own, and hold repair with the library's hold buffers.
-The planned chains' nets are held from repair until the global route,
-since the earlier stages estimate wires with the kit's mean RC, whose
-resistance is 2.7 times M6's. Repair buffers fell from 1,865 to 619 and
-pair channel 1, which held 169 of run 028's 170 router violations, now
-routes clean: the detailed route ends with 12 violations on 3 nets.
+The top's newest layout is run 031, run 030's detailed route with its
+route ECO stage run again: regions by hierarchy, planned repeaters in the
+channels with a planned buffer at the start of every chain, a buffer on
+every input port, a clock spine at 60% of the core height with
+delay-balanced branches, each SRAM on a clock leaf of its own, and hold
+repair with the library's hold buffers. Run 030's ECO stage had routed 15
+nets round the tiles' ends (setup -954.3 ps); its incremental global route
+now ignores capacity, and the same repair leaves setup at -7.2 ps on the
+stage's own extraction (7 nets still grew past 1.5 times their
+capacitance, the largest to 38.6 fF).
 
-Its whole `signoff run` (SIGNOFF OPEN) now passes the clock checks (port
-register skew 35.7 ps against 45.5 ps, clock slew 26.8 ps against 60) and
-the port-buffer check, and hold is met but for two inputs at FF (-1.8 ps).
-Before the route ECO stage setup missed by 45.7 ps; the stage met hold but
-routed 587 nets again, and 15 of them came out two to three times longer,
-five of them the starts of broadcast chains. Setup misses by 954.3 ps at
-SS on those chains, with 81 slew violations on the same nets. The router
-leaves 18 violations and LVS two shorts, on wires that the stage routed
-again in pair channel 1, and the IR drop is 1.87% against 1.3%. Lock,
-design, bench, equivalence, the RTL and gate-level runs, coverage,
+Its whole `signoff run` (SIGNOFF OPEN, 24 checks pass) misses setup by
+4.5 ps at SS on 4 endpoints and by 0.8 ps at `scan_out[2]`, hold by 1.8 ps
+at FF on three inputs, and has 37 slew violations at SS (worst 0.44 ns
+against 0.32 ns). The router leaves 60 violations (24 of them at legal
+cuts, against the stage's own V2 keep-out beside the tiles' east edges,
+33 at V2 cuts on the last M3 track beside the tiles' west edges) and LVS
+one short in pair channel 2; the IR drop is 1.87% against 1.3%. Clocks,
+lock, design, bench, equivalence, the RTL and gate-level runs, coverage,
 mutants, crossings, DRC, power and the rest pass. In the flat run the
-stall now meets setup and hold at SS and FF, and skew across the
-hierarchy is 132.6 ps at SS (89.3 ps at FF), but the broadcast misses
-setup on the detoured chains. Every miss stands in `signoff/pending` with
-its figure and cause, and `runs/029_top_planned_nets_held.rst` gives runs
-029 and 030.
+stall and the phase broadcast now meet setup and hold at SS and FF in both
+modes, as the block's users asked (their other result, the sustained
+workload on the final netlists, passes too),
+but skew across the hierarchy is 136.3 ps at SS against 100 ps, and a few
+other paths miss (setup -37.4 ps, hold -4.2 ps). Every miss stands in
+`signoff/pending` with its figure and cause, and
+`runs/031_top_eco_guides.rst` gives the diagnosis and runs 031 and 032.
 
 The RTL is frozen at commit fbca7e2 (`runs/011_rtl_freeze.rst`). A later
 RTL change needs a reason from a report, a review or a failing test.
@@ -50,7 +50,7 @@ RTL change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Tile figures come from its whole sign-off run (run 010, run 018 for the IR
-drop), top figures from the top's whole sign-off run on run 030's final
+drop), top figures from the top's whole sign-off run on run 031's final
 layout, after its route ECO stage, both recorded in `runs/signoff.csv`, with extracted parasitics at SS, TT and FF and 5% OCV.
 The top's figures rest on the tile's Liberty views and the SRAM's
 typical-only view, so they are estimates.
@@ -58,17 +58,17 @@ typical-only view, so they are estimates.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock at SS, tile | 0.909 ns | setup +48.3 ps SS, +161.2 ps FF | run 010 |
-| core and AXI clocks at SS, top | 0.909 and 1.818 ns | setup -954.3 ps on 50 endpoints at SS (broadcast chains that the route ECO stage routed again with detours; -45.7 ps before that stage) and -5.5 ps on the output `scan_out[2]` (run 028: -206.0 ps) | run 030 |
+| core and AXI clocks at SS, top | 0.909 and 1.818 ns | setup -4.5 ps on 4 endpoints at SS (pair sum to half sum) and -0.8 ps on the output `scan_out[2]` (run 030: -954.3 ps on chains that its route ECO stage detoured) | run 031 |
 | hold, tile | met at SS and FF | +17.9 ps SS, +5.6 ps FF | run 010 |
-| hold, top | met at SS and FF | met at SS and TT, at FF but for two `stokes_data` inputs (-1.8 ps) (run 028: met) | run 030 |
+| hold, top | met at SS and FF | met at SS and TT, at FF but for three `stokes_data` inputs (-1.8 ps) | run 031 |
 | clock skew, tile | at most 100 ps across the hierarchy | 25.6 ps, port registers within 20.3 ps | run 010 |
-| clock skew across the hierarchy | at most 100 ps | 132.6 ps at SS, 89.3 ps at FF (flat; run 028: 156.5 and 116.3 ps); port registers 35.7 ps from their mean at SS against 45.5 ps, clock slew 26.8 ps against 60 ps | run 030, `make flat-timing` |
-| flat timing, stall and broadcast | positive at SS and FF, no exception | stall +75.9 ps setup at SS, +5.6 ps hold at FF; broadcast -996.2 ps setup at SS on the detoured chains, +3.8 ps hold at FF (run 028: -101.3 and -106.7 ps setup) | run 030, `make flat-timing` |
+| clock skew across the hierarchy | at most 100 ps | 136.3 ps at SS, 91.0 ps at FF (flat; run 030: 132.6 and 89.3 ps); port registers 35.8 ps from their mean at SS against 45.5 ps, clock slew 26.2 ps against 60 ps | run 031, `make flat-timing` |
+| flat timing, stall and broadcast | positive at SS and FF, no exception | stall +72.2 ps setup at SS, +5.6 ps hold at FF; broadcast +63.5 ps setup at SS, +2.9 ps hold at FF, in func and shift (run 030: broadcast -996.2 ps setup); the run as a whole fails on skew and on other paths | run 031, `make flat-timing` |
 | throughput | 8 symbols per cycle | 8.0 on every run | bench `+test=workload` |
-| sustained workload with gaps and backpressure | bit for bit against the model | all runs pass on RTL, on the tile's final netlist and on the top's with its tiles as RTL; on run 030's final netlists of the top and all eight tiles: PASS, 8.000 symbols per cycle over 4,141 cycles (582 s compile, 118 s run) | `signoff` bench, gatesim, `make workload-gates` |
+| sustained workload with gaps and backpressure | bit for bit against the model | all runs pass on RTL, on the tile's final netlist and on the top's with its tiles as RTL; on run 031's final netlists of the top and all eight tiles: PASS, 8.000 symbols per cycle over 4,141 cycles (781 s compile, 147 s run, beside other jobs) | `signoff` bench, gatesim, `make workload-gates` |
 | mutants | 26 of 30, 14 of 20 in control | 100%, 100% | `signoff` mutants |
 | coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | `signoff` coverage |
-| cells, all levels | about 240,000 | 270,864 placed without taps and fill (8 x 30,419 + 27,512) at B = 7 | runs 010, 030 |
+| cells, all levels | about 240,000 | 270,864 placed without taps and fill (8 x 30,419 + 27,512) at B = 7 | runs 010, 031 |
 | SRAMs | four | four | |
 | starting utilization | 58% tiles, 52% top | 58.3%, 52.8% | runs 011, 030, `make check-targets` |
 | outline | 5:1 | 582.768 x 114.48 um, 5.09:1 | run 030 |
@@ -76,27 +76,28 @@ typical-only view, so they are estimates.
 | plain channels | at most 12 um | 2.592 um plain, 3.888 um beside the pair sums | `make check-targets`, run 030 |
 | SLVT share | at most 28% of cells | 18.4% tile, 13.2% top (final) | `make check-targets`, run 030 |
 | phase loop | 11 steps | 11 for every tile | `make check-targets` |
-| scan | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | `make scan-flush`, run 030 |
-| DRC and LVS | clean | tile clean; top DRC clean beyond a stock block's classes in the deck's 142 windows, 2 LVS shorts, 18 router violations (run 028: 1 short, 30) | runs 010, 030 |
-| static IR drop | under 2% per rail; tile 0.6%, top 1.3% | tile 0.54% (VDD) from the top's via-stack sites; top 1.87% from the bump array; 2.41% on VDD and 2.27% on VSS together | runs 018, 030, `make check-targets` |
-| power | | tile 6.6 mW, whole macro 104.2 mW at TT with the workload (run 028: 104.6 mW) | runs 010, 030 |
+| scan | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | `make scan-flush`, run 031 |
+| DRC and LVS | clean | tile clean; top DRC clean beyond a stock block's classes in the deck's 142 windows, 1 LVS short, 60 router violations (run 030: 2 shorts, 18) | runs 010, 031 |
+| static IR drop | under 2% per rail; tile 0.6%, top 1.3% | tile 0.54% (VDD) from the top's via-stack sites; top 1.87% from the bump array; 2.41% on VDD and 2.27% on VSS together | runs 018, 031, `make check-targets` |
+| power | | tile 6.6 mW, whole macro 104.2 mW at TT with the workload | runs 010, 031 |
 
 ## What is open
 
-- The route ECO stage. On run 030 it met hold (-28.4 ps at FF before it)
-  but routed 587 nets again, and 15 of them came out at 1.5 to 2.8 times
-  the capacitance that they had after the detailed route, with the same
-  pins; the five largest are the starts of broadcast chains (63.7 to
-  151.3 fF on one, 989 ps of wire delay). Setup misses by 954.3 ps at SS
-  on those chains (-45.7 ps before the stage), the 81 slew violations are
-  on the same nets, and the flat run's broadcast misses setup by 996.2 ps.
-  Why the stage took those wires apart and why their new routes are two
-  to three times longer is the next thing to trace.
-- Router and LVS: 18 violations after the route ECO stage (12 after the
-  detailed route) and two signal shorts in pair channel 1, on wires that
-  the stage routed again.
-- Clock skew across the hierarchy: 132.6 ps at SS in the flat run against
-  100 ps (89.3 ps at FF passes; run 028: 156.5 ps).
+- The route ECO stage repairs the nets that it changes on placement
+  estimates and routes them afterwards, so sign-off on run 031 still finds
+  setup -4.5 ps, hold -1.8 ps and 37 slew violations. Repair to margins
+  (run 032) added 800 cells, and the stage's detailed router then stopped
+  with `DRT-0218` on one net before its first pass; that is not traced.
+- Router and LVS: 60 violations after the route ECO stage. 24 are legal
+  V2 cuts 45 nm east of the tiles' east edges, flagged against the stage's
+  23 nm V2 keep-out, which therefore has to go; 33 are on 6 nets whose V2
+  cuts sit on the M3 track 27 nm west of the tiles' west edges; 3 are in
+  pair channel 2, with the one LVS short.
+- Clock skew across the hierarchy: 136.3 ps at SS in the flat run against
+  100 ps (91.0 ps at FF passes; run 030: 132.6 ps). The flat run also
+  finds setup -37.4 ps from `scan_in[13]` into tile 7 and hold -4.2 ps at
+  FF from the center's lane relay into tile 4, which the top's sign-off,
+  timing the tiles by their Liberty views, does not see.
 - Top IR drop: 1.87% against the top's 1.3%. Sign-off counts each SRAM at
   9.05 mW (6.05 mW from its typical-only view plus the 3 mW that the
   limits add), where the specification assumes 3 mW per SRAM.

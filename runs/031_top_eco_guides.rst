@@ -201,5 +201,15 @@ buffers) and resized 155, legalization moved cells by up to 81 um (2%
 more wire length by half-perimeter), and 1,894 nets lost their wires.
 The detailed router then stopped before its first pass with
 ``DRT-0218`` ("Guide is not connected to design") on net ``_02520_``;
-the stage retries only on ``DRT-1231``, so it ended there. The cause was
-not traced. These changes are not in the flow; run 031's stage is.
+the stage retries only on ``DRT-1231``, so it ended there. The same
+repair replayed up to the detailed route (3 threads) and written out
+shows the net's guides: ``_02520_`` joins an SDFHx1's QN at (9.65, 5.16)
+um, a new hold buffer beside it and ``repeater_source_614`` at (15.62,
+6.27) um. Its M1 guide covers the gcell of the first two pins (x 9.69 to
+10.26 um), but its M2 guide starts in the next gcell (10.26 to 13.68 um),
+so no gcell holds both layers and the router finds the guide open. The
+global route that ignores capacity wrote that guide; run 031 met no such
+net. The stage needs a way back for such a net (its guide made again with
+capacity, or a guide in the pins' gcell on the next layer) before repair
+with margins can be tried again. These changes are not in the flow; run
+031's stage is.

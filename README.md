@@ -87,7 +87,9 @@ typical-only view, so they are estimates.
   estimates and routes them afterwards, so sign-off on run 031 still finds
   setup -4.5 ps, hold -1.8 ps and 37 slew violations. Repair to margins
   (run 032) added 800 cells, and the stage's detailed router then stopped
-  with `DRT-0218` on one net before its first pass; that is not traced.
+  with `DRT-0218` on one net before its first pass: the global route
+  without capacity had left that net's M1 and M2 guides in neighbouring
+  gcells, with none in common.
 - Router and LVS: 60 violations after the route ECO stage. 24 are legal
   V2 cuts 45 nm east of the tiles' east edges, flagged against the stage's
   23 nm V2 keep-out, which therefore has to go; 33 are on 6 nets whose V2

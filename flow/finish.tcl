@@ -1,6 +1,7 @@
 # Fill, final database, netlist and parasitics
 source $::env(FLOW_DIR)/platform.tcl
-read_db $out/route.odb
+# The last route ECO round's database
+read_db $::env(ROUTED)
 set reports $out/reports
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

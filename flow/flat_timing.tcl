@@ -404,6 +404,14 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set latency $clock $instance [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 figure unclocked_registers [llength $unclocked]
+# Every register's latency, for the skew's diagnosis
+set listing [open $out/latency.tsv w]
+foreach clock [lsort [dict keys $latency]] {
+  dict for {instance value} [dict get $latency $clock] {
+    puts $listing [format "%s\t%s\t%.1f" $clock $instance $value]
+  }
+}
+close $listing
 if {[llength $unclocked]} {
   set listing [open $out/unclocked.txt w]
   puts $listing [join [lsort $unclocked] \n]

@@ -289,13 +289,19 @@ ci-model:
 # Every step runs, and any failure fails the target
 ci:
 	@status=0; failed=; \
-	for step in ci-signoff ci-place ci-early ci-floorplan ci-model reset-sim; do \
+	for step in ci-signoff ci-place ci-early ci-floorplan ci-model reset-sim eco-guides-bad; do \
 	  echo "== $$step"; start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$step || { status=1; failed="$$failed $$step"; }; \
 	  echo "== $$step: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "ci: failed:$$failed"; else echo "ci: passed"; fi; \
 	exit $$status
+
+# The second route ECO round's guide check on a net with split guides, on
+# the tile's stitched database
+.PHONY: eco-guides-bad
+eco-guides-bad: ci-place
+	BUILD=$(BUILD) tests/cases/eco_guides/run_bad.sh
 
 # Hand-off views of the top, with the tile's netlist and parasitics that its
 # netlist and SPEF refer to

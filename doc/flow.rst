@@ -105,6 +105,12 @@ Stages
      - ``route_eco.tcl``, ``repair.tcl`` (the top runs ``rxdsp.route_eco.tcl``,
        which sources them)
      - ``route.odb``, ``reports/eco_drc.rpt``, ``reports/eco_drt.log``
+   * - second route ECO round (top only): extraction of ``route.odb``, then
+       the route ECO stage again in ``eco2/``
+     - ``extract.tcl``; ``rxdsp.route_eco2.tcl``, which sources
+       ``route_eco.tcl`` and ``repair.tcl``
+     - ``eco2/drt.odb`` (a copy of ``route.odb``), ``eco2/drt.spef``,
+       ``eco2/route.odb``, ``eco2/reports/eco_drc.rpt``
    * - fill, netlist, extraction
      - ``finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final_ss.spef``,
@@ -448,8 +454,36 @@ beside both vertical edges of every tile. That keep-out did not serve
 the tiles' west edges, now across it, and flagged legal cuts 45 nm east of
 the east edges for their spacing to it. An M3 keep-out over that track
 and repair to margins (run 032) stopped the stage's detailed router at
-its start with ``DRT-0218`` (a guide not connected to its net's pins) and
-are not in the flow.
+its start with ``DRT-0218`` (a guide not connected to its net's pins).
+
+The top then runs the stage a second time (``eco2``), in a folder of its
+own, on the first round's route, an extraction of it made in a session of
+its own, and the first round's router report. The finish stage reads the
+last round's route. In this round every routed net has its extracted
+parasitics, so repair works on the wires that sign-off reads, and only
+the nets that it changes are estimated. ``rxdsp.route_eco2.tcl`` wraps
+the commands that the shared script calls:
+
+- The incremental global route ignores capacity, as in the first round.
+  Before each detailed route, every net that the router will route has
+  its guides checked for connection (on one layer where they meet, across
+  adjacent layers where they overlap), and a net whose guides fall apart
+  gets a copy of each guide one layer up. Run 032's ``_02520_`` is such a
+  net; a test net with an M1 and an M2 guide in neighbouring gcells was
+  found split and joined by the same procedure.
+- The first round's 23 nm V2 keep-outs are removed, and an M3 keep-out
+  covers the last M3 track west of each tile's west edge, whose V2 cuts
+  cannot keep their M2 enclosure clear of the tile's wide M2. Nets with a
+  wire or via on that track lose their wires.
+- The clock stays as the tree and the first round built it. Run 034
+  removed delay buffers ahead of the tiles' clock pins in this round, and
+  the spine nets that lost their wires came back on M2 and M3 and clocked
+  three tiles later instead of earlier (``doc/plan.rst``, Clock spine).
+- Repair keeps margins for what the stage's timing cannot see: hold to
+  10 ps and setup to 5 ps. Slew and capacitance keep their bare limits:
+  with 10% margins (run 033) repair buffered 165 nets, most of them long
+  buses over the tiles, and the detailed router stalled at 3,408
+  violations after 11 passes.
 The log gives the slack, slew and router figures before and after, and the
 cells added by master. ``finish.tcl`` fills every row with the
 filler of each flavour, renames any net that shares an instance's name
@@ -527,7 +561,7 @@ had after the detailed route, and setup fell from -45.7 to -954.3 ps.
 With its incremental global route ignoring capacity (run 031) setup after
 the stage is -7.2 ps, but the stage repairs the nets that it changes on
 placement estimates and routes them afterwards, so sign-off still finds
-small setup, hold and slew misses (``runs/031_top_eco_guides.rst``). A
-second round of repair on the routed database needs a session of its own,
-since a detailed route after an extraction in the same session fails
-(run 027).
+small setup, hold and slew misses (``runs/031_top_eco_guides.rst``). The
+second round (run 033) repairs on the extraction of the first round's
+route, in a session of its own, since a detailed route after an
+extraction in the same session fails (run 027).

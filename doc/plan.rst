@@ -738,6 +738,50 @@ latest with delay buffers at their roots, the register taps and the clock
 gates, which are kept apart so that a delay moves exactly one branch. In
 run 017 every branch arrives within 20 ps of the latest, at 485 ps.
 
+The tree builder balances the tiles' pins against the top's branches with
+a timing view, not with the tiles' registers, and on run 031 it left the
+pins 80 ps apart. The flat run of run 031 (SS, func; each register's
+latency written to ``latency.tsv``) shows where the 136.3 ps of skew
+across the hierarchy comes from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Latency at SS, ps (min to max)
+     - Delay buffers ahead of the pin
+   * - tile 1 (earliest)
+     - 504.7 to 530.5
+     - 3
+   * - tiles 0, 6, 7
+     - 508.6 to 539.9
+     - 3
+   * - tiles 2, 5
+     - 537.0 to 563.1
+     - 4
+   * - tile 4
+     - 554.4 to 580.4
+     - 4
+   * - tile 3
+     - 580.9 to 606.8
+     - 4, and a chain across the tile to its pin
+   * - the top's own
+     - 470.5 to 558.0
+     - (ingress and egress earliest, pair sums latest)
+
+Each tile spreads only 26 ps inside, so the skew is in the pins'
+arrival: with the pins of tiles 2 to 5 brought to that of tile 1, the
+tiles' latest registers would fall below the top's latest (558.0 ps), and
+the top's own spread would bound the skew. Run 034 tried this in a second
+route ECO round, by removing one delay buffer (36.8 ps at SS) for each
+buffer delay of lateness from the root end of each chain. Those buffers
+hung on the spine nets of pair channels 1 and 2, which were then routed
+again with 9 to 11 um of M2 and 15 to 30 um of M3, and the pins of tiles
+2, 4 and 5 came out 16.5 to 42.0 ps later instead of earlier
+(``runs/033_top_eco_second_round.rst``). An edit that keeps the spine
+nets' wires, such as removing the buffer at the pin end of a chain, or a
+tree built with the tiles' registers in view, is still to be tried.
+
 Power grid
 ----------
 

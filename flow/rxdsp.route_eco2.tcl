@@ -30,150 +30,30 @@
 #    edge). Each net with a wire or via on that track loses its wire and is
 #    routed again from its guide.
 #
-# 3. The tiles' clock pins are brought closer in arrival. Flat timing of
-#    run 031 found the tiles' registers between 504.7 and 606.8 ps at SS and
-#    the top's between 470.5 and 558.0 ps, 136.3 ps of skew across the
-#    hierarchy against 100 ps. Each tile spreads only 26 ps inside; the rest
-#    is in its clock pin's arrival. The clock-tree stage put three delay
-#    buffers ahead of tiles 0, 1, 6 and 7 and four ahead of tiles 2 to 5,
-#    and tile 3's chain crosses the tile to its pin on the east edge, so
-#    tile 3 is clocked 76 ps after tile 1 and tile 4 50 ps after it. Here
-#    each tile's pin arrival is timed at SS on the extracted route, and
-#    each tile loses delay buffers from the root end of its chain, as many
-#    as its lateness behind the earliest tile holds buffer delays, rounded
-#    to the nearest. The buffer at the pin stays. On run 031's route that
-#    takes one buffer (36.8 ps at SS) from tiles 2, 4 and 5 and two from
-#    tile 3, which leaves the pins within 18 ps and the tiles' registers no
-#    later than the top's latest. The repair that follows sees the new
-#    clock arrivals at the tiles.
+# 3. The clock is left as the tree and the first round built it. Run 034
+#    removed delay buffers at the root end of the chains that feed the
+#    tiles' clock pins, to bring the pins closer in arrival (they lie 80 ps
+#    apart at SS). That changed the pins of the spine nets clock_spine_pair1
+#    and pair2, and their new route took 8.6 and 10.5 um of M2 and 14.6 and
+#    29.8 um of M3 (before: under 1.5 um of each); the pins of tiles 2, 4
+#    and 5 came out 16.5 to 42.0 ps later instead of earlier, and hold at
+#    FF fell to -42.0 ps into tile 4.
 #
 # 4. Repair keeps margins for what this round's timing cannot see: hold to
 #    10 ps (the shared stage asks for 5; on run 031 the stage read +2.8 ps
 #    where sign-off read -1.8 ps on three stokes_data inputs) and setup to
 #    5 ps. Slew and capacitance keep their bare limits: with 10% margins
-#    (run 033) repair buffered 165 nets, most of them long buses over the
-#    tiles, whose guides the capacity-free global route laid over the same
-#    M6 and M7 tracks, and the detailed router stalled at 3,408 violations
-#    after 11 passes.
+#    (run 033) repair buffered 165 nets; 187 of the 303 nets around the
+#    new buffers span more than 50 um over the tiles, with 87% of their
+#    guides on M6 and M7, the only free layers there, and the detailed
+#    router stalled at 3,408 violations after 11 passes.
 
 rename global_route shared_global_route
-set ::eco2_clock_balanced 0
 proc global_route {args} {
   if {"-start_incremental" in $args || "-end_incremental" in $args} {
     lappend args -infinite_cap
   }
   shared_global_route {*}$args
-  # The first incremental start comes before repair
-  if {"-start_incremental" in $args && !$::eco2_clock_balanced} {
-    balance_tile_clock_pins
-    set ::eco2_clock_balanced 1
-  }
-}
-
-proc late_arrival {name} {
-  set pin [get_pins $name]
-  if {[llength $pin] != 1} {
-    error "eco2: no single pin $name"
-  }
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} {
-    error "eco2: no clock arrival at $name"
-  }
-  return [sta::time_sta_ui [$path arrival]]
-}
-
-# The single-fanout delay buffers that the clock-tree stage put ahead of a
-# pin, the one at the pin first
-proc delay_chain {iterm} {
-  set chain {}
-  set net [$iterm getNet]
-  while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
-    set driver NULL
-    foreach it [$net getITerms] {
-      if {[$it isOutputSignal]} {
-        set driver $it
-      }
-    }
-    if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} break
-    set inst [$driver getInst]
-    lappend chain $inst
-    set net NULL
-    foreach it [$inst getITerms] {
-      if {[$it isInputSignal] && [$it getNet] ne "NULL"} {
-        set net [$it getNet]
-      }
-    }
-  }
-  return $chain
-}
-
-proc buffer_pins {inst} {
-  set pins {}
-  foreach it [$inst getITerms] {
-    if {[$it getNet] eq "NULL" || [[$it getNet] isSpecial]} continue
-    dict set pins [expr {[$it isOutputSignal] ? "out" : "in"}] $it
-  }
-  return $pins
-}
-
-proc remove_chain_buffer {inst} {
-  set pins [buffer_pins $inst]
-  set in [[dict get $pins in] getNet]
-  set out [[dict get $pins out] getNet]
-  set loads {}
-  foreach it [$out getITerms] {
-    if {![$it isOutputSignal]} {
-      lappend loads $it
-    }
-  }
-  odb::dbInst_destroy $inst
-  foreach it $loads {
-    $it disconnect
-    $it connect $in
-  }
-  odb::dbNet_destroy $out
-}
-
-proc balance_tile_clock_pins {} {
-  # Arrivals are searched again after the edits that came before
-  sta::worst_slack -max
-  set arrivals {}
-  set chains {}
-  set delays {}
-  foreach inst [eco2_tiles] {
-    set iterm [$inst findITerm clk]
-    set name [$inst getName]
-    dict set arrivals $name [late_arrival $name/clk]
-    set chain [delay_chain $iterm]
-    if {![llength $chain]} {
-      error "eco2: no delay buffer ahead of $name/clk"
-    }
-    dict set chains $name $chain
-    foreach buffer $chain {
-      set pins [buffer_pins $buffer]
-      set buffer_name [$buffer getName]
-      lappend delays [expr {[late_arrival $buffer_name/[[[dict get $pins out] getMTerm] getName]] - \
-        [late_arrival $buffer_name/[[[dict get $pins in] getMTerm] getName]]}]
-    }
-  }
-  set delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
-  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-  puts [format "eco2: tile clock pins at SS from %.1f ps, delay buffers of %.1f ps on average" $earliest $delay]
-  set removed 0
-  dict for {name arrival} $arrivals {
-    set chain [dict get $chains $name]
-    set count [expr {min([llength $chain] - 1, int(floor(($arrival - $earliest) / $delay + 0.5)))}]
-    set gone {}
-    foreach buffer [lrange $chain end-[expr {$count - 1}] end] {
-      if {$count == 0} break
-      lappend gone [$buffer getName]
-      remove_chain_buffer $buffer
-    }
-    incr removed $count
-    puts [format "eco2: %s clk at %.1f ps (+%.1f), %d delay buffers, %d removed %s" $name $arrival \
-      [expr {$arrival - $earliest}] [llength $chain] $count $gone]
-  }
-  puts "eco2: $removed clock delay buffers removed ahead of the tiles"
 }
 
 rename repair_timing shared_repair_timing

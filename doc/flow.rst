@@ -562,6 +562,9 @@ With its incremental global route ignoring capacity (run 031) setup after
 the stage is -7.2 ps, but the stage repairs the nets that it changes on
 placement estimates and routes them afterwards, so sign-off still finds
 small setup, hold and slew misses (``runs/031_top_eco_guides.rst``). The
-second round (run 033) repairs on the extraction of the first round's
-route, in a session of its own, since a detailed route after an
-extraction in the same session fails (run 027).
+second round repairs on the extraction of the first round's route, in a
+session of its own, since a detailed route after an extraction in the
+same session fails (run 027). In run 035 it brought sign-off to one
+output path 0.2 ps short and 25 slew violations, but its detailed route
+left 72 violations, 67 of them in pair channel 2
+(``runs/033_top_eco_second_round.rst``).

@@ -466,7 +466,7 @@ final netlists and both levels' SPEF in one OpenSTA run, with no
 multicycle or false path. The stall group has 18 registers (the
 registered decision, its replicas and every tile's ``run`` register), the
 broadcast group 1,781 (the center's broadcast registers and every tile's
-copy). Worst paths on run 031's final layout, in ps:
+copy). Worst paths on run 035's final layout, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -477,32 +477,36 @@ copy). Worst paths on run 031's final layout, in ps:
      - Broadcast setup
      - Broadcast hold
    * - SS, func
-     - +72.2 at ``g_tile[7].u_tile/run_reg/D``
+     - +72.9 at ``g_tile[7].u_tile/run_reg/D``
      - +27.1 at ``u_window.length[3]_reg/SI``
-     - +63.5 at ``g_tile[4].u_tile/u_mimo.im_i[1][9]_reg/D``
-     - +29.8 at ``u_broadcast.bcast[56]_reg/SI``
+     - +63.5 at ``g_tile[3].u_tile/u_mimo.im_i[1][9]_reg/D``
+     - +19.9 at ``u_broadcast.bcast[97]_reg/D``
    * - SS, shift
-     - +9,163.2 (same endpoint)
+     - +9,163.9 (same endpoint)
      - +27.1 (same endpoint)
      - +9,154.5 at ``g_tile[0].u_tile/u_mimo.im_i[1][9]_reg/D``
-     - +29.8 (same endpoint)
+     - +19.9 (same endpoint)
    * - FF, func
-     - +375.1 at ``g_tile[7].u_tile/run_reg/D``
+     - +375.5 at ``g_tile[7].u_tile/run_reg/D``
      - +5.6 at ``g_tile[7].u_tile/run_reg/SI``
      - +428.4 at ``g_tile[0].u_tile/u_mimo.im_q[0][23]_reg/D``
-     - +2.9 at ``g_tile[3].u_tile/broadcast[171]_reg/D``
+     - +9.8 at ``g_tile[3].u_tile/broadcast[154]_reg/D``
    * - FF, shift
-     - +9,466.1 (same endpoint)
+     - +9,466.5 (same endpoint)
      - +5.6 (same endpoint)
      - +9,519.4 (same endpoint)
-     - +2.9 (same endpoint)
+     - +9.8 (same endpoint)
 
-The same run still fails as a whole: skew across the hierarchy is 136.3
-ps at SS against 100 ps (91.0 ps at FF), setup of all paths is -37.4 ps at
-SS from the input ``scan_in[13]`` into tile 7, and hold of all paths is
--0.6 ps at SS in shift (``s_axi_rready`` input) and -4.2 ps at FF (the
-center's lane relay into tile 4's ``lane[13]`` register), which the top's
-sign-off, timing the tile by its Liberty view, does not see.
+The run passes as a whole at FF in both modes (skew 91.1 ps, every path
+meets setup and hold, the worst hold +5.3 ps). At SS it fails on skew
+across the hierarchy, 136.2 ps against 100 ps, and three kinds of path
+miss that the top's sign-off, timing the tile by its Liberty view, does
+not see: setup -37.2 ps from the input ``scan_in[13]`` into tile 7
+(then -17.8 ps from ``stokes_data[50]`` to ``u_ingress.port_lost_reg``
+and -15.3 ps from ``scan_in[3]`` into tile 1) in func mode, and hold
+-0.7 ps from the input ``s_axi_rready`` in shift mode. On run 031, before
+the second route ECO round (which repairs hold to 10 ps), the broadcast's
+hold at FF was +2.9 ps and all paths' hold -4.2 ps.
 
 Clocks, resets and modes
 ------------------------

@@ -120,7 +120,7 @@ lock,design,bench,mutants,coverage`` passes every run of the bench, catches
 lines and 99.5% of the branches. The two lines not reached are the carry
 of the upper half of a 32-bit count, which no short run can reach. The
 tile's whole sign-off run (run 010) also passes the bench on the tile's
-synthesized and final netlists, and the top's whole sign-off run (run 031)
+synthesized and final netlists, and the top's whole sign-off run (run 035)
 passes it on the top's synthesized and final netlists, with the tiles as
 RTL.
 
@@ -239,8 +239,9 @@ and a random start state, and prints the bench's own verdict. It is too
 slow for CI (about 9 minutes to build and 1.5 minutes to run). On the
 run-013 netlists all 1,969 words matched the model and the bench printed
 ``FIGURE symbols_per_cycle 8.000`` (run 016). On run 028's, run 030's and
-run 031's netlists it passes with 8.000 symbols per cycle over 4,141
-cycles (run 031: 781 s to build, 147 s to run, beside other jobs). ``make workload-power`` reads
+run 031's and run 035's netlists it passes with 8.000 symbols per cycle
+over 4,141 cycles (run 035: 606 s to build, 130 s to run, beside other
+jobs). ``make workload-power`` reads
 the activity of that run (SAIF) into flat OpenSTA at TT and gives the
 macro's power with every pin annotated: 97.1 mW, or 109.1 mW with the 3 mW
 per SRAM that sign-off adds, against sign-off's 108.9 mW. The figures rest
@@ -262,3 +263,10 @@ output is taken from the late paths, 16 to 30 ps late for early arrival at
 SS. ``make liberty-check-bad`` shows that the check passes ports that agree,
 and fails a view with a setup arc moved, a view with a hold arc removed,
 and a missing view.
+
+The top's second route ECO round checks, before each detailed route, that
+the guides of every net to be routed join up, and copies a split net's
+guides one layer up (``doc/flow.rst``). ``make eco-guides-bad`` (part of
+``make ci``) gives that check a net with an M1 and an M2 guide in
+neighbouring gcells, which run 032's router had refused (``DRT-0218``),
+and passes only if the check finds two groups and the copies join them.

@@ -230,3 +230,75 @@ still meets setup (+73.0 ps) and hold (+5.6 ps at FF).
 Run 034 was not signed off: its sign-off was stopped after a few minutes,
 once the stage's figures had shown the hold miss, and the next run went
 on instead.
+
+Run 035: the round without the clock step
+------------------------------------------
+
+The round as it now stands in the flow: the guide check, the first
+round's V2 keep-outs removed and the M3 keep-outs added, repair to hold
+10 ps and setup 5 ps at the bare slew and capacitance limits, and the
+clock left alone. Repair found 31 slew violations and put 18 buffers on
+31 nets, repaired 8 setup endpoints by sizing (13 of the 15 resized cells
+changed Vt), and inserted 119 HB4xp67 for 123 hold endpoints: 137 cells
+added, 16 resized, the largest legalization move 49.9 um. 331 nets lost
+their wires; the guide check joined ``_02520_`` again. The detailed
+router went from 2,376 violations after its first pass to 72 after the
+16th (918, 697, 439, 388, 319, 304, 285, 281, 262, 238, 187, 170, 170,
+129, 111), and the stage took 4,459 s (peak 22.5 GB).
+
+The stage's figures after its route, on its own extraction: setup +3.6 ps
+at SS (run 031: -7.2 ps), hold +9.8 ps at FF (+2.8 ps) and +10.1 ps in
+shift, +12.9 ps at SS, 25 slew violations (37) and no capacitance
+violation, 72 router violations (60).
+
+67 of the 72 router violations sit in pair channel 2 between x 371.3 and
+375.5 um and y 76.5 and 95.6 um, where the metric buses of tiles 4 and 5
+enter the pair sum (``metric_east[78]``, ``metric_west[70]``,
+``metric_west[11]`` and others): shorts, spacing and end-of-line rules
+from M3 to M6 and cut spacing from V3 to V6 between signal nets, and 9
+M3 spacing or shorts to VSS and VDD. Of the other 5, in pair channel 1,
+3 are M3 spacing or shorts to VSS and VDD, and one net (``_02879_``)
+has an M4 spacing to tile 3 and its V4 cut across the global-route
+stage's V4 keep-out. None is at the 27 nm M3 track
+or against a V2 keep-out.
+
+Run 035's whole ``signoff run`` (``runs/signoff.csv``) gives SIGNOFF FAIL
+with 23 checks passing:
+
+- slack: 35 of 36 items pass. Setup and hold pass at SS, TT and FF in
+  both modes on every register path and input; output setup misses by
+  0.2 ps on one path, tile 1's ``scan_out[0]`` to ``scan_out[2]`` (run
+  031: setup -4.5 ps on 4 pair sum endpoints, hold -1.8 ps at FF).
+- electrical: 25 pins over the slew limit at SS, worst 0.355 ns against
+  0.32 ns at ``_27207_/A``, which is also over at TT and FF (run 031: 37,
+  worst 0.44 ns); capacitance passes.
+- routing: the 72 router violations; lvs: 9 shorts on those wires (run
+  031: 1).
+- drc: 12 markers beyond a stock block's classes, all in pair channel 2
+  at x 371.3 to 375.5 um (M4, M5 and M6 spacing, V4 to V6 cut spacing);
+  run 031 had none. It fails, since it had no pending row when it ran.
+- ir: 1.8706% and 1.8757%, as in run 031.
+- clocks pass (port registers 35.6 ps from their mean, clock slew
+  30.0 ps), and so do lock, design, bench, equivalence, the RTL and
+  gate-level runs, coverage, mutants, crossings and power (104.2 mW).
+
+The project's checks on run 035:
+
+- ``make flat-timing``: the stall and the broadcast meet setup and hold
+  at SS and FF in both modes (broadcast hold at FF +9.8 ps, run 031
+  +2.9 ps); the run passes at FF (skew 91.1 ps, all paths' hold +5.3 ps)
+  and fails at SS on skew, 136.2 ps, with setup -37.2 ps from
+  ``scan_in[13]`` into tile 7 and hold -0.7 ps in shift from
+  ``s_axi_rready``.
+- ``make scan-flush`` and ``make workload-gates`` pass (8.000 symbols per
+  cycle over 4,141 cycles, 606 s to build and 130 s to run beside other
+  jobs).
+- ``make check-targets``: 21 of 22; the IR sum is 2.410% on VDD and
+  2.268% on VSS, as in run 031.
+- ``make liberty-check`` fails as in run 031: the early clock-to-output is
+  8.4 to 18.3 ps late at SS; every input agrees within 1.8 ps.
+
+Run 035 is the flow's layout now. Against run 031 it closes timing but
+for 0.2 ps and a third of the slew misses, and it takes every router
+violation off the tiles' edges, but its second detailed route left one
+snarl in pair channel 2, with the 9 shorts and the 12 DRC markers.

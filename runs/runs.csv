@@ -63,3 +63,5 @@ rxdsp,031,sign-off after the route ECO stage (SIGNOFF OPEN),-4.5,-8.5,-1.8,0,60,
 rxdsp,032,route ECO stage on run 030's detailed route (M3 keep-out at the tiles' west edges; repair margins; 800 cells added; stopped by DRT-0218 before the detailed route),not run,not run,not run,0,not run,not run,not run
 rxdsp,033,second route ECO round on run 031's route (tiles' clock pins: 5 delay buffers removed; repair with 10% slew and capacitance margins: 266 cells added; 600 nets routed again; stopped with 3408 router violations after 11 passes),not run,not run,not run,0,3408,not run,not run
 rxdsp,034,second route ECO round on run 031's route (tiles' clock pins: 5 delay buffers removed; repair to hold 10 ps and setup 5 ps at the bare slew and capacitance limits; 125 cells added; 309 nets routed again; extracted after its route; not signed off; flat skew 149.8 ps),-29.6,-58.5,-42.0,0,32,not run,not run
+rxdsp,035,second route ECO round on run 031's route (repair to hold 10 ps and setup 5 ps at the bare slew and capacitance limits; M3 keep-out at the tiles' west edges; 137 cells added; 331 nets routed again; extracted after its route),3.6,0.0,9.8,0,72,not run,not run
+rxdsp,035,sign-off after the second route ECO round (SIGNOFF FAIL: drc),-0.2,-0.2,1.2,0,72,4902.6,27649

@@ -101,5 +101,7 @@ with ``-path`` for each of the eight instances) and the two SDC files. The
 Liberty views are written one corner a session from the final database
 with extracted parasitics, with the clock pins undriven and without
 derates, so the chip applies its own OCV. Their ``max_clock_tree_path`` is
-the macro's clock insertion delay, about 0.7 ns at SS, against which the
-chip's tree balances the macro.
+the macro's clock insertion delay, against which the chip's tree balances
+the macro: over both clocks and both edges, the min and max clock tree
+paths of run 035's views lie between 0.37 and 0.56 ns at SS and between
+0.23 and 0.33 ns at FF.

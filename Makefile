@@ -111,6 +111,8 @@ stage_extract_settings =
 stage_eco_settings = SDC TOP_LAYER HOLD_BUFFERS HOLD_CELLS ROUTE_LIBS_SS ROUTE_LIBS_FF DPL_DISPLACEMENT
 stage_extract2_settings =
 stage_eco2_settings = $(stage_eco_settings)
+stage_extract3_settings =
+stage_eco3_settings = $(stage_eco_settings)
 stage_finish_settings = SDC ROUTE_LIBS_SS
 stage_gds_settings = MACRO_LEFS
 stage_image_final_settings =
@@ -193,17 +195,22 @@ rxdsp_GRT_SCRIPTS = flow/rxdsp.route_blockages.tcl flow/rxdsp.repeaters.tcl
 # A level's own route ECO script, which sources the shared one
 lane_tile_ECO_SCRIPTS =
 rxdsp_ECO_SCRIPTS = flow/rxdsp.route_eco.tcl
-# A second ECO round, for a level that names its script: the shared stage
-# again, in the folder eco2/, on the first round's route (as eco2/drt.odb),
-# an extraction of it and the first round's router report
+# Later ECO rounds, for a level that names their scripts: the shared stage
+# again, in the folder ecoN/, on the previous round's route (as ecoN/drt.odb),
+# an extraction of it and the previous round's router report. The first
+# script named is the one that runs.
 lane_tile_ECO2_SCRIPTS =
 rxdsp_ECO2_SCRIPTS = flow/rxdsp.route_eco2.tcl
-routed = $(if $($(1)_ECO2_SCRIPTS),$(BUILD)/$(1)/eco2/route.odb,$(BUILD)/$(1)/route.odb)
-# The first round's report: the detailed route's if that round passed the
-# route through unchanged
-eco2_inputs = mkdir -p $(BUILD)/$(1)/eco2/reports && cp $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/eco2/drt.odb && \
-  if cmp -s $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/drt.odb; then report=drt_drc.rpt; else report=eco_drc.rpt; fi && \
-  cp $(BUILD)/$(1)/reports/$$report $(BUILD)/$(1)/eco2/reports/drt_drc.rpt
+lane_tile_ECO3_SCRIPTS =
+rxdsp_ECO3_SCRIPTS = flow/rxdsp.route_eco3.tcl flow/rxdsp.route_eco2.tcl
+routed = $(if $($(1)_ECO3_SCRIPTS),$(BUILD)/$(1)/eco3/route.odb,$(if $($(1)_ECO2_SCRIPTS),$(BUILD)/$(1)/eco2/route.odb,$(BUILD)/$(1)/route.odb))
+# $(call eco_inputs,PREVIOUS_FOLDER,FOLDER): the previous round's route and
+# report, the detailed route's report if that round passed the route
+# through unchanged
+eco_inputs = mkdir -p $(2)/reports && cp $(1)/route.odb $(2)/drt.odb && \
+  if cmp -s $(1)/route.odb $(1)/drt.odb; then report=drt_drc.rpt; else report=eco_drc.rpt; fi && \
+  cp $(1)/reports/$$report $(2)/reports/drt_drc.rpt
+eco2_inputs = $(call eco_inputs,$(BUILD)/$(1),$(BUILD)/$(1)/eco2)
 STD_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 GDS_TOOLS = $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -222,6 +229,10 @@ $(1)-route: $(1)-grt
 	  $$(call eco2_inputs,$(1)) && $$(call level_env,$(1)) OUT=$(BUILD)/$(1)/eco2 $(OPENROAD) flow/extract.tcl))
 	$$(if $$($(1)_ECO2_SCRIPTS),$$(call stage,$(1),eco2,$(COMMON_TCL) flow/route_eco.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO2_SCRIPTS) $(BUILD)/$(1)/eco2/drt.odb $(BUILD)/$(1)/eco2/drt.spef $(BUILD)/$(1)/eco2/reports/drt_drc.rpt,\
 	  $$(call route_env,$(1)) OUT=$(BUILD)/$(1)/eco2 $(OPENROAD) $$($(1)_ECO2_SCRIPTS)))
+	$$(if $$($(1)_ECO3_SCRIPTS),$$(call stage,$(1),extract3,$(COMMON_TCL) flow/extract.tcl $(BUILD)/$(1)/eco2/route.odb $(BUILD)/$(1)/eco2/drt.odb $(BUILD)/$(1)/eco2/reports/eco_drc.rpt,\
+	  $$(call eco_inputs,$(BUILD)/$(1)/eco2,$(BUILD)/$(1)/eco3) && $$(call level_env,$(1)) OUT=$(BUILD)/$(1)/eco3 $(OPENROAD) flow/extract.tcl))
+	$$(if $$($(1)_ECO3_SCRIPTS),$$(call stage,$(1),eco3,$(COMMON_TCL) flow/route_eco.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO3_SCRIPTS) $(BUILD)/$(1)/eco3/drt.odb $(BUILD)/$(1)/eco3/drt.spef $(BUILD)/$(1)/eco3/reports/drt_drc.rpt,\
+	  $$(call route_env,$(1)) OUT=$(BUILD)/$(1)/eco3 $(OPENROAD) $$(firstword $$($(1)_ECO3_SCRIPTS))))
 $(1)-final: $(1)-route
 	$$(call stage,$(1),finish,$(COMMON_TCL) flow/finish.tcl $$($(1)_SDC) $$(call routed,$(1)),$$(call route_env,$(1)) ROUTED=$$(call routed,$(1)) $(OPENROAD) flow/finish.tcl)
 $(1)-gds: $(1)-final

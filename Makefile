@@ -300,7 +300,7 @@ ci-model:
 # Every step runs, and any failure fails the target
 ci:
 	@status=0; failed=; \
-	for step in ci-signoff ci-place ci-early ci-floorplan ci-model reset-sim eco-guides-bad; do \
+	for step in ci-signoff ci-place ci-early ci-floorplan ci-model reset-sim eco-guides-bad eco-slew-bad; do \
 	  echo "== $$step"; start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$step || { status=1; failed="$$failed $$step"; }; \
 	  echo "== $$step: $$(( $$(date +%s) - start )) s"; \
@@ -313,6 +313,11 @@ ci:
 .PHONY: eco-guides-bad
 eco-guides-bad: ci-place
 	BUILD=$(BUILD) tests/cases/eco_guides/run_bad.sh
+
+# The third route ECO round's slew report parser on a good report and two bad ones
+.PHONY: eco-slew-bad
+eco-slew-bad:
+	tests/cases/eco_slew/run_bad.sh
 
 # Hand-off views of the top, with the tile's netlist and parasitics that its
 # netlist and SPEF refer to

@@ -187,12 +187,36 @@ proc balance_tile_clocks {} {
     foreach inst [lrange $chain 1 end] {
       if {[net_span [[$inst findITerm Y] getNet]] > 20} {
         replace_cell [get_cells [$inst getName]] BUFx12f_ASAP7_75t_L
+        release_firm $inst
         lappend sized "[$inst getName] ($tile)"
       }
     }
   }
   puts "eco3: clock delay buffers removed: $dropped"
   puts "eco3: clock delay buffers made BUFx12f: $sized"
+}
+
+# A held cell that this round sizes up may move in the legalization that
+# follows (run 036's first attempt left five planned repeaters, made
+# BUFx6f where they stood, overlapping their neighbours: DPL-0033), and is
+# held again after it, with the shared stage's released repeaters
+set ::eco3_released {}
+proc release_firm {inst} {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend ::eco3_released $inst
+  }
+}
+# flow/repair.tcl defines hold_repeaters when the shared stage sources it,
+# so the wrapper is made once repair starts
+proc wrap_hold_repeaters {} {
+  rename ::hold_repeaters ::shared_hold_repeaters
+  proc ::hold_repeaters {released} {
+    shared_hold_repeaters [concat $released $::eco3_released]
+    if {[llength $::eco3_released]} {
+      puts "eco3: [llength $::eco3_released] held cells sized up here, legalized and held again"
+    }
+  }
 }
 
 # Pins over the slew limit, from the checks' report
@@ -246,6 +270,7 @@ proc repair_slew_drivers {} {
       set master [get_name [$inst liberty_cell]]
       if {[dict exists $::drive_steps $master]} {
         replace_cell $inst [dict get $::drive_steps $master]
+        release_firm [sta::sta_to_db_inst $inst]
         puts "eco3: $name: driver $inst_name $master -> [dict get $::drive_steps $master]"
       } elseif {[[[sta::sta_to_db_inst $inst] getMaster] isBlock] && ![dict exists $buffered [get_full_name $net]]} {
         dict set buffered [get_full_name $net] 1
@@ -286,6 +311,7 @@ rename repair_design shared_repair_design
 set ::eco3_prepared 0
 proc repair_design {args} {
   if {!$::eco3_prepared} {
+    wrap_hold_repeaters
     balance_tile_clocks
     repair_slew_drivers
     # Nets that these edits changed lose their parasitics, and repair then

@@ -111,6 +111,14 @@ Stages
        ``route_eco.tcl`` and ``repair.tcl``
      - ``eco2/drt.odb`` (a copy of ``route.odb``), ``eco2/drt.spef``,
        ``eco2/route.odb``, ``eco2/reports/eco_drc.rpt``
+   * - third route ECO round (top only): extraction of ``eco2/route.odb``,
+       then the route ECO stage again in ``eco3/``
+     - ``extract.tcl``; ``rxdsp.route_eco3.tcl``, which reads the guide
+       check from ``rxdsp.route_eco2.tcl`` and sources ``route_eco.tcl``
+       and ``repair.tcl``
+     - ``eco3/drt.odb`` (a copy of ``eco2/route.odb``), ``eco3/drt.spef``,
+       ``eco3/route.odb``, ``eco3/reports/eco_drc.rpt``,
+       ``eco3/reports/eco3_slew_N.rpt``
    * - fill, netlist, extraction
      - ``finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final_ss.spef``,
@@ -484,6 +492,33 @@ the commands that the shared script calls:
   with 10% margins (run 033) repair buffered 165 nets, most of them long
   buses over the tiles, and the detailed router stalled at 3,408
   violations after 11 passes.
+The top runs the stage a third time (``eco3``), in the same way, on the
+second round's route, its extraction and the second round's router
+report. ``rxdsp.route_eco3.tcl`` keeps the second round's capacity-free
+incremental global route and guide check (read from that round's script
+unchanged) and changes four things:
+
+- Tile clock pins. Each chain of delay buffers between a tile's ``clk``
+  and its spine node that is longer than the shortest loses one buffer
+  whose input and output nets both span under 5 um, the one nearest the
+  root end but never the first, whose input is a spine net (run 034). A
+  chain buffer that drives the next one more than 20 um away (tile 3's,
+  across the tile) becomes a BUFx12f. The removed buffer's loads move to
+  its input net in the database; the nets that this changes are routed
+  again like any other changed net.
+- Slew. Before ``repair_design``, the drivers of the nets with a pin over
+  the slew limit go one drive step up (INVx1 to INVx3, BUFx4 to BUFx6f,
+  BUFx6f to BUFx12f, SDFHx1 to SDFHx2 and the like), for up to three
+  passes, each pass reading the pins from ``report_check_types``; a net
+  that a tile pin drives gets a BUFx12f halfway along. A held cell that
+  this sizes up is released for the legalization and held again after
+  it. The parser of that report fails on any line it cannot read and on
+  violations counted but not listed (``make eco-slew-bad``). The changed
+  nets then get their SPEF wires and placement estimates again, since
+  repair stops on the mix otherwise (``EST-0104``).
+- Setup is repaired to 12 ps, hold to 10 ps.
+- The detailed route may run 32 iterations.
+
 The log gives the slack, slew and router figures before and after, and the
 cells added by master. ``finish.tcl`` fills every row with the
 filler of each flavour, renames any net that shares an instance's name

@@ -119,6 +119,12 @@ Stages
      - ``eco3/drt.odb`` (a copy of ``eco2/route.odb``), ``eco3/drt.spef``,
        ``eco3/route.odb``, ``eco3/reports/eco_drc.rpt``,
        ``eco3/reports/eco3_slew_N.rpt``
+   * - fourth route ECO round (top only): extraction of ``eco3/route.odb``,
+       then the route ECO stage again in ``eco4/``
+     - ``extract.tcl``; ``rxdsp.route_eco4.tcl``, which reads the third
+       round's script
+     - ``eco4/drt.odb``, ``eco4/drt.spef``, ``eco4/route.odb``,
+       ``eco4/reports/eco_drc.rpt``
    * - fill, netlist, extraction
      - ``finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final_ss.spef``,
@@ -519,6 +525,16 @@ unchanged) and changes four things:
 - Setup is repaired to 12 ps, hold to 10 ps.
 - The detailed route may run 32 iterations.
 
+In run 036 the third round left tile 3's clock pin later than before:
+its cross-tile buffer, made a BUFx12f, was legalized 24 um away from its
+driver. The fourth round (``eco4``, ``rxdsp.route_eco4.tcl``) runs the
+third round's script, read unchanged but for its last line, with one
+change to the clock step: a chain buffer that drives the next one more
+than 20 um away goes back to a BUFx4 placed on its driver, and if the
+next one is the last, that one is removed, so that the buffer drives the
+tile's pin across the tile directly. The finish stage reads the fourth
+round's route (run 037).
+
 The log gives the slack, slew and router figures before and after, and the
 cells added by master. ``finish.tcl`` fills every row with the
 filler of each flavour, renames any net that shares an instance's name
@@ -602,4 +618,7 @@ session of its own, since a detailed route after an extraction in the
 same session fails (run 027). In run 035 it brought sign-off to one
 output path 0.2 ps short and 25 slew violations, but its detailed route
 left 72 violations, 67 of them in pair channel 2
-(``runs/033_top_eco_second_round.rst``).
+(``runs/033_top_eco_second_round.rst``). The third round's detailed
+route, allowed 32 iterations, cleared that channel, and after the fourth
+round (run 037) sign-off finds one pin over the slew limit and the IR
+drop open (``runs/036_top_eco_third_round.rst``).

@@ -466,7 +466,7 @@ final netlists and both levels' SPEF in one OpenSTA run, with no
 multicycle or false path. The stall group has 18 registers (the
 registered decision, its replicas and every tile's ``run`` register), the
 broadcast group 1,781 (the center's broadcast registers and every tile's
-copy). Worst paths on run 035's final layout, in ps:
+copy). Worst paths on run 037's final layout, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -477,36 +477,37 @@ copy). Worst paths on run 035's final layout, in ps:
      - Broadcast setup
      - Broadcast hold
    * - SS, func
-     - +72.9 at ``g_tile[7].u_tile/run_reg/D``
+     - +75.8 at ``g_tile[7].u_tile/run_reg/D``
      - +27.1 at ``u_window.length[3]_reg/SI``
-     - +63.5 at ``g_tile[3].u_tile/u_mimo.im_i[1][9]_reg/D``
-     - +19.9 at ``u_broadcast.bcast[97]_reg/D``
+     - +63.5 at ``g_tile[1].u_tile/u_mimo.im_i[1][9]_reg/D``
+     - +19.8 at ``u_broadcast.bcast[97]_reg/D``
    * - SS, shift
-     - +9,163.9 (same endpoint)
+     - +9,166.8 (same endpoint)
      - +27.1 (same endpoint)
      - +9,154.5 at ``g_tile[0].u_tile/u_mimo.im_i[1][9]_reg/D``
-     - +19.9 (same endpoint)
+     - +19.8 (same endpoint)
    * - FF, func
-     - +375.5 at ``g_tile[7].u_tile/run_reg/D``
-     - +5.6 at ``g_tile[7].u_tile/run_reg/SI``
+     - +377.7 at ``g_tile[7].u_tile/run_reg/D``
+     - +4.6 at ``g_tile[3].u_tile/run_reg/SI``
      - +428.4 at ``g_tile[0].u_tile/u_mimo.im_q[0][23]_reg/D``
-     - +9.8 at ``g_tile[3].u_tile/broadcast[154]_reg/D``
+     - +10.1 at ``g_tile[0].u_tile/broadcast[148]_reg/SI``
    * - FF, shift
-     - +9,466.5 (same endpoint)
-     - +5.6 (same endpoint)
+     - +9,468.7 (same endpoint)
+     - +4.6 (same endpoint)
      - +9,519.4 (same endpoint)
-     - +9.8 (same endpoint)
+     - +10.1 (same endpoint)
 
-The run passes as a whole at FF in both modes (skew 91.1 ps, every path
-meets setup and hold, the worst hold +5.3 ps). At SS it fails on skew
-across the hierarchy, 136.2 ps against 100 ps, and three kinds of path
-miss that the top's sign-off, timing the tile by its Liberty view, does
-not see: setup -37.2 ps from the input ``scan_in[13]`` into tile 7
-(then -17.8 ps from ``stokes_data[50]`` to ``u_ingress.port_lost_reg``
-and -15.3 ps from ``scan_in[3]`` into tile 1) in func mode, and hold
--0.7 ps from the input ``s_axi_rready`` in shift mode. On run 031, before
-the second route ECO round (which repairs hold to 10 ps), the broadcast's
-hold at FF was +2.9 ps and all paths' hold -4.2 ps.
+The run passes in every corner and mode: skew across the hierarchy is
+87.5 ps at SS and 69.7 ps at FF (run 035: 136.2 and 91.1 ps), since the
+third and fourth route ECO rounds brought the tiles' clock pins within
+42.6 ps of each other (Clock spine, below). Of the paths that the check
+does not judge, three miss setup at SS in func mode, all from ``scan_in``
+inputs into tiles (-26.6 ps into tile 7, -18.6 ps into tile 1 and -2.8 ps
+into tile 3), and one misses hold at SS by 0.6 ps, from
+``g_tile[3].u_tile/u_rotate.rail[1][12]_reg`` to
+``u_soft_relay_center.data_out[124]_reg``, since tile 3 now launches
+98 ps earlier. The top's sign-off, timing the tile by its Liberty view,
+passes all four.
 
 Clocks, resets and modes
 ------------------------
@@ -782,9 +783,64 @@ buffer delay of lateness from the root end of each chain. Those buffers
 hung on the spine nets of pair channels 1 and 2, which were then routed
 again with 9 to 11 um of M2 and 15 to 30 um of M3, and the pins of tiles
 2, 4 and 5 came out 16.5 to 42.0 ps later instead of earlier
-(``runs/033_top_eco_second_round.rst``). An edit that keeps the spine
-nets' wires, such as removing the buffer at the pin end of a chain, or a
-tree built with the tiles' registers in view, is still to be tried.
+(``runs/033_top_eco_second_round.rst``).
+
+The third and fourth route ECO rounds leave the spine nets alone
+(``runs/036_top_eco_third_round.rst``). The third removes, from each
+chain of four, one buffer between two short nets, nearest the root end
+but never the first: the pins of tiles 2, 4 and 5 moved 25 to 26 ps
+earlier at SS (run 036). Tile 3's chain runs from its spine node in the
+channel west of the tile to its pin on the east edge, and its last buffer,
+fed over 64 um, switched in 62 ps. Made a BUFx12f, the cross-tile buffer
+found no site beside its driver and was legalized 24 um away, and the pin
+came out later (400.6 ps). The fourth round put it back as a BUFx4 beside
+its driver and removed the last buffer, so that it drives the pin across
+the tile directly. On run 037 the pins arrive at SS between 301.9 ps
+(tile 3) and 344.5 ps (tile 4), 42.6 ps apart (run 035: 80.4 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``clk`` at SS, run 035, ps
+     - 324.8
+     - 318.1
+     - 352.9
+     - 398.5
+     - 370.6
+     - 353.0
+     - 326.3
+     - 327.9
+   * - ``clk`` at SS, run 037, ps
+     - 324.5
+     - 318.1
+     - 327.6
+     - 301.9
+     - 344.5
+     - 328.3
+     - 326.3
+     - 327.9
+   * - delay buffers, run 037
+     - 3
+     - 3
+     - 3
+     - 2
+     - 3
+     - 3
+     - 3
+     - 3
+
+The tiles' registers then arrive at SS between 491.4 and 555.2 ps and the
+top's between 470.4 and 557.9 ps, so the top's own registers set both ends
+of the 87.5 ps of skew across the hierarchy (flat run on run 037).
 
 Power grid
 ----------

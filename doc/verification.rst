@@ -120,7 +120,7 @@ lock,design,bench,mutants,coverage`` passes every run of the bench, catches
 lines and 99.5% of the branches. The two lines not reached are the carry
 of the upper half of a 32-bit count, which no short run can reach. The
 tile's whole sign-off run (run 010) also passes the bench on the tile's
-synthesized and final netlists, and the top's whole sign-off run (run 035)
+synthesized and final netlists, and the top's whole sign-off run (run 037)
 passes it on the top's synthesized and final netlists, with the tiles as
 RTL.
 
@@ -238,10 +238,10 @@ final netlist in all eight places, in Verilator with zero-delay cell models
 and a random start state, and prints the bench's own verdict. It is too
 slow for CI (about 9 minutes to build and 1.5 minutes to run). On the
 run-013 netlists all 1,969 words matched the model and the bench printed
-``FIGURE symbols_per_cycle 8.000`` (run 016). On run 028's, run 030's and
-run 031's and run 035's netlists it passes with 8.000 symbols per cycle
-over 4,141 cycles (run 035: 606 s to build, 130 s to run, beside other
-jobs). ``make workload-power`` reads
+``FIGURE symbols_per_cycle 8.000`` (run 016). On the netlists of
+runs 028, 030, 031, 035 and 037 it passes with 8.000 symbols
+per cycle over 4,141 cycles (run 037: 641 s to build, 104 s to run,
+beside other jobs). ``make workload-power`` reads
 the activity of that run (SAIF) into flat OpenSTA at TT and gives the
 macro's power with every pin annotated: 97.1 mW, or 109.1 mW with the 3 mW
 per SRAM that sign-off adds, against sign-off's 108.9 mW. The figures rest
@@ -270,3 +270,11 @@ guides one layer up (``doc/flow.rst``). ``make eco-guides-bad`` (part of
 ``make ci``) gives that check a net with an M1 and an M2 guide in
 neighbouring gcells, which run 032's router had refused (``DRT-0218``),
 and passes only if the check finds two groups and the copies join them.
+
+The third round reads the pins over the slew limit from
+``report_check_types`` before stepping up their drivers. ``make
+eco-slew-bad`` (part of ``make ci``) gives its parser, with the timing
+commands replaced by stubs, a good report, a report with a line that it
+does not know and a count of violations with no pin listed; it passes
+only if the first gives its two pins and the others fail. A copy of the
+parser that skips unknown lines fails the test.

@@ -14,9 +14,11 @@ What run 035 left
   and 12 DRC markers there. The second round's detailed route was still
   converging when its 16 iterations ran out (111 violations after the
   15th, 72 after the 16th).
-- 25 pins over the slew limit at SS. 22 of them are the far ends of
-  130 um nets over two tiles, driven by planned repeaters (BUFx4) or lane
-  relay inverters (INVx1_SL). ``repair_design``, run on run 035's final
+- 25 pins over the slew limit at SS. 20 of them are the far ends of
+  130 um nets over two tiles, driven by planned repeaters (14, BUFx4) or
+  lane relay inverters (6, INVx1_SL); 4 lie on one 68 um net driven by a
+  pair sum register (SDFHx1), and one on a 196 um net driven by a tile
+  pin. ``repair_design``, run on run 035's final
   database with its extraction, found 22 violations, inserted 3 buffers
   and left 19 pins over: it neither sizes those drivers up nor finds
   sites for buffers over the tiles. Sizing each driver one step up in the
@@ -76,9 +78,9 @@ Run 036: the third round
 
 The round (``doc/flow.rst``) removes the four delay buffers, sizes tile
 3's cross-tile buffer up, steps up slew drivers for up to three passes
-(22 drivers in the first, 2 BUFx6f to BUFx12f in the second, a BUFx12f
-halfway along ``soft_lanes[51]``; none over after the second pass on its
-estimates), repairs setup to 12 ps and hold to 10 ps, and lets the
+(21 drivers and a BUFx12f halfway along ``soft_lanes[51]`` in the first,
+2 of those drivers from BUFx6f to BUFx12f in the second; none over after
+the second pass on its estimates), repairs setup to 12 ps and hold to 10 ps, and lets the
 detailed route run 32 iterations. A first start stopped in legalization
 (``DPL-0033``): five planned repeaters made BUFx6f where they stood, held,
 overlapped their neighbours. The round now releases the held cells that
@@ -202,3 +204,64 @@ SS from ``g_tile[3].u_tile/u_rotate.rail[1][12]_reg`` to
 ``u_soft_relay_center.data_out[124]_reg``: tile 3 now launches 98 ps
 earlier. The check does not judge these paths; the top's sign-off, which
 times the tile by its Liberty view, passes them.
+
+Run 037's whole ``signoff run`` passes slack (setup and hold at SS, TT
+and FF in both modes, output paths included), routing, LVS and DRC (no
+marker beyond a stock block's classes in the deck's 142 windows); those
+four checks failed only on their pending rows from run 035, which had
+nothing left to cover. Still open: one pin over the slew limit at SS,
+``repeater_1459/A`` at 0.3258 ns against 0.32 ns, and the IR drop, 1.8703%
+and 1.8756%. The rows were removed and the sign-off run again on the same
+layout (the finish stage rebuilt it from the fourth round's route after
+run 038: the same netlist and views, byte for byte); its figures are in
+``runs/signoff.csv``.
+
+Run 038: a fifth round, not kept
+--------------------------------
+
+The fourth round's script once more on run 037's route, for the one slew
+pin. Its slew step took ``repeater_source_545`` from BUFx6f to BUFx12f
+(legalization moved the cell 1.5 um west and 1.6 um south), hold repair added one HB4xp67,
+4 nets lost their wires, and the detailed router went from 200 violations
+to none after the fourth pass (83, 60); the stage took 3,349 s at 8
+threads beside run 037's sign-off. The pin came out at 338.4 ps, worse
+than before. The net has six loads over a box of 224 by 110 um and about
+300 um of wire, 50 um of it on M2 in run 037 and 56 um in run 038; the
+far end's slew is set by that wire, not by the driver. A buffer on the
+far branch, or that branch kept off M2, is the fix still to be tried. The
+round was taken out of the flow, and the finish stage reads the fourth
+round's route again.
+
+The sign-off run again with those rows removed gives SIGNOFF OPEN with 27
+checks passing and two open:
+
+- slack passes all 36 items: setup +6.1 ps worst (tile 7's
+  ``scan_out[1]`` to the output ``scan_out[12]``), +14.0 ps on register
+  paths at SS, hold +0.7 ps worst (``s_axi_rready`` at SS).
+- electrical: one pin over the slew limit at SS, ``repeater_1459/A`` at
+  0.3258 ns against 0.32 ns (run 035: 25 pins).
+- routing, LVS and DRC pass: no router violation, no short, no marker
+  beyond a stock block's classes in the deck's 142 windows.
+- ir: 1.8703% and 1.8756%, open as before.
+- clocks pass (port registers 35.7 ps from their mean at SS against
+  45.5 ps, clock slew 28.9 ps against 60 ps), and so do lock, design,
+  bench, equivalence, the RTL and gate-level runs, coverage, mutants,
+  crossings and power (104.2 mW).
+
+The project's checks on run 037:
+
+- ``make flat-timing`` passes at SS and FF in both modes, as above.
+- ``make scan-flush`` and ``make workload-gates`` pass (8.000 symbols per
+  cycle over 4,141 cycles, 641 s to build and 104 s to run beside other
+  jobs).
+- ``make check-targets``: 21 of 22; the IR sum is 2.409% on VDD and
+  2.268% on VSS.
+- ``make liberty-check`` fails as before: the early clock-to-output is
+  8.5 to 18.3 ps late at SS and 8.1 to 8.4 ps at FF; every input agrees
+  within 1.5 ps.
+
+Run 037 is the flow's layout now. The top placed 27,658 cells without
+taps (19,839 logic, 2,951 planned repeaters, 733 repair buffers, 334 port
+buffers, 1,635 hold buffers, 1,912 clock tree cells, 254 ties), with
+7,933 taps and 12 macros (``flow/cell_census.tcl`` on its final
+database).

@@ -65,3 +65,8 @@ rxdsp,033,second route ECO round on run 031's route (tiles' clock pins: 5 delay 
 rxdsp,034,second route ECO round on run 031's route (tiles' clock pins: 5 delay buffers removed; repair to hold 10 ps and setup 5 ps at the bare slew and capacitance limits; 125 cells added; 309 nets routed again; extracted after its route; not signed off; flat skew 149.8 ps),-29.6,-58.5,-42.0,0,32,not run,not run
 rxdsp,035,second route ECO round on run 031's route (repair to hold 10 ps and setup 5 ps at the bare slew and capacitance limits; M3 keep-out at the tiles' west edges; 137 cells added; 331 nets routed again; extracted after its route),3.6,0.0,9.8,0,72,not run,not run
 rxdsp,035,sign-off after the second route ECO round (SIGNOFF FAIL: drc),-0.2,-0.2,1.2,0,72,4902.6,27649
+rxdsp,036,third route ECO round on run 035's route (4 tile clock delay buffers removed; tile 3's cross-tile buffer made BUFx12f and legalized 24 um away; 21 slew drivers stepped up (2 of them twice) and a buffer on one net; repair to setup 12 ps and hold 10 ps; 13 cells added; 224 nets routed again; 32 router iterations),-2.6,-2.6,-3.7,0,1,not run,not run
+rxdsp,036,sign-off after the third route ECO round (SIGNOFF FAIL: drc pending row with nothing left to cover; open slack hold -3.7 ps at FF and 4 slew pins),5.2,0.0,-3.7,0,1,4905.0,27658
+rxdsp,037,fourth route ECO round on run 036's route (tile 3's clock chain drives its pin directly; 4 slew drivers stepped up; 1 cell added; 28 nets routed again),14.0,0.0,10.1,0,0,not run,not run
+rxdsp,037,sign-off after the fourth route ECO round (SIGNOFF OPEN: ir and one slew pin),6.1,0.0,0.7,0,0,4905.1,27658
+rxdsp,038,fifth route ECO round on run 037's route (one slew driver BUFx6f to BUFx12f: that pin 338.4 ps against 325.8 ps; not kept in the flow),14.0,0.0,9.7,0,0,not run,not run

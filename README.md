@@ -29,7 +29,8 @@ steps up the drivers of nets over the slew limit; the fourth makes tile
 3's chain drive its pin across the tile directly
 (`runs/036_top_eco_third_round.rst`).
 
-Its whole `signoff run` gives SIGNOFF FAIL with two checks open: one pin
+Its whole `signoff run` gives SIGNOFF OPEN (not signed off), with 27
+checks passing and two open: one pin
 over the slew limit at SS (0.326 ns against 0.32 ns, down from 25 pins
 in run 035) and the IR drop, 1.87% against 1.3%, where sign-off counts
 each SRAM at 9.05 mW and the specification assumes 3 mW. Setup and hold

@@ -217,7 +217,7 @@ plan. Its first draft ran the buses in a corridor north of shortened tiles.
        straps (``signoff/tile_sources.tcl``), and the split stays 0.6% and
        1.3%.
      - The tile's ir check with those sources (0.54% VDD, 0.39% VSS) and
-       the IR sum of ``make check-targets`` (runs 030, 031, 035 and 037: 2.41% on VDD and
+       the IR sum of ``make check-targets`` (runs 030, 031, 035, 037 and 039: 2.41% on VDD and
        2.27% on VSS with the top's 1.87%, over the 2% limit, open).
    * - R20
      - An outline derived without repeaters starts the regions near 65%

@@ -125,6 +125,12 @@ Stages
        round's script
      - ``eco4/drt.odb``, ``eco4/drt.spef``, ``eco4/route.odb``,
        ``eco4/reports/eco_drc.rpt``
+   * - fifth route ECO round (top only): extraction of ``eco4/route.odb``,
+       then the route ECO stage again in ``eco5/``
+     - ``extract.tcl``; ``rxdsp.route_eco5.tcl``, which reads the fourth
+       round's script
+     - ``eco5/drt.odb``, ``eco5/drt.spef``, ``eco5/route.odb``,
+       ``eco5/reports/eco_drc.rpt``, ``eco5/reports/eco5_slew.rpt``
    * - fill, netlist, extraction
      - ``finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final_ss.spef``,
@@ -532,8 +538,22 @@ third round's script, read unchanged but for its last line, with one
 change to the clock step: a chain buffer that drives the next one more
 than 20 um away goes back to a BUFx4 placed on its driver, and if the
 next one is the last, that one is removed, so that the buffer drives the
-tile's pin across the tile directly. The finish stage reads the fourth
-round's route (run 037).
+tile's pin across the tile directly (run 037).
+
+The fourth round left one pin over the slew limit, the far end of a
+broadcast bit's net that runs from the center to two tiles and a planned
+repeater on each side; a further drive step on its driver made that pin
+worse (run 038). The fifth round (``eco5``, ``rxdsp.route_eco5.tcl``)
+runs the fourth round's script, read unchanged but for its last line,
+with one change to the slew step: a net over the limit whose loads lie on
+both sides of its driver is split. The loads on the side of the pin over
+the limit that lie more than 40 um from the driver go behind a new
+BUFx6f in the tile channel nearest to halfway from the driver to the
+farthest of them. Both nets are made new in the database, so that the
+extraction read again after the edits holds no wire for either, and
+repair times them on placement estimates. Nets that are not split keep
+the third round's drive steps. The finish stage reads the fifth round's
+route (run 039).
 
 The log gives the slack, slew and router figures before and after, and the
 cells added by master. ``finish.tcl`` fills every row with the
@@ -621,4 +641,5 @@ left 72 violations, 67 of them in pair channel 2
 (``runs/033_top_eco_second_round.rst``). The third round's detailed
 route, allowed 32 iterations, cleared that channel, and after the fourth
 round (run 037) sign-off finds one pin over the slew limit and the IR
-drop open (``runs/036_top_eco_third_round.rst``).
+drop open (``runs/036_top_eco_third_round.rst``). After the fifth round
+(run 039) only the IR drop is open (``runs/039_top_eco_fifth_round.rst``).

@@ -103,8 +103,8 @@ with extracted parasitics, with the clock pins undriven and without
 derates, so the chip applies its own OCV. Their ``max_clock_tree_path`` is
 the macro's clock insertion delay, against which the chip's tree balances
 the macro: over both clocks and both edges, the min and max clock tree
-paths of run 037's views lie between 0.45 and 0.62 ns at SS and between
-0.21 and 0.33 ns at FF. The tree under ``clk`` changed in the route ECO
+paths of run 039's views lie between 0.45 and 0.62 ns at SS and between
+0.21 and 0.33 ns at FF (run 037's views: the same within 0.5 ps). The tree under ``clk`` changed in the route ECO
 rounds of runs 036 and 037 (tile clock chains shortened), and the views'
 ``max_clock_tree_path`` of ``clk`` moved from 0.37 to 0.39 ns to 0.56 to
 0.62 ns at SS and from 0.23 to 0.25 ns to 0.21 to 0.23 ns at FF, while

@@ -466,7 +466,7 @@ final netlists and both levels' SPEF in one OpenSTA run, with no
 multicycle or false path. The stall group has 18 registers (the
 registered decision, its replicas and every tile's ``run`` register), the
 broadcast group 1,781 (the center's broadcast registers and every tile's
-copy). Worst paths on run 037's final layout, in ps:
+copy). Worst paths on run 039's final layout, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -477,37 +477,38 @@ copy). Worst paths on run 037's final layout, in ps:
      - Broadcast setup
      - Broadcast hold
    * - SS, func
-     - +75.8 at ``g_tile[7].u_tile/run_reg/D``
+     - +75.6 at ``g_tile[7].u_tile/run_reg/D``
      - +27.1 at ``u_window.length[3]_reg/SI``
      - +63.5 at ``g_tile[1].u_tile/u_mimo.im_i[1][9]_reg/D``
-     - +19.8 at ``u_broadcast.bcast[97]_reg/D``
+     - +19.9 at ``u_broadcast.bcast[97]_reg/D``
    * - SS, shift
-     - +9,166.8 (same endpoint)
+     - +9,166.6 (same endpoint)
      - +27.1 (same endpoint)
      - +9,154.5 at ``g_tile[0].u_tile/u_mimo.im_i[1][9]_reg/D``
-     - +19.8 (same endpoint)
+     - +19.9 (same endpoint)
    * - FF, func
-     - +377.7 at ``g_tile[7].u_tile/run_reg/D``
+     - +377.5 at ``g_tile[7].u_tile/run_reg/D``
      - +4.6 at ``g_tile[3].u_tile/run_reg/SI``
      - +428.4 at ``g_tile[0].u_tile/u_mimo.im_q[0][23]_reg/D``
      - +10.1 at ``g_tile[0].u_tile/broadcast[148]_reg/SI``
    * - FF, shift
-     - +9,468.7 (same endpoint)
+     - +9,468.5 (same endpoint)
      - +4.6 (same endpoint)
      - +9,519.4 (same endpoint)
      - +10.1 (same endpoint)
 
 The run passes in every corner and mode: skew across the hierarchy is
-87.5 ps at SS and 69.7 ps at FF (run 035: 136.2 and 91.1 ps), since the
+87.0 ps at SS and 69.6 ps at FF (run 035: 136.2 and 91.1 ps), since the
 third and fourth route ECO rounds brought the tiles' clock pins within
 42.6 ps of each other (Clock spine, below). Of the paths that the check
 does not judge, three miss setup at SS in func mode, all from ``scan_in``
-inputs into tiles (-26.6 ps into tile 7, -18.6 ps into tile 1 and -2.8 ps
-into tile 3), and one misses hold at SS by 0.6 ps, from
-``g_tile[3].u_tile/u_rotate.rail[1][12]_reg`` to
-``u_soft_relay_center.data_out[124]_reg``, since tile 3 now launches
-98 ps earlier. The top's sign-off, timing the tile by its Liberty view,
-passes all four.
+inputs into tiles (-26.8 ps into tile 7, -18.8 ps into tile 1 and -3.0 ps
+into tile 3), and three miss hold at SS in shift mode by 0.5 to 0.8 ps,
+from the inputs ``s_axi_rready`` and ``s_axi_awaddr[4]`` into the AXI
+port's registers. Run 037's hold miss of 0.6 ps at SS from tile 3 to the
+center's soft relay is gone in run 039, whose route ECO round added one
+hold buffer. The top's sign-off, timing the tile by its Liberty view and
+the ports by their budgets, passes all of these paths.
 
 Clocks, resets and modes
 ------------------------
@@ -840,7 +841,9 @@ the tile directly. On run 037 the pins arrive at SS between 301.9 ps
 
 The tiles' registers then arrive at SS between 491.4 and 555.2 ps and the
 top's between 470.4 and 557.9 ps, so the top's own registers set both ends
-of the 87.5 ps of skew across the hierarchy (flat run on run 037).
+of the 87.5 ps of skew across the hierarchy (flat run on run 037). The
+fifth round leaves the tree as it is; on run 039 the figures are 491.3 to
+555.2 ps, 470.8 to 557.9 ps and 87.0 ps.
 
 Power grid
 ----------

@@ -120,7 +120,7 @@ lock,design,bench,mutants,coverage`` passes every run of the bench, catches
 lines and 99.5% of the branches. The two lines not reached are the carry
 of the upper half of a 32-bit count, which no short run can reach. The
 tile's whole sign-off run (run 010) also passes the bench on the tile's
-synthesized and final netlists, and the top's whole sign-off run (run 037)
+synthesized and final netlists, and the top's whole sign-off run (run 039)
 passes it on the top's synthesized and final netlists, with the tiles as
 RTL.
 
@@ -239,8 +239,8 @@ and a random start state, and prints the bench's own verdict. It is too
 slow for CI (about 9 minutes to build and 1.5 minutes to run). On the
 run-013 netlists all 1,969 words matched the model and the bench printed
 ``FIGURE symbols_per_cycle 8.000`` (run 016). On the netlists of
-runs 028, 030, 031, 035 and 037 it passes with 8.000 symbols
-per cycle over 4,141 cycles (run 037: 641 s to build, 104 s to run,
+runs 028, 030, 031, 035, 037 and 039 it passes with 8.000 symbols
+per cycle over 4,141 cycles (run 039: 767 s to build, 119 s to run,
 beside other jobs). ``make workload-power`` reads
 the activity of that run (SAIF) into flat OpenSTA at TT and gives the
 macro's power with every pin annotated: 97.1 mW, or 109.1 mW with the 3 mW

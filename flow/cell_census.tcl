@@ -8,7 +8,7 @@ set kinds {
   {^repeater_}                  planned_repeaters
   {^hold[0-9]}                  hold_buffers
   {^(clkbuf|clkload|clock_|clone_|sram_clock_)} clock_tree
-  {^(wire|max_length|rebuffer|split|load_slew|buffer)[0-9]} repair_buffers
+  {^(wire|max_length|rebuffer|split|load_slew|buffer)[0-9]|^eco[0-9]+_} repair_buffers
   {^input[0-9]|_buffer_}        port_buffers
   {^TIE}                        ties
 }

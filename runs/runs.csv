@@ -70,3 +70,5 @@ rxdsp,036,sign-off after the third route ECO round (SIGNOFF FAIL: drc pending ro
 rxdsp,037,fourth route ECO round on run 036's route (tile 3's clock chain drives its pin directly; 4 slew drivers stepped up; 1 cell added; 28 nets routed again),14.0,0.0,10.1,0,0,not run,not run
 rxdsp,037,sign-off after the fourth route ECO round (SIGNOFF OPEN: ir and one slew pin),6.1,0.0,0.7,0,0,4905.1,27658
 rxdsp,038,fifth route ECO round on run 037's route (one slew driver BUFx6f to BUFx12f: that pin 338.4 ps against 325.8 ps; not kept in the flow),14.0,0.0,9.7,0,0,not run,not run
+rxdsp,039,fifth route ECO round on run 037's route (one net over the slew limit split behind a BUFx6f in the channel between tiles 2 and 3; 1 hold buffer added; 4 nets routed again),14.0,0.0,9.7,0,0,not run,not run
+rxdsp,039,sign-off after the fifth route ECO round (SIGNOFF OPEN: ir),6.1,0.0,0.9,0,0,4905.4,27660

@@ -1,0 +1,140 @@
+Top: a fifth route ECO round that splits a net over the slew limit
+==================================================================
+
+Run 039 adds a fifth round of the route ECO stage to the top (``eco5``,
+``flow/rxdsp.route_eco5.tcl``) on run 037's route, the fourth round's.
+Every earlier stage of both levels is unchanged. It uses 12 threads.
+
+What run 037 left
+-----------------
+
+Run 037's whole ``signoff run`` gave SIGNOFF OPEN with two checks open:
+the IR drop and one pin over the slew limit at SS, ``repeater_1459/A`` at
+0.3258 ns against 0.32 ns. The pin is the far end of broadcast bit 88's
+net, ``repeater_source_545_net``, in run 037's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - x, um
+     - y, um
+   * - ``repeater_source_545/Y`` (BUFx6f, the driver, at the center)
+     - 286.6
+     - 109.8
+   * - ``g_tile[2].u_tile/bcast[88]``
+     - 197.4
+     - 112.3
+   * - ``g_tile[3].u_tile/bcast[88]``
+     - 263.1
+     - 112.3
+   * - ``g_tile[4].u_tile/bcast[88]``
+     - 357.3
+     - 112.3
+   * - ``repeater_1459/A`` (BUFx4, between tiles 1 and 2)
+     - 148.1
+     - 97.6
+   * - ``repeater_1460/A`` (BUFx4, between tiles 4 and 5)
+     - 373.5
+     - 101.1
+
+The tiles' broadcast pins lie on their north edge, so the net runs along
+the strip north of the tiles; run 037's route has pieces of M2, M3 and M4
+there (8 um of M2 alone between x 198.4 and 206.1 um). Run 038 had
+stepped the driver from BUFx6f to BUFx12f on the same wire, and the pin
+came out at 338.4 ps: the far end's slew is set by the wire and by the
+loads in the east, not by the driver.
+
+The change
+----------
+
+A net over the limit whose loads lie on both sides of its driver is split
+(``split_far_branch``): the loads on the side of the pin over the limit
+that lie more than 40 um from the driver go behind a new BUFx6f, placed in
+the channel between two tiles nearest to halfway from the driver to the
+farthest of them, at the driver's height. Both nets get new names, so that
+the extraction of the old net, read again after the edits, names no net
+(OpenSTA's STA-1650 warnings, one for each line of that net) and both are
+repaired on placement estimates until they are routed. Nets that are not
+split keep the third round's drive steps.
+
+The stage's log:
+
+.. code-block:: text
+
+   eco5: 1 pins over the slew limit
+   eco5: repeater_1459/A: eco5_branch_buffer_0 (BUFx6f) at x 213.2 um on repeater_source_545_net from repeater_source_545, driving g_tile\[2\].u_tile/bcast[88], repeater_1459/A; the net's driving side is eco5_branch_buffer_0_in
+   eco3: slew pass 1: 0 pins over the limit
+   eco: 2 cells added, 0 resized, 0 removed, 0 moved
+   eco: added 1 BUFx6f_ASAP7_75t_L
+   eco: added 1 HB4xp67_ASAP7_75t_L
+   eco: 4 nets to route again
+   eco: after ss setup wns 14.0 tns 0.0
+   eco: after ss hold wns 12.5 tns 0.0
+   eco: after ff setup wns 136.3 tns 0.0
+   eco: after ff hold wns 9.7 tns 0.0
+   eco: after max slew violations 0
+   eco: after router violations 0
+   eco: runtime 2887 s, peak memory 24.4 GB
+
+Before the run, the split was tried on run 037's final database with its
+extraction and placement estimates for the two new nets (a session outside
+the flow): no pin over the limit, setup and hold unchanged at both
+corners. No free site was left at the driver's height in the channel
+between tiles 2 and 3, and legalization put the buffer at (212.5,
+83.7) um, 26 um south. The detailed router went from 162 violations after
+its first pass to none after its sixth.
+
+Results
+-------
+
+On the final database with its extraction at SS (a session outside the
+flow), the net's loads switch in 155.5 to 157.0 ps at the new buffer's
+input and in 98.4 to 99.1 ps at ``repeater_1459/A`` (was 325.8 ps); the
+bit reaches tiles 0 to 4 with 311.6 to 504.0 ps of setup slack in the
+top's own timing.
+
+The whole ``signoff run`` on run 039 gave SIGNOFF FAIL at first: the
+electrical check found nothing over its limits (worst slew
+``_18198_/A`` 0.3193 ns at SS, against 0.32 ns), and failed only because
+its pending row now covered nothing. The row was removed and the whole
+run repeated on the same layout; its figures are in ``runs/signoff.csv``.
+Of the 36 slack items, the worst:
+
+- setup +6.1 ps at SS (tile 7's ``scan_out[1]`` to the output
+  ``scan_out[12]``), +14.0 ps on register paths;
+- hold +0.9 ps at SS (``s_axi_rready`` to
+  ``u_regs.u_axi_port.read_held_reg``; run 037: +0.7 ps), +2.7 ps at FF.
+
+Clocks pass (port registers 35.8 ps from their mean at SS against
+45.5 ps, clock slew 28.9 ps against 60 ps), routing, LVS and DRC are clean
+(no router violation, no short, no marker beyond a stock block's classes),
+and power is 104.2 mW. The IR drop stays open at 1.8703% and 1.8756%.
+
+The project's checks on run 039:
+
+- ``make flat-timing`` passes at SS and FF in both modes. Skew across the
+  hierarchy is 87.0 ps at SS and 69.6 ps at FF. The stall has +75.6 ps of
+  setup at SS and +4.6 ps of hold at FF; the broadcast +63.5 ps and
+  +10.1 ps. Of all paths, which the check does not judge: setup -26.8,
+  -18.8 and -3.0 ps at SS in func mode from ``scan_in[13]``,
+  ``scan_in[3]`` and ``scan_in[6]`` into tiles 7, 1 and 3, and hold
+  -0.8, -0.7 and -0.5 ps at SS in shift mode from ``s_axi_rready`` and
+  ``s_axi_awaddr[4]`` to ``u_regs.u_axi_port``. Hold at SS in func mode
+  is now +0.9 ps: run 037's miss of 0.6 ps from tile 3 to the center's
+  soft relay is gone.
+- ``make scan-flush`` passes.
+- ``make workload-gates`` passes: 8.000 symbols per cycle over 4,141
+  cycles, 767 s to build and 119 s to run beside the sign-off.
+- ``make check-targets``: 21 of 22; the IR sum fails as before.
+- ``make liberty-check`` fails as before: the early clock-to-output is
+  8.4 to 18.3 ps later than flat timing at SS on nine outputs and 8.1 to
+  8.3 ps at FF on three, against 8 ps; every input agrees within 2 ps.
+
+The top placed 27,660 cells without taps (19,839 logic, 2,951 planned
+repeaters, 735 repair buffers, 333 port buffers, 1,636 hold buffers,
+1,912 clock tree cells, 254 ties), with 7,933 taps and 12 macros
+(``flow/cell_census.tcl`` on its final database; the census now counts
+the cells that the ECO rounds add by name, ``eco3_slew_buffer_*`` and
+``eco5_branch_buffer_*``, as repair buffers, where run 037's census
+counted them with the port buffers).

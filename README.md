@@ -10,13 +10,13 @@ window held in four SRAMs, picks and unwraps the phase of each
 polarization and broadcasts cosine, sine and the active taps back to the
 tiles.
 
-![Top after its fourth route ECO round (run 037), M6 in cyan and M7 in pink](runs/037_rxdsp_final.png)
+![Top after its fifth route ECO round (run 039), M6 in cyan and M7 in pink](runs/039_rxdsp_final.png)
 
 The design is **not signed off**. The lane tile is routed to GDS and its
 whole `signoff run` passes (run 010, run again as run 018 with its IR drop
 measured from the sites of the top's via stacks: SIGNOFF PASS, 0.54%).
 
-The top's newest layout is run 037: run 030's detailed route and four
+The top's newest layout is run 039: run 030's detailed route and five
 rounds of the route ECO stage on it. Regions by hierarchy, planned
 repeaters in the channels with a planned buffer at the start of every
 chain, a buffer on every input port, a clock spine at 60% of the core
@@ -27,20 +27,21 @@ repairs on the extraction of the route before it. The third round also
 takes one delay buffer out of each tile clock chain that had four, and
 steps up the drivers of nets over the slew limit; the fourth makes tile
 3's chain drive its pin across the tile directly
-(`runs/036_top_eco_third_round.rst`).
+(`runs/036_top_eco_third_round.rst`); the fifth puts a buffer on the far
+branch of the one net left over the slew limit
+(`runs/039_top_eco_fifth_round.rst`).
 
-Its whole `signoff run` gives SIGNOFF OPEN (not signed off), with 27
-checks passing and two open: one pin
-over the slew limit at SS (0.326 ns against 0.32 ns, down from 25 pins
-in run 035) and the IR drop, 1.87% against 1.3%, where sign-off counts
-each SRAM at 9.05 mW and the specification assumes 3 mW. Setup and hold
-pass at SS, TT and FF in both modes on every path, and routing, LVS and
-DRC are clean; clocks, lock, design, bench, equivalence, the RTL and
+Its whole `signoff run` gives SIGNOFF OPEN (not signed off), with 28
+checks passing and one open: the IR drop, 1.87% against 1.3%, where
+sign-off counts each SRAM at 9.05 mW and the specification assumes 3 mW.
+Setup and hold pass at SS, TT and FF in both modes on every path, no pin
+is over the slew limit (run 035: 25 pins, run 037: one), and routing, LVS
+and DRC are clean; clocks, lock, design, bench, equivalence, the RTL and
 gate-level runs, coverage, mutants, crossings, power and the rest pass.
 The flat run (`make flat-timing`) passes at SS and FF in both modes: the
 stall and the phase broadcast meet setup and hold, as the block's users
 asked (their other result, the sustained workload on the final netlists,
-passes too), and skew across the hierarchy is 87.5 ps at SS and 69.7 ps
+passes too), and skew across the hierarchy is 87.0 ps at SS and 69.6 ps
 at FF against 100 ps. Every miss stands in `signoff/pending` with its
 figure and cause.
 
@@ -50,9 +51,9 @@ RTL change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Tile figures come from its whole sign-off run (run 010, run 018 for the IR
-drop), top figures from the top's whole sign-off run on run 037's final
-layout, after its fourth route ECO round, both recorded in `runs/signoff.csv`, with extracted parasitics at SS, TT and FF and 5% OCV.
-Run 037's layout is what the flow of commit 3eb4308 builds (the fourth
+drop), top figures from the top's whole sign-off run on run 039's final
+layout, after its fifth route ECO round, both recorded in `runs/signoff.csv`, with extracted parasitics at SS, TT and FF and 5% OCV.
+Run 039's layout is what the flow of commit d489f9e builds (the fifth
 round's script); its sign-off and the project's checks on it ran on the
 commit that records them.
 The top's figures rest on the tile's Liberty views and the SRAM's
@@ -61,17 +62,17 @@ typical-only view, so they are estimates.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock at SS, tile | 0.909 ns | setup +48.3 ps SS, +161.2 ps FF | run 010 |
-| core and AXI clocks at SS, top | 0.909 and 1.818 ns | setup met at SS, TT and FF in both modes on every path: +6.1 ps worst (output `scan_out[12]`), +14.0 ps on register paths (run 035: output setup -0.2 ps) | run 037 |
+| core and AXI clocks at SS, top | 0.909 and 1.818 ns | setup met at SS, TT and FF in both modes on every path: +6.1 ps worst (output `scan_out[12]`), +14.0 ps on register paths (run 035: output setup -0.2 ps) | run 039 |
 | hold, tile | met at SS and FF | +17.9 ps SS, +5.6 ps FF | run 010 |
-| hold, top | met at SS and FF | met at SS, TT and FF in both modes, +0.7 ps worst (`s_axi_rready` at SS) (run 036: -3.7 ps at FF into tile 3) | run 037 |
+| hold, top | met at SS and FF | met at SS, TT and FF in both modes, +0.9 ps worst (`s_axi_rready` at SS) (run 036: -3.7 ps at FF into tile 3) | run 039 |
 | clock skew, tile | at most 100 ps across the hierarchy | 25.6 ps, port registers within 20.3 ps | run 010 |
-| clock skew across the hierarchy | at most 100 ps | 87.5 ps at SS, 69.7 ps at FF (flat; the tiles' clock pins 42.6 ps apart after the third and fourth route ECO rounds; run 035: 136.2 and 91.1 ps); port registers 35.7 ps from their mean at SS against 45.5 ps, clock slew 28.9 ps against 60 ps | run 037, `make flat-timing` |
-| flat timing, stall and broadcast | positive at SS and FF, no exception | stall +75.8 ps setup at SS, +4.6 ps hold at FF; broadcast +63.5 ps setup at SS, +10.1 ps hold at FF, in func and shift; the run passes at SS and FF in both modes | run 037, `make flat-timing` |
+| clock skew across the hierarchy | at most 100 ps | 87.0 ps at SS, 69.6 ps at FF (flat; the tiles' clock pins 42.6 ps apart after the third and fourth route ECO rounds; run 035: 136.2 and 91.1 ps); port registers 35.8 ps from their mean at SS against 45.5 ps, clock slew 28.9 ps against 60 ps | run 039, `make flat-timing` |
+| flat timing, stall and broadcast | positive at SS and FF, no exception | stall +75.6 ps setup at SS, +4.6 ps hold at FF; broadcast +63.5 ps setup at SS, +10.1 ps hold at FF, in func and shift; the run passes at SS and FF in both modes | run 039, `make flat-timing` |
 | throughput | 8 symbols per cycle | 8.0 on every run | bench `+test=workload` |
-| sustained workload with gaps and backpressure | bit for bit against the model | all runs pass on RTL, on the tile's final netlist and on the top's with its tiles as RTL; on run 037's final netlists of the top and all eight tiles: PASS, 8.000 symbols per cycle over 4,141 cycles (641 s compile, 104 s run, beside other jobs) | `signoff` bench, gatesim, `make workload-gates` |
+| sustained workload with gaps and backpressure | bit for bit against the model | all runs pass on RTL, on the tile's final netlist and on the top's with its tiles as RTL; on run 039's final netlists of the top and all eight tiles: PASS, 8.000 symbols per cycle over 4,141 cycles (767 s compile, 119 s run, beside other jobs) | `signoff` bench, gatesim, `make workload-gates` |
 | mutants | 26 of 30, 14 of 20 in control | 100%, 100% | `signoff` mutants |
 | coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | `signoff` coverage |
-| cells, all levels | about 240,000 | 243,865 by sign-off's count over both levels (top 27,658 placed without taps, 19,705 of them logic) at B = 7 | runs 010, 037 |
+| cells, all levels | about 240,000 | 243,865 by sign-off's count over both levels (top 27,660 placed without taps, 19,705 of them logic) at B = 7 | runs 010, 039 |
 | SRAMs | four | four | |
 | starting utilization | 58% tiles, 52% top | 58.3%, 52.8% | runs 011, 030, `make check-targets` |
 | outline | 5:1 | 582.768 x 114.48 um, 5.09:1 | run 030 |
@@ -79,18 +80,13 @@ typical-only view, so they are estimates.
 | plain channels | at most 12 um | 2.592 um plain, 3.888 um beside the pair sums | `make check-targets`, run 030 |
 | SLVT share | at most 28% of cells | 18.4% tile, 13.2% top (final) | `make check-targets`, run 030 |
 | phase loop | 11 steps | 11 for every tile | `make check-targets` |
-| scan | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | `make scan-flush`, run 037 |
-| DRC and LVS | clean | tile clean; top clean: no DRC marker beyond a stock block's classes in the deck's 142 windows, no LVS short, no router violation (run 035: 12 markers, 9 shorts and 72 violations in pair channel 2) | runs 010, 037 |
-| static IR drop | under 2% per rail; tile 0.6%, top 1.3% | tile 0.54% (VDD) from the top's via-stack sites; top 1.87% from the bump array; 2.41% on VDD and 2.27% on VSS together | runs 018, 037, `make check-targets` |
-| power | | tile 6.6 mW, whole macro 104.2 mW at TT with the workload | runs 010, 037 |
+| scan | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | `make scan-flush`, run 039 |
+| DRC and LVS | clean | tile clean; top clean: no DRC marker beyond a stock block's classes in the deck's 142 windows, no LVS short, no router violation (run 035: 12 markers, 9 shorts and 72 violations in pair channel 2) | runs 010, 039 |
+| static IR drop | under 2% per rail; tile 0.6%, top 1.3% | tile 0.54% (VDD) from the top's via-stack sites; top 1.87% from the bump array; 2.41% on VDD and 2.27% on VSS together | runs 018, 039, `make check-targets` |
+| power | | tile 6.6 mW, whole macro 104.2 mW at TT with the workload | runs 010, 039 |
 
 ## What is open
 
-- Slew: one pin over the limit at SS, `repeater_1459/A` at 0.326 ns
-  against 0.32 ns. Its net has six loads over 224 by 110 um with about
-  50 um of M2; stepping its driver from BUFx6f to BUFx12f in a fifth
-  round (run 038) made it 0.338 ns, so a buffer on the far branch is the
-  next step.
 - Top IR drop: 1.87% against the top's 1.3%, and 2.41% and 2.27% with the
   tile's drop against 2% per rail (`make check-targets`). Sign-off counts
   each SRAM at 9.05 mW (6.05 mW from its typical-only view plus the 3 mW
@@ -98,10 +94,10 @@ typical-only view, so they are estimates.
   SRAM; with 3 mW the same grid gave 1.15% on an earlier layout.
 - The flat run passes, but it also times paths that the top's sign-off,
   timing the tiles by their Liberty views, passes and the flat check does
-  not judge: at SS in func mode, setup -26.6, -18.6 and -2.8 ps from the
+  not judge: at SS in func mode, setup -26.8, -18.8 and -3.0 ps from the
   inputs `scan_in[13]`, `scan_in[3]` and `scan_in[6]` into tiles 7, 1 and
-  3, and hold -0.6 ps from a register of tile 3 to the center's soft
-  relay.
+  3, and at SS in shift mode, hold -0.8, -0.7 and -0.5 ps from the inputs
+  `s_axi_rready` and `s_axi_awaddr[4]` into the AXI port's registers.
 - The top's Liberty views match flat timing on every input within 2 ps,
   but their early clock-to-output is up to 18 ps late at SS, so `make
   liberty-check` fails. The views hold one clock-to-output arc for each
@@ -148,8 +144,8 @@ through every scan chain of the final netlists), `make flat-timing` (both
 levels flat in OpenSTA at SS and FF in both modes), `make check-targets`
 (the targets that the command does not measure) and `make reset-sim`. A
 build from an empty `build/` has not been timed as a whole; the top's
-detailed route took 73 minutes (run 030), and its four route ECO rounds
-took about an hour, 74 minutes, 97 minutes and 51 minutes at 12 threads
-(runs 031, 035, 036 and 037). `make handoff` collects the hand-off views (GDS,
+detailed route took 73 minutes (run 030), and its five route ECO rounds
+took about an hour, 74 minutes, 97 minutes, 51 minutes and 48 minutes at
+12 threads (runs 031, 035, 036, 037 and 039). `make handoff` collects the hand-off views (GDS,
 LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/handoff`. `build/`
 holds every result and can be a link to a cache folder.

@@ -121,6 +121,7 @@ stage_finish_settings = SDC ROUTE_LIBS_SS
 stage_gds_settings = MACRO_LEFS
 stage_image_final_settings =
 stage_views_settings = SDC ROUTE_LIBS_SS ROUTE_LIBS_TT ROUTE_LIBS_FF
+stage_early_views_settings = $(stage_views_settings)
 
 define stage
 	@mkdir -p $(BUILD)/$(1)
@@ -336,15 +337,24 @@ eco-guides-bad: ci-place
 eco-slew-bad:
 	tests/cases/eco_slew/run_bad.sh
 
+# Early views of the top for min analysis: each view with its clock-to-output
+# arcs moved to the earliest arrival at each output (flow/early_view.tcl)
+.PHONY: rxdsp-early-views
+rxdsp-early-views: rxdsp-views
+	$(call stage,rxdsp,early_views,$(COMMON_TCL) flow/abstract.tcl flow/early_view.tcl $(rxdsp_SDC) $(BUILD)/rxdsp/final.odb $(foreach corner,ss tt ff,$(BUILD)/rxdsp/final_$(corner).spef $(BUILD)/rxdsp/views/rxdsp_$(corner).lib),\
+	  $(call route_env,rxdsp) STAGE=final VIEWS=$(BUILD)/rxdsp/views sh -c 'for corner in ss tt ff; do CORNER=$$corner $(OPENROAD) flow/early_view.tcl || exit 1; done')
+
 # Hand-off views of the top, with the tile's netlist and parasitics that its
 # netlist and SPEF refer to
 HANDOFF = $(BUILD)/handoff
 .PHONY: handoff
-handoff: rxdsp-gds rxdsp-views lane_tile-final
+handoff: rxdsp-gds rxdsp-views rxdsp-early-views lane_tile-final
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(BUILD)/rxdsp/final.gds $(HANDOFF)/rxdsp.gds
 	cp $(BUILD)/rxdsp/views/rxdsp.lef $(HANDOFF)/rxdsp.lef
-	cp $(BUILD)/rxdsp/views/rxdsp_ss.lib $(BUILD)/rxdsp/views/rxdsp_ff.lib $(HANDOFF)/
+	for corner in ss ff; do \
+	  cp $(BUILD)/rxdsp/views/rxdsp_$$corner.lib $(BUILD)/rxdsp/views/rxdsp_$${corner}_early.lib $(HANDOFF)/ || exit 1; \
+	done
 	cat $(BUILD)/lane_tile/final.v $(BUILD)/rxdsp/final.v > $(HANDOFF)/rxdsp.v
 	for corner in ss ff; do \
 	  cp $(BUILD)/rxdsp/final_$$corner.spef $(HANDOFF)/rxdsp_$$corner.spef && \

@@ -580,9 +580,21 @@ placed against views written from the placed tile (``place_views/``),
 since only their timing differs, and builds its tree against the routed
 tile's.
 
-The top's own views for the chip are written the same way. ``make handoff``
-collects them with the GDS, the netlists of both levels, the SPEF of both
-levels at SS and FF and the two SDC files.
+The top's own views for the chip are written the same way. Each of them
+also gets an early copy for min analysis (``early_view.tcl``, stage
+``early_views``, ``make rxdsp-early-views``): ``write_timing_model`` keeps
+only the latest arrival at each output for its clock-to-output arcs, so
+the script times the same session again (it runs ``abstract.tcl`` up to
+its ``write_timing_model`` line), takes each output's latest and earliest
+arrival from its clock for each edge with ``find_timing_paths``, and
+writes the view with every clock-to-output delay table moved earlier by
+their difference. It fails on an output arc of another kind than
+``rising_edge``, on a table whose values it cannot read, on an output
+without a path from its clock, and on a view with no such table. The
+tile's views have no early copy: the top's flow reads them as they are.
+``make handoff`` collects the top's views and early views with the GDS,
+the netlists of both levels, the SPEF of both levels at SS and FF and the
+two SDC files.
 
 Continuous integration
 ----------------------

@@ -95,7 +95,8 @@ Views
 -----
 
 ``make handoff`` collects the views in ``build/handoff``: the GDS with the
-tiles merged in, the LEF, Liberty at SS and FF, the netlists of both levels
+tiles merged in, the LEF, Liberty at SS and FF with an early copy of each
+for min analysis, the netlists of both levels
 in one file, the SPEF of both levels at SS and FF (the tile's to be read
 with ``-path`` for each of the eight instances) and the two SDC files. The
 Liberty views are written one corner a session from the final database
@@ -111,3 +112,21 @@ rounds of runs 036 and 037 (tile clock chains shortened), and the views'
 the ``min_clock_tree_path`` stayed within 0.3 ps. Which register path
 ``write_timing_model`` takes for each has not been traced, so the macro
 is best balanced on the range as given.
+
+``write_timing_model`` writes one clock-to-output arc for each output
+edge, from the latest arrival at the output. Where the earliest arrival
+from the same clock edge is earlier, a hold check at the chip top would
+read the macro's output too late: on run 039's layout the early
+clock-to-output of nine checked outputs is 8.4 to 18.3 ps earlier than
+the view's at SS. The early views (``rxdsp_ss_early.lib``,
+``rxdsp_ff_early.lib``) are copies of the views with each output's
+clock-to-output tables moved earlier by the difference between its
+latest and earliest arrival from its clock, for each edge, timed on the
+final database as the views are (``flow/early_view.tcl``; at most
+29.3 ps at SS and 14.4 ps at FF, on ``scan_out[7]``). Read each view for
+max analysis and its early copy for min analysis (in OpenSTA,
+``read_liberty -max rxdsp_ss.lib`` and ``read_liberty -min
+rxdsp_ss_early.lib``). The outputs that a tile's pin drives
+(``scan_out``) carry the top's part of that difference only, since the
+top times the tiles by their own views, which are late-only in the same
+way.

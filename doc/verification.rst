@@ -260,9 +260,17 @@ difference above 8 ps. On the run-013 views it fails: the views count the
 BUFx4 port driver into every input arc (up to 29 ps on the AXI inputs and
 57 ps on ``aresetn`` at SS), and their single clock-to-output arc per
 output is taken from the late paths, 16 to 30 ps late for early arrival at
-SS. ``make liberty-check-bad`` shows that the check passes ports that agree,
-and fails a view with a setup arc moved, a view with a hold arc removed,
-and a missing view.
+SS. The input arcs were fixed in the views stage (ports undriven); the
+late clock-to-output stayed, 8.4 to 18.3 ps at SS on run 039's views.
+Since run 039 the check reads each view for max paths and its early copy
+(``flow/early_view.tcl``, ``doc/flow.rst``) for min paths, and passes: on
+run 039's views every output's early clock-to-output lies 2.6 to 6.4 ps
+before flat timing's at SS and FF, and every input agrees within 2 ps.
+``make liberty-check-bad`` shows that the check passes ports that agree
+(two inputs and ``soft_data[0]``), and fails a view and early view with a
+setup arc moved and a hold arc removed, the late view read for min paths
+(``soft_data[0]``'s early clock-to-output 18.0 ps late at SS), a missing
+view and a missing early view (run 039).
 
 The top's second route ECO round checks, before each detailed route, that
 the guides of every net to be routed join up, and copies a split net's

@@ -16,6 +16,7 @@ TOLERANCE_PS=${TOLERANCE_PS:-8}
 
 # Inputs, CORNER standing for ss or ff
 LIBERTY=${LIBERTY:-$BUILD/rxdsp/views/rxdsp_CORNER.lib}
+EARLY_LIBERTY=${EARLY_LIBERTY:-$BUILD/rxdsp/views/rxdsp_CORNER_early.lib}
 TOP_NETLIST=${TOP_NETLIST:-$BUILD/rxdsp/final.v}
 TILE_NETLIST=${TILE_NETLIST:-$BUILD/lane_tile/final.v}
 TOP_SPEF=${TOP_SPEF:-$BUILD/rxdsp/final_CORNER.spef}
@@ -45,7 +46,7 @@ run() {
   local view=$1 corner=$2
   local start=$SECONDS
   CORNER=$corner VIEW=$view OUT=$OUT PLATFORM_DIR=$PLATFORM_DIR MACRO_LIBS="$MACRO_LIBS" \
-    LIBERTY=$LIBERTY TOP_NETLIST=$TOP_NETLIST TILE_NETLIST=$TILE_NETLIST \
+    LIBERTY=$LIBERTY EARLY_LIBERTY=$EARLY_LIBERTY TOP_NETLIST=$TOP_NETLIST TILE_NETLIST=$TILE_NETLIST \
     TOP_SPEF=$TOP_SPEF TILE_SPEF=$TILE_SPEF SDC=$SDC PORTS="$PORTS" OMP_NUM_THREADS=$THREADS \
     timeout "$TIME_LIMIT" sta -no_init -no_splash -threads "$THREADS" -exit flow/liberty_check.tcl \
     > "$OUT/${view}_$corner.log" 2>&1

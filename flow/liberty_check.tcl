@@ -35,7 +35,8 @@ if {$view eq "flat"} {
   set inputs [concat $libraries $netlists [list $top_spef $tile_spef]]
 } else {
   set liberty [string map [list CORNER $corner] $::env(LIBERTY)]
-  set inputs [list $liberty $top_netlist]
+  set early_liberty [string map [list CORNER $corner] $::env(EARLY_LIBERTY)]
+  set inputs [list $liberty $early_liberty $top_netlist]
 }
 foreach file $inputs {
   if {![file readable $file]} {
@@ -76,8 +77,10 @@ if {$view eq "flat"} {
   }
 } else {
   # The view is placed in a shell with the top's own ports, which are taken
-  # from the port declarations of its netlist.
-  read_liberty $liberty
+  # from the port declarations of its netlist. The view times max paths,
+  # its early copy (flow/early_view.tcl) min paths.
+  read_liberty -max $liberty
+  read_liberty -min $early_liberty
   set handle [open $top_netlist]
   set declarations {}
   while {[gets $handle line] >= 0} {

@@ -17,7 +17,7 @@ workload-power:
 workload-bad:
 	BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(WORKLOAD_THREADS) tests/cases/workload_bad/run_bad.sh
 
-liberty-check:
+liberty-check: rxdsp-early-views
 	BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS="$(SRAM_LIB)" flow/liberty_check.sh
 
 liberty-check-bad:

@@ -138,3 +138,37 @@ repeaters, 735 repair buffers, 333 port buffers, 1,636 hold buffers,
 the cells that the ECO rounds add by name, ``eco3_slew_buffer_*`` and
 ``eco5_branch_buffer_*``, as repair buffers, where run 037's census
 counted them with the port buffers).
+
+Early views for min analysis
+----------------------------
+
+``make liberty-check`` on run 039's views failed as on every layout
+before: every input agreed with flat timing within 2 ps, but the early
+clock-to-output of nine outputs was 8.4 to 18.3 ps later in the view than
+in flat timing at SS, and of three 8.1 to 8.3 ps at FF. OpenSTA's
+``write_timing_model`` keeps only the latest arrival at each output for
+its clock-to-output arcs (its ``MakeTimingModel`` takes the max value for
+them), so no setting of the views stage gives the early one.
+
+``flow/early_view.tcl`` (stage ``early_views``) times the views' own
+session again and writes a copy of each view with every clock-to-output
+delay table moved earlier by the difference between the output's latest
+and earliest arrival from its clock, for each edge: 622 tables of 311
+outputs, by at most 29.3 ps at SS, 19.1 ps at TT and 14.4 ps at FF (all on
+``scan_out[7]``); 48 s for the three corners. The check now reads each view
+with ``read_liberty -max`` and its early copy with ``read_liberty -min``:
+
+.. code-block:: text
+
+   ss ok soft_data[0] output_min liberty 587.5 flat 591.0 difference -3.5 (soft_data[0])
+   ss ok s_axi_rdata[31] output_min liberty 637.4 flat 643.8 difference -6.4 (s_axi_rdata[31])
+   ff ok stokes_ready output_min liberty 392.3 flat 395.5 difference -3.2 (stokes_ready)
+   liberty_check: PASS
+
+Every output's early clock-to-output now lies 2.6 to 6.4 ps before flat
+timing's (before: 0.4 to 18.3 ps after it), on the safe side for a hold
+check at the chip top. ``make liberty-check-bad`` passes: the baseline of
+two inputs and ``soft_data[0]`` passes, and the check fails a view and
+early view with a setup arc moved and a hold arc removed, the late view
+read for min paths (``soft_data[0]`` 18.0 ps late at SS), a missing view
+and a missing early view.

@@ -84,6 +84,7 @@ typical-only view, so they are estimates.
 | DRC and LVS | clean | tile clean; top clean: no DRC marker beyond a stock block's classes in the deck's 142 windows, no LVS short, no router violation (run 035: 12 markers, 9 shorts and 72 violations in pair channel 2) | runs 010, 039 |
 | static IR drop | under 2% per rail; tile 0.6%, top 1.3% | tile 0.54% (VDD) from the top's via-stack sites; top 1.87% from the bump array; 2.41% on VDD and 2.27% on VSS together | runs 018, 039, `make check-targets` |
 | power | | tile 6.6 mW, whole macro 104.2 mW at TT with the workload | runs 010, 039 |
+| hand-off Liberty against flat timing | within 8 ps on 23 ports (the project's check) | every input within 2 ps; every output's early clock-to-output 2.6 to 6.4 ps before flat timing, read from the early views | run 039, `make liberty-check` |
 
 ## What is open
 
@@ -98,10 +99,10 @@ typical-only view, so they are estimates.
   inputs `scan_in[13]`, `scan_in[3]` and `scan_in[6]` into tiles 7, 1 and
   3, and at SS in shift mode, hold -0.8, -0.7 and -0.5 ps from the inputs
   `s_axi_rready` and `s_axi_awaddr[4]` into the AXI port's registers.
-- The top's Liberty views match flat timing on every input within 2 ps,
-  but their early clock-to-output is up to 18 ps late at SS, so `make
-  liberty-check` fails. The views hold one clock-to-output arc for each
-  edge, which OpenSTA's `write_timing_model` takes from the late path.
+- The tile's Liberty views, by which the top is placed, repaired and
+  signed off, have one clock-to-output arc per edge from the latest
+  arrival, as the top's own views had before their early copies; the
+  flat run is what times the top against the tiles' earliest outputs.
 - Each miss stands in `signoff/pending` with its figure.
 
 ## Layout of the repository
@@ -147,5 +148,6 @@ build from an empty `build/` has not been timed as a whole; the top's
 detailed route took 73 minutes (run 030), and its five route ECO rounds
 took about an hour, 74 minutes, 97 minutes, 51 minutes and 48 minutes at
 12 threads (runs 031, 035, 036, 037 and 039). `make handoff` collects the hand-off views (GDS,
-LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/handoff`. `build/`
+LEF, Liberty at SS and FF with an early copy of each for min analysis,
+netlist, SPEF, SDC) in `build/handoff`. `build/`
 holds every result and can be a link to a cache folder.

@@ -503,7 +503,8 @@ third and fourth route ECO rounds brought the tiles' clock pins within
 42.6 ps of each other (Clock spine, below). Of the paths that the check
 does not judge, three miss setup at SS in func mode, all from ``scan_in``
 inputs into tiles (-26.8 ps into tile 7, -18.8 ps into tile 1 and -3.0 ps
-into tile 3), and three miss hold at SS in shift mode by 0.5 to 0.8 ps,
+into tile 3; they end at the SI pins of the tiles' first scan registers,
+which func mode, with ``scan_en`` at 0, does not select), and three miss hold at SS in shift mode by 0.5 to 0.8 ps,
 from the inputs ``s_axi_rready`` and ``s_axi_awaddr[4]`` into the AXI
 port's registers. Run 037's hold miss of 0.6 ps at SS from tile 3 to the
 center's soft relay is gone in run 039, whose route ECO round added one

@@ -97,7 +97,10 @@ typical-only view, so they are estimates.
   timing the tiles by their Liberty views, passes and the flat check does
   not judge: at SS in func mode, setup -26.8, -18.8 and -3.0 ps from the
   inputs `scan_in[13]`, `scan_in[3]` and `scan_in[6]` into tiles 7, 1 and
-  3, and at SS in shift mode, hold -0.8, -0.7 and -0.5 ps from the inputs
+  3 (they end at the SI pins of the tiles' first scan registers, through
+  the tiles' hold buffers, under the 450 ps input budget; func mode holds
+  `scan_en` at 0, so those pins are not selected there, and in shift mode
+  the same paths pass with over 5 ns to spare), and at SS in shift mode, hold -0.8, -0.7 and -0.5 ps from the inputs
   `s_axi_rready` and `s_axi_awaddr[4]` into the AXI port's registers.
 - The tile's Liberty views, by which the top is placed, repaired and
   signed off, have one clock-to-output arc per edge from the latest

@@ -243,8 +243,11 @@ runs 028, 030, 031, 035, 037 and 039 it passes with 8.000 symbols
 per cycle over 4,141 cycles (run 039: 767 s to build, 119 s to run,
 beside other jobs). ``make workload-power`` reads
 the activity of that run (SAIF) into flat OpenSTA at TT and gives the
-macro's power with every pin annotated: 97.1 mW, or 109.1 mW with the 3 mW
-per SRAM that sign-off adds, against sign-off's 108.9 mW. The figures rest
+macro's power with every pin annotated: on the run-013 netlists 97.1 mW,
+or 109.1 mW with the 3 mW per SRAM that sign-off adds, against sign-off's
+108.9 mW; on run 039's netlists 92.3 mW (all 951,035 pins annotated;
+52.9 mW in the tiles, 24.2 mW in the SRAMs), or 104.3 mW with the 3 mW
+per SRAM, against sign-off's 104.2 mW (144 s). The figures rest
 on the SRAM's typical-only view, so they are estimates. ``make
 workload-bad`` shows that a tile netlist with soft output bit 0 inverted
 fails the workload, and that a SAIF scope that names nothing fails the

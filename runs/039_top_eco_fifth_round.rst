@@ -172,3 +172,24 @@ two inputs and ``soft_data[0]`` passes, and the check fails a view and
 early view with a setup arc moved and a hold arc removed, the late view
 read for min paths (``soft_data[0]`` 18.0 ps late at SS), a missing view
 and a missing early view.
+
+IR drop with each SRAM at its view's power
+------------------------------------------
+
+Sign-off's ir check adds the locked ``macro_mw`` (3 mW) to the 6.05 mW of
+the SRAM's typical-only view, so each SRAM counts 9.05 mW, where the
+specification assumes 3 mW; run 039 gives 1.8703% on VDD and 1.8756% on
+VSS, 13.1 mV at the SRAMs, against 1.3%. To see how much of that the
+assumption carries, the ir check alone was run on run 039's layout from a
+scratch copy of the configuration outside the repository, with
+``macro_mw`` at 0.001 mW (the check refuses 0: "must be a macro of the
+layout, with a power above zero"), so that each SRAM counts its view's
+6.05 mW, still twice the specification's figure:
+
+.. code-block:: text
+
+   drop/VDD pass 1.293 % (at most 1.3), 9.05 mV at u_window.g_sram[3].u_sram.u_macro (291.184, 88.464)
+   drop/VSS fail 1.3599 % (at most 1.3), 9.52 mV at clkbuf_0__17001_ (292.41, 58.32)
+
+No figure for 3 mW per SRAM can be had from the check, which only adds to
+the view's power. The ``rxdsp:ir`` row stays pending with these figures.

@@ -83,7 +83,7 @@ typical-only view, so they are estimates.
 | scan | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | `make scan-flush`, run 039 |
 | DRC and LVS | clean | tile clean; top clean: no DRC marker beyond a stock block's classes in the deck's 142 windows, no LVS short, no router violation (run 035: 12 markers, 9 shorts and 72 violations in pair channel 2) | runs 010, 039 |
 | static IR drop | under 2% per rail; tile 0.6%, top 1.3% | tile 0.54% (VDD) from the top's via-stack sites; top 1.87% from the bump array; 2.41% on VDD and 2.27% on VSS together | runs 018, 039, `make check-targets` |
-| power | | tile 6.6 mW, whole macro 104.2 mW at TT with the workload | runs 010, 039 |
+| power | | tile 6.6 mW, whole macro 104.2 mW at TT with the workload; the flat run with the activity of the workload on the final netlists, every pin annotated, gives 104.3 mW with the 3 mW per SRAM that sign-off adds | runs 010, 039, `make workload-power` |
 | hand-off Liberty against flat timing | within 8 ps on 23 ports (the project's check) | every input within 2 ps; every output's early clock-to-output 2.6 to 6.4 ps before flat timing, read from the early views | run 039, `make liberty-check` |
 
 ## What is open
@@ -92,7 +92,10 @@ typical-only view, so they are estimates.
   tile's drop against 2% per rail (`make check-targets`). Sign-off counts
   each SRAM at 9.05 mW (6.05 mW from its typical-only view plus the 3 mW
   that the locked limits add), where the specification assumes 3 mW per
-  SRAM; with 3 mW the same grid gave 1.15% on an earlier layout.
+  SRAM; with 3 mW the same grid gave 1.15% on an earlier layout. On run
+  039's layout, the ir check alone from a scratch copy of the
+  configuration in which each SRAM counts only its view's 6.05 mW (twice
+  the specification's figure) gives 1.29% on VDD and 1.36% on VSS.
 - The flat run passes, but it also times paths that the top's sign-off,
   timing the tiles by their Liberty views, passes and the flat check does
   not judge: at SS in func mode, setup -26.8, -18.8 and -3.0 ps from the

@@ -84,12 +84,61 @@ different array needs the top's drop measured again.
 ``signoff/bumps.py`` writes these sites as the feed points of the top's
 sign-off configuration.
 
+The supply pins are the top's M9 straps, 2.0 um wide and running north to
+south over the core's height: a VSS strap every 7.2 um from 7.56 um off the
+west edge, and a VDD strap 3.2 um east of each. In run 039's sign-off the
+macro draws 104.2 mW at TT on the workload, which is 149 mA on each rail
+at 0.7 V. The eight tiles take 52.8 mW (6.6 mW each, from the tile's own
+sign-off), the four SRAMs 36.2 mW and the top's cells 15.2 mW. Sign-off
+counts each SRAM at 9.05 mW, the 6.05 mW of its typical-only view plus
+the 3 mW that the limits add, so every power and drop figure that
+includes the SRAMs is an estimate. With 3 mW per SRAM, as the
+specification assumes, the macro draws 80.0 mW, 114 mA per rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop (VDD / VSS)
+     - Budget
+     - Measured
+   * - tile, from the top's via-stack sites
+     - 0.6%
+     - 0.54% / 0.39% (run 018)
+   * - top, from the bump array, SRAMs at 9.05 mW
+     - 1.3%
+     - 1.87% / 1.88% (run 039, open)
+   * - top, SRAMs at 3 mW
+     - 1.3%
+     - 1.23% / 1.35% (run 039, the ir check alone, open on VSS)
+
 Scan
 ----
 
 ``scan_en`` high selects shift mode, in which both clocks run at up to
 100 MHz. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``. Scan flops
 have inverting outputs, so a chain may invert the shifted data.
+Chains 0 to 14 are on ``clk`` and chain 15 on ``aclk``. Their lengths in
+run 039, tile registers included, are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+   * - 0, 1, 2
+     - 1,718, 1,750, 1,955
+   * - 3, 4, 5
+     - 1,829, 1,828, 1,346
+   * - 6, 7, 8
+     - 1,829, 1,495, 1,881
+   * - 9, 10, 11
+     - 1,956, 1,828, 1,219
+   * - 12, 13, 14
+     - 1,956, 1,474, 1,719
+   * - 15 (``aclk``)
+     - 372
+
+The longest chain takes 1,956 shift cycles.
 
 Views
 -----
@@ -130,3 +179,19 @@ rxdsp_ss_early.lib``). The outputs that a tile's pin drives
 (``scan_out``) carry the top's part of that difference only, since the
 top times the tiles by their own views, which are late-only in the same
 way.
+
+Known open items
+----------------
+
+The macro is not signed off. Run 039's layout passes every check of its
+sign-off except the static IR drop, which is 1.87% on VDD and 1.88% on
+VSS against the top's 1.3% (see Pins and power). The tile's Liberty
+views are late-only for clock-to-output, as the top's own views are
+without their early copies, so the top's timing against the tiles'
+earliest outputs rests on the flat run, which passes at SS and FF in both
+modes. The flat run also shows setup misses of up to 26.8 ps at SS in
+func mode from ``scan_in`` into the SI pins of the tiles' first scan
+registers, which func mode does not select, and hold misses of up to
+0.8 ps at SS in shift mode from ``s_axi_rready`` and ``s_axi_awaddr[4]``.
+The SRAM has a typical-only view, so every figure that includes it is an
+estimate.

@@ -1146,19 +1146,41 @@ M7 tracks blocked over a tile stay at 97 and 68.
 Open items
 ~~~~~~~~~~
 
-- The top misses 1.3% by 0.5 points and the sum misses 2%. With each SRAM
-  at the specification's 3 mW in all, the same analysis gives 1.15% and
-  1.10% at the top, and the sums are 1.69% and 1.49%. The check's 9.05 mW
-  per SRAM needs either that accounting settled or a bump column over the
-  SRAM column. With such a column added to the analysis the top still
-  reads about 1.6% at 9.05 mW, because the SRAMs' own connection then
-  dominates. Wider SRAM straps (0.408 um) with 12-row stacks give 1.63% and
-  1.75% in the same analysis, at the cost of about 200 more M6 tracks across
-  the SRAM column, so we have not taken them.
-- The grid has not been routed. The 14-row stacks written by the script,
-  the eight-row SRAM stacks, the 2.0 um M8/M9 straps and the M5 straps
-  every 2.7 um have seen neither the router nor the DRC deck.
-- ``signoff/rxdsp.toml`` holds the old feed points. They are written again
-  by ``signoff/bumps.py`` from the rebuilt top's DEF (180 per supply on
-  run 013's outline).
-- The channel rails depend on what the new floorplan puts in the channels.
+The grid has been routed since run 022 and passes DRC and LVS in run
+039. Its drop does not meet the budget. Run 039's whole sign-off gives
+1.87% on VDD and 1.88% on VSS at the SRAMs, where the check counts each
+SRAM at 9.05 mW. The ir check alone on the same layout, from scratch
+configurations, gives the figures below (``runs/039_top_eco_fifth_round.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power per SRAM
+     - VDD
+     - VSS
+     - Worst point
+   * - 9.05 mW (sign-off)
+     - 1.870%
+     - 1.876%
+     - SRAMs, 13.1 mV
+   * - 6.05 mW (the SRAM view's own)
+     - 1.293%
+     - 1.360%
+     - SRAM 3 on VDD, a clock buffer between SRAMs 1 and 2 on VSS
+   * - 3 mW (the specification)
+     - 1.225%
+     - 1.346%
+     - the tiles' load points, 8.6 to 9.4 mV on VSS
+
+So even at the specification's 3 mW the grid misses on VSS by 0.3 mV, at
+the tiles, which the analysis of run 013's layout above did not show
+(7.7 and 8.1 mV at the tile pins, with 1.15% at the top for 3 mW per
+SRAM). Over each tile the grid has eight-row stacks only under the
+mid-height pair and two-row stacks under six more M8 straps of each
+supply. Moving the bump array 21.6 um to
+put a column over the SRAMs gave 1.76% and 1.88% at 9.05 mW, because along
+a column each supply has a bump only every 76.3 um. The next revision of
+the grid needs stacks under more M8 straps over the tiles and wider SRAM
+straps with 12-row stacks (1.63% and 1.75% in the analysis above). Both
+take M6 tracks from the buses over the tiles and across the SRAM column,
+so they must be judged at the global route of a new top run.

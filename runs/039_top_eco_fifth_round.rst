@@ -191,5 +191,53 @@ layout, with a power above zero"), so that each SRAM counts its view's
    drop/VDD pass 1.293 % (at most 1.3), 9.05 mV at u_window.g_sram[3].u_sram.u_macro (291.184, 88.464)
    drop/VSS fail 1.3599 % (at most 1.3), 9.52 mV at clkbuf_0__17001_ (292.41, 58.32)
 
-No figure for 3 mW per SRAM can be had from the check, which only adds to
-the view's power. The ``rxdsp:ir`` row stays pending with these figures.
+The check only adds ``macro_mw`` to the view's power, so for the
+specification's 3 mW per SRAM the ir check alone was run once more from a
+scratch configuration whose SRAM entry names a copy of the kit's SRAM view
+with its internal and leakage power tables set to zero. The copy and the
+configuration stay outside the repository, and each SRAM then counts the
+locked 3 mW alone:
+
+.. code-block:: text
+
+   drop/VDD pass 1.2253 % (at most 1.3), 8.58 mV at g_tile[2].u_tile (180.444, 57.24)
+   drop/VSS fail 1.3461 % (at most 1.3), 9.42 mV at g_tile[0].u_tile (50.22, 57.24)
+
+At this power the SRAMs drop 3.9 to 5.0 mV, and the tiles hold the worst
+point: all eight tiles drop 8.6 to 9.4 mV on VSS and 8.1 to 8.6 mV on VDD
+at the point in their middle where the check loads them. The figure is
+nearly the same for every tile, wherever it lies against the bumps, which
+points to the stacks and straps that feed the tiles rather than the
+mesh. Over each tile the grid keeps stacks under only seven M8 straps of each
+supply (to leave M6 tracks to the buses), and it misses 1.3% on VSS by
+0.3 mV even at the specification's figure. The 1.15% at 3 mW per SRAM in
+the grid's first analysis (doc/plan.rst) came from run 013's layout and
+power, and no longer holds.
+
+A bump column over the SRAMs
+----------------------------
+
+The SRAM column lies on the die's vertical axis (x = 288.1 to 294.2 um),
+halfway between two bump columns. We moved the whole array 21.6 um east,
+three M9 pitches, so every bump still lands on straps of its own supply
+and a column sits over the SRAMs (``signoff/bumps.py`` with the first
+columns at 32.36 and 29.16 um, in a scratch configuration):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM power
+     - Array as in doc/integration.rst
+     - Array moved 21.6 um
+   * - 9.05 mW (locked)
+     - 1.870% / 1.876%, SRAMs
+     - 1.757% / 1.880%, SRAMs 2 (VDD) and 0 (VSS)
+   * - 6.05 mW (the view's)
+     - 1.293% / 1.360%
+     - 1.284% / 1.416%, tile 3 on VSS
+
+Along one column each supply has a bump only in every other row, 76.3 um
+apart, so at any phase one of the four SRAMs stays about 25 um from the
+nearest bump of each supply. The move only trades one SRAM for another,
+and makes tile 3 worse, so the array stays as it was. The ``rxdsp:ir`` and
+``check_targets`` rows stay pending with these figures.

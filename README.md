@@ -92,10 +92,15 @@ typical-only view, so they are estimates.
   tile's drop against 2% per rail (`make check-targets`). Sign-off counts
   each SRAM at 9.05 mW (6.05 mW from its typical-only view plus the 3 mW
   that the locked limits add), where the specification assumes 3 mW per
-  SRAM; with 3 mW the same grid gave 1.15% on an earlier layout. On run
-  039's layout, the ir check alone from a scratch copy of the
-  configuration in which each SRAM counts only its view's 6.05 mW (twice
-  the specification's figure) gives 1.29% on VDD and 1.36% on VSS.
+  SRAM. On run 039's layout, the ir check alone from scratch
+  configurations gives 1.29% on VDD and 1.36% on VSS with each SRAM at its
+  view's 6.05 mW, and 1.23% and 1.35% with each SRAM at 3 mW. At 3 mW the
+  tiles hold the worst point (8.6 to 9.4 mV on VSS on all eight), so the
+  grid misses 1.3% on VSS by 0.3 mV even at the specification's figure;
+  it needs more stacks into the tiles and the SRAM column, which take M6
+  tracks from the buses, and a new top run. Moving the bump array to put
+  a column over the SRAMs did not help (1.76% and 1.88%).
+  The attempts are in `runs/039_top_eco_fifth_round.rst`.
 - The flat run passes, but it also times paths that the top's sign-off,
   timing the tiles by their Liberty views, passes and the flat check does
   not judge: at SS in func mode, setup -26.8, -18.8 and -3.0 ps from the

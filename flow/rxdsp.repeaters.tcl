@@ -334,7 +334,10 @@ proc plan_repeaters {} {
     incr number
   }
   puts "repeaters: $index in all"
-  source_repeaters [lsort -unique [lmap {key net} $first {set net}]]
+  # By name, since the order of the handles follows memory addresses and
+  # would change the buffers' sites from one run to the next
+  source_repeaters [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [lmap {key net} $first {set net}]]
   hold_planned_nets 1
   return $index
 }

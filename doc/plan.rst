@@ -978,18 +978,20 @@ per cut, a stack of n rows has 28.2/n ohm.
      - the tile's own, 0.12 um every 5.4 um
      - 8
      - 3.5
-   * - tiles, other kept straps
+   * - tiles, under every other M8 strap
      - the tile's own
      - 2
      - 14.1
 
 A stack blocks M6 and M7 tracks, and M6 is the only east-west layer for
 the buses over the tiles (805 wires cross tile 3 and 629 cross the SRAM
-column in run 013's route). Over the tiles we therefore keep the two-row
-stacks under only seven M8 straps of each supply: the mid-height pair, the
-straps at the core's edges and straps evenly between, at most three straps
-apart. The script removes the others after ``pdngen`` and fills the
-mid-height stacks to 8 rows. Their M6 pad is then 600 nm tall, inside the
+column in run 013's route). Up to run 039 we kept the two-row stacks over
+the tiles under only seven M8 straps of each supply (the mid-height pair,
+the straps at the core's edges and straps evenly between). With each SRAM
+at the specification's 3 mW, that left the tiles' load points 8.6 to
+9.4 mV below the supply on VSS in run 039, over the top's 9.1 mV (see Open
+items). Every stack now stays. The script fills the mid-height stacks to
+8 rows. Their M6 pad is then 600 nm tall, inside the
 deck's 640 nm for a vertical M6 piece (M6.W.2). Run 022 had 14 rows, and
 each such stack left 1,068 nm of M6 with notches where the V5 and V6
 enclosures differ, which the deck reads as bends (M6.AUX.3). Each filled
@@ -1024,7 +1026,20 @@ every M8 strap has a stack there. More than 1,380 tracks stay free at both
 places. A global route (``flow/groute.tcl``) of run 012's placement, the one
 that run 013 routed, ends without overflow with this grid as with the old
 one. M6 usage is 38.3% in both, and M5 loses 4% of its capacity to the
-denser straps.
+denser straps. The table is the seven-strap grid of runs 022 to 039.
+
+With every stack kept over the tiles, ``flow/grid_tracks.tcl`` counts 172
+of the 1,721 M6 tracks over tile 3 as blocked, against 82 for the
+seven-strap grid by the same count, and 68 M7 tracks for both. (The count
+behind the table above is not in the repository, and it read 97 for the
+seven-strap grid.) The grid of run 039's layout was rebuilt with every stack kept,
+and its clock-tree database routed globally with the flow's global-route
+stage: no overflow, M6 usage 38.3% (38.2% before), M6 capacity 0.3% lower,
+and setup -20.1 ps against -18.6 ps before repair at that stage. The ir
+check alone on run 039's routed layout with the rebuilt grid and each SRAM
+at 3 mW gives 1.06% on VDD and 1.15% on VSS, against 1.23% and 1.35% with
+the seven-strap grid. At the 9.05 mW that sign-off counts per SRAM the
+drop stays at the SRAMs, 1.87% on both rails.
 
 Tiles
 ~~~~~
@@ -1033,8 +1048,9 @@ The tile's grid is unchanged: rails on M1/M2 and 0.12 um M5 straps every
 5.4 um, 11 of each supply. ``signoff/tile_sources.tcl`` reads the top's grid
 database, takes the tile with the fewest stack sites and writes them in
 tile coordinates as the ``[power]`` sources of ``signoff/lane_tile.toml``.
-Every tile sees the same 77 sites per supply, since the M8 straps cross
-all tiles at the same heights. Note that ``pdngen`` drops the VDD stacks
+Every tile sees the same 176 VDD and 187 VSS sites (77 of each with the
+seven-strap grid), since the M8 straps cross all tiles at the same
+heights. Note that ``pdngen`` drops the VDD stacks
 under the topmost M8 strap, where the strap only partly covers the tile's
 straps (PDN-0195), so the highest VDD site is 6.5 um below the strap ends.
 

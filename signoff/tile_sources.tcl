@@ -2,6 +2,9 @@
 # top's via stacks land on the tile's M5 straps, in tile coordinates.
 #   openroad -no_init -exit signoff/tile_sources.tcl  (DB=build/rxdsp/pdn.odb)
 
+# OpenROAD's stdout garbles a line of over 4 kB unless the buffer holds it
+fconfigure stdout -buffersize 1000000
+
 set db_file build/rxdsp/pdn.odb
 if {[info exists ::env(DB)]} {
   set db_file $::env(DB)

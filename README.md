@@ -53,9 +53,17 @@ RTL change needs a reason from a report, a review or a failing test.
 Tile figures come from its whole sign-off run (run 010, run 018 for the IR
 drop), top figures from the top's whole sign-off run on run 039's final
 layout, after its fifth route ECO round, both recorded in `runs/signoff.csv`, with extracted parasitics at SS, TT and FF and 5% OCV.
-Run 039's layout is what the flow of commit d489f9e builds (the fifth
-round's script); its sign-off and the project's checks on it ran on the
-commit that records them.
+Run 039's layout came from the flow of commit d489f9e (the fifth round's
+script), stage by stage over several sessions; its sign-off and the
+project's checks on it ran on the commit that records them. That flow
+does not rebuild it exactly: its floorplan stage made the chains' source
+buffers in the order of their nets' handles, which follow memory
+addresses, so each build placed them differently. A build from an empty
+`build/` showed it (the tile's databases and views came out byte for
+byte the same as run 039's, the top's floorplan did not). The flow now
+takes the nets by name, and the top is being built again from an empty
+`build/` as run 040, with every via stack over the tiles kept (see
+What is open).
 The top's figures rest on the tile's Liberty views and the SRAM's
 typical-only view, so they are estimates.
 
@@ -96,10 +104,12 @@ typical-only view, so they are estimates.
   configurations gives 1.29% on VDD and 1.36% on VSS with each SRAM at its
   view's 6.05 mW, and 1.23% and 1.35% with each SRAM at 3 mW. At 3 mW the
   tiles hold the worst point (8.6 to 9.4 mV on VSS on all eight), so the
-  grid misses 1.3% on VSS by 0.3 mV even at the specification's figure;
-  it needs more stacks into the tiles and the SRAM column, which take M6
-  tracks from the buses, and a new top run. Moving the bump array to put
-  a column over the SRAMs did not help (1.76% and 1.88%).
+  grid misses 1.3% on VSS by 0.3 mV even at the specification's figure.
+  Run 040 keeps every via stack over the tiles: on run 039's layout with
+  its grid rebuilt so, the ir check alone gives 1.06% and 1.15% at 3 mW per
+  SRAM, and still 1.87% at sign-off's 9.05 mW, where the SRAM column holds
+  the worst point. Moving the bump array to put a column over the SRAMs
+  did not help (1.76% and 1.88%).
   The attempts are in `runs/039_top_eco_fifth_round.rst`.
 - The flat run passes, but it also times paths that the top's sign-off,
   timing the tiles by their Liberty views, passes and the flat check does

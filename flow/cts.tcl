@@ -281,7 +281,20 @@ set_placement_padding -global -left 0 -right 0
 set released [release_oversized_repeaters]
 detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 hold_repeaters $released
+# A delay buffer stacked on the one it drives has two mirrorings of equal
+# wire length, and optimize_mirroring took either from one run to the
+# next, so the delay buffers keep the placer's orientation
+set delay_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clock_delay_* [$inst getName]]} {
+    lappend delay_buffers $inst
+    $inst setPlacementStatus FIRM
+  }
+}
 optimize_mirroring
+foreach inst $delay_buffers {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 

@@ -299,7 +299,10 @@ global route 600 planned nets from small flops and inverters missed the
 slew limit and took 1,007 repair buffers. Since run 030 each chain
 starts at a planned BUFx4 beside its driver (``source_repeaters``), so
 1,835 repeaters in the channels and 1,148 at the chains' starts make
-2,983 planned buffers. The global placement stage then places everything else
+2,983 planned buffers. Each takes the free site nearest its driver, so the
+order in which they are made decides their sites, and the script takes
+the nets by name (up to run 039 it took them in the order of their
+handles, which follows memory addresses, and no two builds agreed). The global placement stage then places everything else
 without bounds and pulls the cells that land outside their region back in,
 after letting them settle between their neighbours' pins. Global placement
 with fixed registers diverged and OpenROAD's placement groups miscount the
@@ -415,7 +418,11 @@ than the latest, about half of the gap in each round. A register tap's
 branch is delayed at the tap, ahead of the tree below it. Since the
 register taps and the gate taps are apart, no delay moves another branch. In run
 017 the latest branch arrives at 525 ps and every branch lies within 20 ps
-of it after eight rounds.
+of it after eight rounds. The delay buffers are held through
+``optimize_mirroring``: a buffer stacked on the one that it drives has two
+mirrorings of equal wire length, and three builds of one placement gave
+three clock-tree databases that differed only in four such buffers (run
+040).
 
 The SDC is then read again with ``clock_tree_built`` set, so that port
 budgets count from the balanced tree's mean arrival. The clock tree and

@@ -85,7 +85,15 @@ same figures as run 039 to the last digit.
      -
 
 The number of stacks decides it, not their rows, so run 040 keeps every
-two-row stack and fills only the mid-height pair as before. Over tile 3
+two-row stack and fills only the mid-height pair as before. At the 9.05 mW
+per SRAM that sign-off counts, the SRAM column stays worst whatever the
+tiles get. Wider SRAM straps (0.408 um, a pair every 1.08 um) with 12-row
+stacks, on top of every tile stack, gave 1.6664% on VDD and 1.7076% on VSS
+there (11.7 and 12.0 mV at SRAMs 3 and 1). The rest lies in the mesh
+between the SRAM column and the bump columns 21.6 um to either side, so
+1.3% at 9.05 mW per SRAM would need the SRAMs spread apart or a denser
+bump array. The wider straps take M6 tracks across the SRAM column and do
+not close the check, so run 040 leaves the SRAM grid as it was. Over tile 3
 this blocks 172 of 1,721 M6 tracks against 82 (``flow/grid_tracks.tcl``).
 The tile's own drop, measured again from the new 176 VDD and 187 VSS stack
 sites, is 0.539% on VDD (unchanged, at a delay buffer by the top edge,

@@ -216,9 +216,12 @@ plan. Its first draft ran the buses in a corridor north of shortened tiles.
      - The tile's sources are the sites of the top's via stacks on its
        straps (``signoff/tile_sources.tcl``), and the split stays 0.6% and
        1.3%.
-     - The tile's ir check with those sources (0.54% VDD, 0.39% VSS) and
-       the IR sum of ``make check-targets`` (runs 030, 031, 035, 037 and 039: 2.41% on VDD and
-       2.27% on VSS with the top's 1.87%, over the 2% limit, open).
+     - The tile's ir check with those sources (0.54% VDD, 0.39% VSS from
+       the 77 sites of runs 022 to 039; 0.54% and 0.28% from the 176 and
+       187 sites of run 040's grid, ir check alone) and the IR sum of
+       ``make check-targets`` (runs 030, 031, 035, 037 and 039: 2.41% on
+       VDD and 2.27% on VSS with the top's 1.87%, over the 2% limit,
+       open).
    * - R20
      - An outline derived without repeaters starts the regions near 65%
        once about 7,000 buffers are added.

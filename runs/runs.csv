@@ -73,3 +73,4 @@ rxdsp,038,fifth route ECO round on run 037's route (one slew driver BUFx6f to BU
 rxdsp,039,fifth route ECO round on run 037's route (one net over the slew limit split behind a BUFx6f in the channel between tiles 2 and 3; 1 hold buffer added; 4 nets routed again),14.0,0.0,9.7,0,0,not run,not run
 rxdsp,039,sign-off after the fifth route ECO round (SIGNOFF OPEN: ir),6.1,0.0,0.9,0,0,4905.4,27660
 rxdsp,040,global route (make signoff from an empty build at 12 threads; source buffers by net name; delay buffers held through mirroring; every via stack over the tiles),-8.3,-15.8,-17.3,0,not run,not run,27138
+rxdsp,040,detailed route (16 iterations; extracted; hold worst of SS and FF; 337 pins over the slew limit),-93.0,-523.0,-28.0,0,24,not run,not run

@@ -985,13 +985,11 @@ per cut, a stack of n rows has 28.2/n ohm.
 
 A stack blocks M6 and M7 tracks, and M6 is the only east-west layer for
 the buses over the tiles (805 wires cross tile 3 and 629 cross the SRAM
-column in run 013's route). Up to run 039 we kept the two-row stacks over
-the tiles under only seven M8 straps of each supply (the mid-height pair,
-the straps at the core's edges and straps evenly between). With each SRAM
-at the specification's 3 mW, that left the tiles' load points 8.6 to
-9.4 mV below the supply on VSS in run 039, over the top's 9.1 mV (see Open
-items). Every stack now stays. The script fills the mid-height stacks to
-8 rows. Their M6 pad is then 600 nm tall, inside the
+column in run 013's route). Over the tiles we therefore keep the two-row
+stacks under only seven M8 straps of each supply: the mid-height pair, the
+straps at the core's edges and straps evenly between, at most three straps
+apart. The script removes the others after ``pdngen`` and fills the
+mid-height stacks to 8 rows. Their M6 pad is then 600 nm tall, inside the
 deck's 640 nm for a vertical M6 piece (M6.W.2). Run 022 had 14 rows, and
 each such stack left 1,068 nm of M6 with notches where the V5 and V6
 enclosures differ, which the deck reads as bends (M6.AUX.3). Each filled
@@ -1026,9 +1024,10 @@ every M8 strap has a stack there. More than 1,380 tracks stay free at both
 places. A global route (``flow/groute.tcl``) of run 012's placement, the one
 that run 013 routed, ends without overflow with this grid as with the old
 one. M6 usage is 38.3% in both, and M5 loses 4% of its capacity to the
-denser straps. The table is the seven-strap grid of runs 022 to 039.
+denser straps.
 
-With every stack kept over the tiles, ``flow/grid_tracks.tcl`` counts 172
+Keeping every stack over the tiles would cut the tiles' drop (see Open
+items), and run 040 tried it. ``flow/grid_tracks.tcl`` counts 172
 of the 1,721 M6 tracks over tile 3 as blocked, against 82 for the
 seven-strap grid by the same count, and 68 M7 tracks for both. (The count
 behind the table above is not in the repository, and it read 97 for the
@@ -1039,7 +1038,13 @@ and setup -20.1 ps against -18.6 ps before repair at that stage. The ir
 check alone on run 039's routed layout with the rebuilt grid and each SRAM
 at 3 mW gives 1.06% on VDD and 1.15% on VSS, against 1.23% and 1.35% with
 the seven-strap grid. At the 9.05 mW that sign-off counts per SRAM the
-drop stays at the SRAMs, 1.87% on both rails.
+drop stays at the SRAMs, 1.87% on both rails. Run 040's full detailed
+route ended with 24 violations, but its first route ECO round, which
+routed 1,012 nets again, ended with 8,939, most of them shorts between
+signal nets on M6 over tiles 2 to 4, where the buses cross
+(``runs/040_top_rebuild.rst``). Run 031's round on the seven-strap grid
+ended with 60. The grid went back to seven straps, and stacks only where
+no bus band runs would be the next thing to try.
 
 Tiles
 ~~~~~
@@ -1048,8 +1053,8 @@ The tile's grid is unchanged: rails on M1/M2 and 0.12 um M5 straps every
 5.4 um, 11 of each supply. ``signoff/tile_sources.tcl`` reads the top's grid
 database, takes the tile with the fewest stack sites and writes them in
 tile coordinates as the ``[power]`` sources of ``signoff/lane_tile.toml``.
-Every tile sees the same 176 VDD and 187 VSS sites (77 of each with the
-seven-strap grid), since the M8 straps cross all tiles at the same
+Every tile sees the same 77 sites per supply (176 VDD and 187 VSS with
+every stack kept), since the M8 straps cross all tiles at the same
 heights. Note that ``pdngen`` drops the VDD stacks
 under the topmost M8 strap, where the strap only partly covers the tile's
 straps (PDN-0195), so the highest VDD site is 6.5 um below the strap ends.
@@ -1195,8 +1200,11 @@ SRAM). Over each tile the grid has eight-row stacks only under the
 mid-height pair and two-row stacks under six more M8 straps of each
 supply. Moving the bump array 21.6 um to
 put a column over the SRAMs gave 1.76% and 1.88% at 9.05 mW, because along
-a column each supply has a bump only every 76.3 um. The next revision of
-the grid needs stacks under more M8 straps over the tiles and wider SRAM
-straps with 12-row stacks (1.63% and 1.75% in the analysis above). Both
-take M6 tracks from the buses over the tiles and across the SRAM column,
-so they must be judged at the global route of a new top run.
+a column each supply has a bump only every 76.3 um. With every stack
+kept over the tiles the grid gives 1.06% and 1.15% at 3 mW per SRAM on
+run 039's layout, but run 040 showed that those stacks take the M6
+tracks that the route ECO rounds need over tiles 2 to 4 (see Via
+stacks). Wider SRAM straps with 12-row stacks on top of that give 1.67%
+and 1.71% at 9.05 mW, so at the power that sign-off counts the mesh
+around the SRAM column holds the rest of the drop, and 1.3% would need
+the SRAMs spread apart or a denser bump array.

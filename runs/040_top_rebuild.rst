@@ -4,8 +4,11 @@ Run 040: both levels from an empty build
 Run 040 is ``make signoff`` in a fresh clone with an empty ``build/``, at
 12 threads. Its first aim was to show that the flow rebuilds run 039. The
 tile did, the top did not, and two faults in the top's scripts came out.
-Run 040 builds the top again with both fixed and with every via stack over
-the tiles kept, which the IR drop of run 039 called for.
+Run 040 built the top again with both fixed and with every via stack over
+the tiles kept, which the IR drop of run 039 called for. Its full detailed
+route was as clean as run 030's, but its first route ECO round ended with
+8,939 router violations over the center tiles, so the grid went back to
+run 039's and the top is built again as run 041.
 
 The tile
 --------
@@ -85,7 +88,9 @@ same figures as run 039 to the last digit.
      -
 
 The number of stacks decides it, not their rows, so run 040 keeps every
-two-row stack and fills only the mid-height pair as before. At the 9.05 mW
+two-row stack and fills only the mid-height pair as before. Over tile 3
+this blocks 172 of 1,721 M6 tracks against 82 (``flow/grid_tracks.tcl``).
+At the 9.05 mW
 per SRAM that sign-off counts, the SRAM column stays worst whatever the
 tiles get. Wider SRAM straps (0.408 um, a pair every 1.08 um) with 12-row
 stacks, on top of every tile stack, gave 1.6664% on VDD and 1.7076% on VSS
@@ -93,9 +98,8 @@ there (11.7 and 12.0 mV at SRAMs 3 and 1). The rest lies in the mesh
 between the SRAM column and the bump columns 21.6 um to either side, so
 1.3% at 9.05 mW per SRAM would need the SRAMs spread apart or a denser
 bump array. The wider straps take M6 tracks across the SRAM column and do
-not close the check, so run 040 leaves the SRAM grid as it was. Over tile 3
-this blocks 172 of 1,721 M6 tracks against 82 (``flow/grid_tracks.tcl``).
-The tile's own drop, measured again from the new 176 VDD and 187 VSS stack
+not close the check, so run 040 leaves the SRAM grid as it was. The
+tile's own drop, measured again from the new 176 VDD and 187 VSS stack
 sites, is 0.539% on VDD (unchanged, at a delay buffer by the top edge,
 where VDD has no stacks under the topmost strap) and 0.278% on VSS (was
 0.392%).
@@ -133,3 +137,66 @@ Global route
    * - hold buffers
      - 1,380
      - 1,239
+
+Detailed route and the first route ECO round
+--------------------------------------------
+
+The detailed route (16 iterations, 69 minutes) ended with 24 violations on
+5 nets (run 030: 12 on 3 nets). On its extraction, setup was -93.0 ps at
+SS (run 030: -45.7 ps), hold -28.0 ps at FF with 317 endpoints (run 030:
+-28.4 ps), and 337 pins were over the slew limit (296).
+
+The first route ECO round added 428 cells (322 of them HB4xp67 hold
+buffers, against 123 in run 031's round) and routed 1,012 nets again
+(587). Its detailed route did not converge:
+
+.. code-block:: text
+
+   Number of violations = 26518.
+   Number of violations = 13471.
+   Number of violations = 12934.
+   Number of violations = 9843.
+   ...
+   Number of violations = 8939.
+   eco: after ss setup wns -74.6 tns -189.0
+   eco: after ff hold wns 1.0 tns 0.0
+   eco: after max slew violations 57
+   eco: after router violations 8939
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last pass, by layer
+     - M2
+     - M3
+     - M5
+     - M6
+     - V6
+     - M7
+   * - shorts
+     - 462
+     - 670
+     - 266
+     - 2,663
+     - 86
+     - 305
+   * - all kinds
+     - 1,368
+     - 1,179
+     - 686
+     - 3,372
+     - 741
+     - 805
+
+Of the 8,939 markers in the report, 8,468 name no supply net, and 2,573,
+1,469 and 1,243 lie over tiles 3, 2 and 4 (1,563, 864 and 612 of them on
+M6), against 160 to 272 over each other tile and 2,909 outside the tiles. Those tiles sit beside the center, where the
+broadcast, the pair sums and the soft relays cross them on M6, and where
+the grid now blocks 90 more M6 tracks a tile. Run 031's first round, with
+the same script on the seven-strap grid, went from 9,986 to 60. The
+full route could still place every wire, but a round that routes a
+thousand nets again between fixed neighbours could not.
+
+The grid therefore went back to seven straps. Run 040 is kept as the
+record of the trial. The make stopped being followed there, and the top
+is built again from the same floorplan with run 039's grid as run 041.

@@ -60,10 +60,13 @@ does not rebuild it exactly: its floorplan stage made the chains' source
 buffers in the order of their nets' handles, which follow memory
 addresses, so each build placed them differently. A build from an empty
 `build/` showed it (the tile's databases and views came out byte for
-byte the same as run 039's, the top's floorplan did not). The flow now
-takes the nets by name, and the top is being built again from an empty
-`build/` as run 040, with every via stack over the tiles kept (see
-What is open).
+byte the same as run 039's, the top's floorplan did not), and so did
+the orientation of four clock delay buffers after `optimize_mirroring`.
+Both are fixed, and two builds now agree through global route. That
+build, run 040, also kept every via stack over the tiles for the IR drop,
+and its first route ECO round ended with 8,939 router violations on M6
+over the center tiles (`runs/040_top_rebuild.rst`). The top is being
+built again from the same floorplan with run 039's grid as run 041.
 The top's figures rest on the tile's Liberty views and the SRAM's
 typical-only view, so they are estimates.
 
@@ -105,11 +108,13 @@ typical-only view, so they are estimates.
   view's 6.05 mW, and 1.23% and 1.35% with each SRAM at 3 mW. At 3 mW the
   tiles hold the worst point (8.6 to 9.4 mV on VSS on all eight), so the
   grid misses 1.3% on VSS by 0.3 mV even at the specification's figure.
-  Run 040 keeps every via stack over the tiles: on run 039's layout with
-  its grid rebuilt so, the ir check alone gives 1.06% and 1.15% at 3 mW per
-  SRAM, and still 1.87% at sign-off's 9.05 mW, where the SRAM column holds
-  the worst point. Moving the bump array to put a column over the SRAMs
-  did not help (1.76% and 1.88%).
+  Keeping every via stack over the tiles gives 1.06% and 1.15% at 3 mW per
+  SRAM on run 039's layout with its grid rebuilt so, and still 1.87% at
+  sign-off's 9.05 mW, where the SRAM column holds the worst point; but in
+  run 040 those stacks took the M6 tracks that the route ECO rounds need
+  over the center tiles, so the grid stays as in run 039. Moving the bump
+  array to put a column over the SRAMs did not help (1.76% and 1.88%),
+  nor did wider SRAM straps (1.67% and 1.71% at 9.05 mW).
   The attempts are in `runs/039_top_eco_fifth_round.rst`.
 - The flat run passes, but it also times paths that the top's sign-off,
   timing the tiles by their Liberty views, passes and the flat check does

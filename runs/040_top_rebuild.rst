@@ -197,6 +197,14 @@ the same script on the seven-strap grid, went from 9,986 to 60. The
 full route could still place every wire, but a round that routes a
 thousand nets again between fixed neighbours could not.
 
-The grid therefore went back to seven straps. Run 040 is kept as the
-record of the trial. The make stopped being followed there, and the top
-is built again from the same floorplan with run 039's grid as run 041.
+The make went on to the second round, which stopped in its repair on
+the unfinished route:
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: rxdsp.route_eco2.tcl, 259 GRT-0703
+
+The grid therefore went back to seven straps, and run 040 was stopped
+during the tile's sign-off. The top is built again from the same
+floorplan with run 039's grid as run 041.

@@ -141,7 +141,7 @@ Global route
 Detailed route and the first route ECO round
 --------------------------------------------
 
-The detailed route (16 iterations, 69 minutes) ended with 24 violations on
+The detailed route (16 iterations, 71 minutes) ended with 24 violations on
 5 nets (run 030: 12 on 3 nets). On its extraction, setup was -93.0 ps at
 SS (run 030: -45.7 ps), hold -28.0 ps at FF with 317 endpoints (run 030:
 -28.4 ps), and 337 pins were over the slew limit (296).

@@ -170,10 +170,13 @@ run` on each and then the project's own checks: `make scan-flush` (a shift
 through every scan chain of the final netlists), `make flat-timing` (both
 levels flat in OpenSTA at SS and FF in both modes), `make check-targets`
 (the targets that the command does not measure) and `make reset-sim`. A
-build from an empty `build/` has not been timed as a whole; the top's
-detailed route took 73 minutes (run 030), and its five route ECO rounds
-took about an hour, 74 minutes, 97 minutes, 51 minutes and 48 minutes at
-12 threads (runs 031, 035, 036, 037 and 039). `make handoff` collects the hand-off views (GDS,
+build from an empty `build/` has not run to its end. In run 040, at 12
+threads, the tile took 17 minutes to its views, the top's floorplan to
+global route 16 minutes and its detailed route 71 minutes; the top's five
+route ECO rounds took about an hour, 74 minutes, 97 minutes, 51 minutes
+and 48 minutes in runs 031, 035, 036, 037 and 039. Every stage gives the
+same database at any thread count (tile: run 040 against run 039's
+build; top: two builds of run 040 through global route). `make handoff` collects the hand-off views (GDS,
 LEF, Liberty at SS and FF with an early copy of each for min analysis,
 netlist, SPEF, SDC) in `build/handoff`. `build/`
 holds every result and can be a link to a cache folder.

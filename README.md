@@ -115,7 +115,8 @@ typical-only view, so they are estimates.
   over the center tiles, so the grid stays as in run 039. Moving the bump
   array to put a column over the SRAMs did not help (1.76% and 1.88%),
   nor did wider SRAM straps (1.67% and 1.71% at 9.05 mW).
-  The attempts are in `runs/039_top_eco_fifth_round.rst`.
+  The attempts are in `runs/039_top_eco_fifth_round.rst` and
+  `runs/040_top_rebuild.rst`.
 - The flat run passes, but it also times paths that the top's sign-off,
   timing the tiles by their Liberty views, passes and the flat check does
   not judge: at SS in func mode, setup -26.8, -18.8 and -3.0 ps from the
@@ -174,9 +175,10 @@ build from an empty `build/` has not run to its end. In run 040, at 12
 threads, the tile took 17 minutes to its views, the top's floorplan to
 global route 16 minutes and its detailed route 71 minutes; the top's five
 route ECO rounds took about an hour, 74 minutes, 97 minutes, 51 minutes
-and 48 minutes in runs 031, 035, 036, 037 and 039. Every stage gives the
-same database at any thread count (tile: run 040 against run 039's
-build; top: two builds of run 040 through global route). `make handoff` collects the hand-off views (GDS,
+and 48 minutes in runs 031, 035, 036, 037 and 039. Every tile stage gave
+the same database at 12 threads as before at other counts, and two
+builds of the top at 12 and 3 threads agreed through global route; the
+top's detailed route and ECO rounds have not been built twice. `make handoff` collects the hand-off views (GDS,
 LEF, Liberty at SS and FF with an early copy of each for min analysis,
 netlist, SPEF, SDC) in `build/handoff`. `build/`
 holds every result and can be a link to a cache folder.

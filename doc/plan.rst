@@ -978,7 +978,7 @@ per cut, a stack of n rows has 28.2/n ohm.
      - the tile's own, 0.12 um every 5.4 um
      - 8
      - 3.5
-   * - tiles, under every other M8 strap
+   * - tiles, other kept straps
      - the tile's own
      - 2
      - 14.1
@@ -1202,9 +1202,8 @@ supply. Moving the bump array 21.6 um to
 put a column over the SRAMs gave 1.76% and 1.88% at 9.05 mW, because along
 a column each supply has a bump only every 76.3 um. With every stack
 kept over the tiles the grid gives 1.06% and 1.15% at 3 mW per SRAM on
-run 039's layout, but run 040 showed that those stacks take the M6
-tracks that the route ECO rounds need over tiles 2 to 4 (see Via
-stacks). Wider SRAM straps with 12-row stacks on top of that give 1.67%
+run 039's layout, but in run 040, with those stacks, the first route
+ECO round failed on M6 shorts over tiles 2 to 4 (see Via stacks). Wider SRAM straps with 12-row stacks on top of that give 1.67%
 and 1.71% at 9.05 mW, so at the power that sign-off counts the mesh
 around the SRAM column holds the rest of the drop, and 1.3% would need
 the SRAMs spread apart or a denser bump array.

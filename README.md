@@ -110,9 +110,9 @@ typical-only view, so they are estimates.
   grid misses 1.3% on VSS by 0.3 mV even at the specification's figure.
   Keeping every via stack over the tiles gives 1.06% and 1.15% at 3 mW per
   SRAM on run 039's layout with its grid rebuilt so, and still 1.87% at
-  sign-off's 9.05 mW, where the SRAM column holds the worst point; but in
-  run 040 those stacks took the M6 tracks that the route ECO rounds need
-  over the center tiles, so the grid stays as in run 039. Moving the bump
+  sign-off's 9.05 mW, where the SRAM column holds the worst point; but
+  run 040, with those stacks, failed its first route ECO round on M6
+  shorts over the center tiles, so the grid stays as in run 039. Moving the bump
   array to put a column over the SRAMs did not help (1.76% and 1.88%),
   nor did wider SRAM straps (1.67% and 1.71% at 9.05 mW).
   The attempts are in `runs/039_top_eco_fifth_round.rst` and

@@ -45,6 +45,54 @@ Global route
      - 27,138
      - 27,152
 
-Setup is within 5% of the period, so the detailed route was started. The
-rest of the run, from the detailed route on, had not finished when this
+Setup is within 5% of the period, so the detailed route was started.
+
+Detailed route
+--------------
+
+The detailed route (16 iterations, about 55 minutes beside other jobs)
+ended with 20 violations on 5 nets. Its extraction, as the first route
+ECO round reads it:
+
+.. code-block:: text
+
+   eco: before ss setup wns -82.8 tns -622.6
+   eco: before ss hold wns -8.7 tns -91.2
+   eco: before ff setup wns 105.6 tns 0.0
+   eco: before ff hold wns -36.2 tns -7333.5
+   eco: before ss shift hold wns -0.1 tns -0.1
+   eco: before ff shift hold wns -7.5 tns -14.7
+   eco: before max slew violations 332
+   eco: before router violations 20 on 5 nets
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the detailed route
+     - Run 030 (run 039's)
+     - Run 040
+     - Run 041
+   * - router violations
+     - 12
+     - 24
+     - 20
+   * - setup WNS / TNS at SS
+     - -45.7 / -226.5 ps
+     - -93.0 / -523.0 ps
+     - -82.8 / -622.6 ps
+   * - hold WNS / TNS at FF
+     - -28.4 / -608.9 ps
+     - -28.0 / -4,442.9 ps
+     - -36.2 / -7,333.5 ps
+   * - pins over the slew limit
+     - 296
+     - 337
+     - 332
+
+Hold at FF is spread over far more endpoints than in run 030, with the
+grid as in run 039, so it does not come from run 040's stacks. The
+first route ECO round will add hold buffers in proportion, which in run
+040 meant 322 buffers and 1,012 nets routed again. Where the extra hold
+misses lie, and why the floorplan and clock-tree fixes moved them, has
+not been traced yet. The first route ECO round was running when this
 record was written.

@@ -50,7 +50,7 @@ Setup is within 5% of the period, so the detailed route was started.
 Detailed route
 --------------
 
-The detailed route (16 iterations, about 55 minutes beside other jobs)
+The detailed route (16 iterations, 51 minutes)
 ended with 20 violations on 5 nets. Its extraction, as the first route
 ECO round reads it:
 

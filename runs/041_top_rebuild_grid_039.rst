@@ -94,5 +94,6 @@ grid as in run 039, so it does not come from run 040's stacks. The
 first route ECO round will add hold buffers in proportion, which in run
 040 meant 322 buffers and 1,012 nets routed again. Where the extra hold
 misses lie, and why the floorplan and clock-tree fixes moved them, has
-not been traced yet. The first route ECO round was running when this
-record was written.
+not been traced yet. Whether run 040's round failed for its stacks over
+the tiles or for its many hold buffers will show in this run's first
+round, which was running when this record was written.

@@ -105,6 +105,11 @@ add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 # M6 at every such stack. Each filled stack gets one M6 pad over the union of
 # its cuts' M6 enclosures, as pdngen gives its own stacks, since pads of
 # different widths left notches that the deck reads as bends (M6.AUX.3).
+# VSS at mid-height gets two such stacks, one above the other in its M8
+# strap: with one, the top's drop at the specification's 3 mW per SRAM was
+# 1.35% on VSS at the tiles' mid-height load points (ir check alone on run
+# 039's layout), and with two it was 1.13% (VDD 1.23%), for 11 more M6
+# tracks blocked over a tile (flow/grid_tracks.tcl: 93 of 1,721).
 proc after_grid {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -116,6 +121,8 @@ proc after_grid {} {
   }
   set middle [expr {([[lindex $tiles 0] yMin] + [[lindex $tiles 0] yMax]) / 2}]
   set mid_rows 8
+  # Two filled stacks 0.7 um apart leave 0.1 um between their M6 pads
+  set pair_offset [ord::microns_to_dbu 0.35]
   set removed 0
   set filled 0
   set made [dict create]
@@ -203,36 +210,51 @@ proc after_grid {} {
         continue
       }
 
-      # Fill the stack, centred on the M8 strap
+      # Fill the stack, centred on the M8 strap. On VSS the mid-height strap
+      # takes two filled stacks, one above the other.
       lassign [lindex $fed $row] low high
-      set params [$via getViaParams]
-      $params setNumCutRows $mid_rows
-      if {[$params getTopLayer] eq [$tech findLayer M8]} {
-        set cuts_height [expr {$mid_rows * [$params getYCutSize] + ($mid_rows - 1) * [$params getYCutSpacing]}]
-        $params setYTopEnclosure [expr {($high - $low - $cuts_height) / 2}]
-      }
-      set full_name "[$via getName]_rows$mid_rows"
-      if {![dict exists $made $full_name]} {
-        set full [odb::dbVia_create $block $full_name]
-        $full setViaParams $params
-        dict set made $full_name $full
+      set centre [expr {($low + $high) / 2}]
+      if {$name eq "VSS"} {
+        set offsets [list [expr {-$pair_offset}] $pair_offset]
+      } else {
+        set offsets {0}
       }
       set shape_type [$box getWireShapeType]
       odb::dbSBox_destroy $box
-      set centre [expr {($low + $high) / 2}]
-      odb::dbSBox_create $swire [dict get $made $full_name] $x $centre $shape_type
-      incr filled
-      # The M6 enclosure of this cut layer, for the stack's pad
-      foreach via_box [[dict get $made $full_name] getBoxes] {
-        if {[$via_box getTechLayer] eq "NULL" || [[$via_box getTechLayer] getName] ne "M6"} continue
-        set key [list $swire $x $centre]
-        set extent [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
-        if {[dict exists $pads $key]} {
-          lassign [dict get $pads $key] x0 y0 x1 y1
-          set extent [list [expr {min($x0, [lindex $extent 0])}] [expr {min($y0, [lindex $extent 1])}] \
-            [expr {max($x1, [lindex $extent 2])}] [expr {max($y1, [lindex $extent 3])}]]
+      foreach offset $offsets {
+        set params [$via getViaParams]
+        $params setNumCutRows $mid_rows
+        set full_name "[$via getName]_rows$mid_rows"
+        if {[$params getTopLayer] eq [$tech findLayer M8]} {
+          set cuts_height [expr {$mid_rows * [$params getYCutSize] + ($mid_rows - 1) * [$params getYCutSpacing]}]
+          $params setYTopEnclosure [expr {($high - $low - $cuts_height) / 2 - abs($offset)}]
+          if {$offset != 0} {
+            append full_name _pair
+          }
         }
-        dict set pads $key $extent
+        if {![dict exists $made $full_name]} {
+          set full [$block findVia $full_name]
+          if {$full eq "NULL"} {
+            set full [odb::dbVia_create $block $full_name]
+            $full setViaParams $params
+          }
+          dict set made $full_name $full
+        }
+        set y_stack [expr {$centre + $offset}]
+        odb::dbSBox_create $swire [dict get $made $full_name] $x $y_stack $shape_type
+        incr filled
+        # The M6 enclosure of this cut layer, for the stack's pad
+        foreach via_box [[dict get $made $full_name] getBoxes] {
+          if {[$via_box getTechLayer] eq "NULL" || [[$via_box getTechLayer] getName] ne "M6"} continue
+          set key [list $swire $x $y_stack]
+          set extent [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+          if {[dict exists $pads $key]} {
+            lassign [dict get $pads $key] x0 y0 x1 y1
+            set extent [list [expr {min($x0, [lindex $extent 0])}] [expr {min($y0, [lindex $extent 1])}] \
+              [expr {max($x1, [lindex $extent 2])}] [expr {max($y1, [lindex $extent 3])}]]
+          }
+          dict set pads $key $extent
+        }
       }
     }
   }

@@ -49,4 +49,4 @@ load_ff = 5
 [power]
 # feed points written by signoff/tile_sources.tcl from the top's grid, over g_tile[0].u_tile
 sources.VDD = [["M5", 3.972, 4.000], ["M5", 3.972, 23.719], ["M5", 3.972, 36.865], ["M5", 3.972, 56.584], ["M5", 3.972, 69.730], ["M5", 3.972, 89.449], ["M5", 3.972, 102.595], ["M5", 9.372, 4.000], ["M5", 9.372, 23.719], ["M5", 9.372, 36.865], ["M5", 9.372, 56.584], ["M5", 9.372, 69.730], ["M5", 9.372, 89.449], ["M5", 9.372, 102.595], ["M5", 14.772, 4.000], ["M5", 14.772, 23.719], ["M5", 14.772, 36.865], ["M5", 14.772, 56.584], ["M5", 14.772, 69.730], ["M5", 14.772, 89.449], ["M5", 14.772, 102.595], ["M5", 20.172, 4.000], ["M5", 20.172, 23.719], ["M5", 20.172, 36.865], ["M5", 20.172, 56.584], ["M5", 20.172, 69.730], ["M5", 20.172, 89.449], ["M5", 20.172, 102.595], ["M5", 25.572, 4.000], ["M5", 25.572, 23.719], ["M5", 25.572, 36.865], ["M5", 25.572, 56.584], ["M5", 25.572, 69.730], ["M5", 25.572, 89.449], ["M5", 25.572, 102.595], ["M5", 30.972, 4.000], ["M5", 30.972, 23.719], ["M5", 30.972, 36.865], ["M5", 30.972, 56.584], ["M5", 30.972, 69.730], ["M5", 30.972, 89.449], ["M5", 30.972, 102.595], ["M5", 36.372, 4.000], ["M5", 36.372, 23.719], ["M5", 36.372, 36.865], ["M5", 36.372, 56.584], ["M5", 36.372, 69.730], ["M5", 36.372, 89.449], ["M5", 36.372, 102.595], ["M5", 41.772, 4.000], ["M5", 41.772, 23.719], ["M5", 41.772, 36.865], ["M5", 41.772, 56.584], ["M5", 41.772, 69.730], ["M5", 41.772, 89.449], ["M5", 41.772, 102.595], ["M5", 47.172, 4.000], ["M5", 47.172, 23.719], ["M5", 47.172, 36.865], ["M5", 47.172, 56.584], ["M5", 47.172, 69.730], ["M5", 47.172, 89.449], ["M5", 47.172, 102.595], ["M5", 52.572, 4.000], ["M5", 52.572, 23.719], ["M5", 52.572, 36.865], ["M5", 52.572, 56.584], ["M5", 52.572, 69.730], ["M5", 52.572, 89.449], ["M5", 52.572, 102.595], ["M5", 57.972, 4.000], ["M5", 57.972, 23.719], ["M5", 57.972, 36.865], ["M5", 57.972, 56.584], ["M5", 57.972, 69.730], ["M5", 57.972, 89.449], ["M5", 57.972, 102.595]]
-sources.VSS = [["M5", 3.780, 1.529], ["M5", 3.780, 20.719], ["M5", 3.780, 33.865], ["M5", 3.780, 53.584], ["M5", 3.780, 73.303], ["M5", 3.780, 86.449], ["M5", 3.780, 106.168], ["M5", 9.180, 1.529], ["M5", 9.180, 20.719], ["M5", 9.180, 33.865], ["M5", 9.180, 53.584], ["M5", 9.180, 73.303], ["M5", 9.180, 86.449], ["M5", 9.180, 106.168], ["M5", 14.580, 1.529], ["M5", 14.580, 20.719], ["M5", 14.580, 33.865], ["M5", 14.580, 53.584], ["M5", 14.580, 73.303], ["M5", 14.580, 86.449], ["M5", 14.580, 106.168], ["M5", 19.980, 1.529], ["M5", 19.980, 20.719], ["M5", 19.980, 33.865], ["M5", 19.980, 53.584], ["M5", 19.980, 73.303], ["M5", 19.980, 86.449], ["M5", 19.980, 106.168], ["M5", 25.380, 1.529], ["M5", 25.380, 20.719], ["M5", 25.380, 33.865], ["M5", 25.380, 53.584], ["M5", 25.380, 73.303], ["M5", 25.380, 86.449], ["M5", 25.380, 106.168], ["M5", 30.780, 1.529], ["M5", 30.780, 20.719], ["M5", 30.780, 33.865], ["M5", 30.780, 53.584], ["M5", 30.780, 73.303], ["M5", 30.780, 86.449], ["M5", 30.780, 106.168], ["M5", 36.180, 1.529], ["M5", 36.180, 20.719], ["M5", 36.180, 33.865], ["M5", 36.180, 53.584], ["M5", 36.180, 73.303], ["M5", 36.180, 86.449], ["M5", 36.180, 106.168], ["M5", 41.580, 1.529], ["M5", 41.580, 20.719], ["M5", 41.580, 33.865], ["M5", 41.580, 53.584], ["M5", 41.580, 73.303], ["M5", 41.580, 86.449], ["M5", 41.580, 106.168], ["M5", 46.980, 1.529], ["M5", 46.980, 20.719], ["M5", 46.980, 33.865], ["M5", 46.980, 53.584], ["M5", 46.980, 73.303], ["M5", 46.980, 86.449], ["M5", 46.980, 106.168], ["M5", 52.380, 1.529], ["M5", 52.380, 20.719], ["M5", 52.380, 33.865], ["M5", 52.380, 53.584], ["M5", 52.380, 73.303], ["M5", 52.380, 86.449], ["M5", 52.380, 106.168], ["M5", 57.780, 1.529], ["M5", 57.780, 20.719], ["M5", 57.780, 33.865], ["M5", 57.780, 53.584], ["M5", 57.780, 73.303], ["M5", 57.780, 86.449], ["M5", 57.780, 106.168]]
+sources.VSS = [["M5", 3.780, 1.529], ["M5", 3.780, 20.719], ["M5", 3.780, 33.865], ["M5", 3.780, 53.234], ["M5", 3.780, 53.934], ["M5", 3.780, 73.303], ["M5", 3.780, 86.449], ["M5", 3.780, 106.168], ["M5", 9.180, 1.529], ["M5", 9.180, 20.719], ["M5", 9.180, 33.865], ["M5", 9.180, 53.234], ["M5", 9.180, 53.934], ["M5", 9.180, 73.303], ["M5", 9.180, 86.449], ["M5", 9.180, 106.168], ["M5", 14.580, 1.529], ["M5", 14.580, 20.719], ["M5", 14.580, 33.865], ["M5", 14.580, 53.234], ["M5", 14.580, 53.934], ["M5", 14.580, 73.303], ["M5", 14.580, 86.449], ["M5", 14.580, 106.168], ["M5", 19.980, 1.529], ["M5", 19.980, 20.719], ["M5", 19.980, 33.865], ["M5", 19.980, 53.234], ["M5", 19.980, 53.934], ["M5", 19.980, 73.303], ["M5", 19.980, 86.449], ["M5", 19.980, 106.168], ["M5", 25.380, 1.529], ["M5", 25.380, 20.719], ["M5", 25.380, 33.865], ["M5", 25.380, 53.234], ["M5", 25.380, 53.934], ["M5", 25.380, 73.303], ["M5", 25.380, 86.449], ["M5", 25.380, 106.168], ["M5", 30.780, 1.529], ["M5", 30.780, 20.719], ["M5", 30.780, 33.865], ["M5", 30.780, 53.234], ["M5", 30.780, 53.934], ["M5", 30.780, 73.303], ["M5", 30.780, 86.449], ["M5", 30.780, 106.168], ["M5", 36.180, 1.529], ["M5", 36.180, 20.719], ["M5", 36.180, 33.865], ["M5", 36.180, 53.234], ["M5", 36.180, 53.934], ["M5", 36.180, 73.303], ["M5", 36.180, 86.449], ["M5", 36.180, 106.168], ["M5", 41.580, 1.529], ["M5", 41.580, 20.719], ["M5", 41.580, 33.865], ["M5", 41.580, 53.234], ["M5", 41.580, 53.934], ["M5", 41.580, 73.303], ["M5", 41.580, 86.449], ["M5", 41.580, 106.168], ["M5", 46.980, 1.529], ["M5", 46.980, 20.719], ["M5", 46.980, 33.865], ["M5", 46.980, 53.234], ["M5", 46.980, 53.934], ["M5", 46.980, 73.303], ["M5", 46.980, 86.449], ["M5", 46.980, 106.168], ["M5", 52.380, 1.529], ["M5", 52.380, 20.719], ["M5", 52.380, 33.865], ["M5", 52.380, 53.234], ["M5", 52.380, 53.934], ["M5", 52.380, 73.303], ["M5", 52.380, 86.449], ["M5", 52.380, 106.168], ["M5", 57.780, 1.529], ["M5", 57.780, 20.719], ["M5", 57.780, 33.865], ["M5", 57.780, 53.234], ["M5", 57.780, 53.934], ["M5", 57.780, 73.303], ["M5", 57.780, 86.449], ["M5", 57.780, 106.168]]

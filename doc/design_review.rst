@@ -217,8 +217,10 @@ plan. Its first draft ran the buses in a corridor north of shortened tiles.
        straps (``signoff/tile_sources.tcl``), and the split stays 0.6% and
        1.3%.
      - The tile's ir check with those sources (0.54% VDD, 0.39% VSS from
-       the 77 sites of the grid; 0.54% and 0.28% from the 176 and 187
-       sites of run 040's trial grid, ir check alone) and the IR sum of
+       the 77 sites of run 039's grid; 0.54% and 0.38% from the 77 and 88
+       sites of the grid with two mid-height VSS stacks, and 0.54% and
+       0.28% from the 176 and 187 sites of run 040's trial grid, ir check
+       alone) and the IR sum of
        ``make check-targets`` (runs 030, 031, 035, 037 and 039: 2.41% on
        VDD and 2.27% on VSS with the top's 1.87%, over the 2% limit,
        open).

@@ -110,6 +110,13 @@ specification assumes, the macro draws 80.0 mW, 114 mA per rail.
    * - top, SRAMs at 3 mW
      - 1.3%
      - 1.23% / 1.35% (run 039, the ir check alone, open on VSS)
+   * - top, SRAMs at 3 mW, two mid-height VSS stacks (commit e25cdf3)
+     - 1.3%
+     - 1.23% / 1.13% (run 039's routing with that grid rebuilt, the ir
+       check alone; not yet routed)
+   * - tile, from that grid's via-stack sites
+     - 0.6%
+     - 0.54% / 0.38% (the tile's ir check alone)
 
 Scan
 ----

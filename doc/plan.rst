@@ -976,8 +976,8 @@ per cut, a stack of n rows has 28.2/n ohm.
      - 0.9
    * - tiles, mid-height pair
      - the tile's own, 0.12 um every 5.4 um
-     - 8
-     - 3.5
+     - 8 (VDD), two stacks of 8 (VSS)
+     - 3.5 (VDD), 1.8 (VSS)
    * - tiles, other kept straps
      - the tile's own
      - 2
@@ -1043,8 +1043,30 @@ route ended with 24 violations, but its first route ECO round, which
 routed 1,012 nets again, ended with 8,939, most of them shorts between
 signal nets on M6 over tiles 2 to 4, where the buses cross
 (``runs/040_top_rebuild.rst``). Run 031's round on the seven-strap grid
-ended with 60. The grid went back to seven straps, and stacks only where
-no bus band runs would be the next thing to try.
+ended with 60. The grid went back to seven straps. Run 041, on the
+seven-strap grid, then failed its first route ECO round in the same way
+(12,240 violations after 11 iterations, with 1,507 nets routed again), so
+run 040's failure came from the size of the round, not from the stacks
+(``runs/041_top_rebuild_grid_039.rst``).
+
+Since commit e25cdf3 the VSS strap of the mid-height pair has two filled
+stacks over each tile strap, one above the other, 0.7 um apart, with 0.1 um
+between their M6 pads (each 600 nm tall, as before). The M8 via of each
+takes the strap's height less its offset as its M8 enclosure. The ir
+check alone on run 039's routed layout with its grid rebuilt this way
+(scratch configuration, each SRAM at 3 mW) gives 1.23% on VDD and 1.13%
+on VSS, against 1.23% and 1.35% with one stack. Decomposing the 9.42 mV
+that VSS had with one stack, by setting one group of layers to near zero
+resistance at a time, each run alone: that lowered it by 1.7 mV for M9
+and V8, 2.5 mV for M8 and V7, and 1.8 mV for V5, M6, V6 and M7. The tiles' current enters the tile at the middle of
+its straps, where the M5 between a stack 10 um away and the load point
+has about 38 ohm, so the two-row stacks on other straps add little: two-row
+stacks added at the 548 sites over the tiles where run 039's routed wiring
+leaves room (a scratch count with 80 nm clearance on M5 to M7) gave 1.32%
+on VSS. ``flow/grid_tracks.tcl`` counts
+93 of the 1,721 M6 tracks over tile 3 as blocked, 11 more than with one
+stack, and 68 M7 tracks as before. VDD keeps one stack, since it stays
+under 1.3% at 3 mW. Run 042 is the first route of this grid.
 
 Tiles
 ~~~~~
@@ -1053,9 +1075,11 @@ The tile's grid is unchanged: rails on M1/M2 and 0.12 um M5 straps every
 5.4 um, 11 of each supply. ``signoff/tile_sources.tcl`` reads the top's grid
 database, takes the tile with the fewest stack sites and writes them in
 tile coordinates as the ``[power]`` sources of ``signoff/lane_tile.toml``.
-Every tile sees the same 77 sites per supply (176 VDD and 187 VSS with
-every stack kept), since the M8 straps cross all tiles at the same
-heights. Note that ``pdngen`` drops the VDD stacks
+Every tile sees the same sites, since the M8 straps cross all tiles at the
+same heights: 77 for VDD and 88 for VSS with the two mid-height VSS stacks
+(77 for each before them, and 176 VDD and 187 VSS with every stack kept).
+The tile's ir check from the 88 VSS sites gives 0.38% (0.39% from 77), and
+VDD stays at 0.54%. Note that ``pdngen`` drops the VDD stacks
 under the topmost M8 strap, where the strap only partly covers the tile's
 straps (PDN-0195), so the highest VDD site is 6.5 um below the strap ends.
 
@@ -1207,3 +1231,11 @@ ECO round failed on M6 shorts over tiles 2 to 4 (see Via stacks). Wider SRAM str
 and 1.71% at 9.05 mW, so at the power that sign-off counts the mesh
 around the SRAM column holds the rest of the drop, and 1.3% would need
 the SRAMs spread apart or a denser bump array.
+
+The grid now has two stacks on the mid-height VSS strap (see Via stacks).
+On run 039's layout with that grid rebuilt (scratch configuration, ir
+check alone), the drop at the specification's 3 mW per SRAM is 1.23% on
+VDD and 1.13% on VSS, both within the top's 1.3%. With the tile's 0.54%
+and 0.38% the sums are 1.77% and 1.51%. These figures come from the old
+routing with the new grid shapes, so they stand until a route of the new
+grid (run 042) is signed off; its DRC is not yet checked.

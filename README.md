@@ -65,8 +65,16 @@ the orientation of four clock delay buffers after `optimize_mirroring`.
 Both are fixed, and two builds now agree through global route. That
 build, run 040, also kept every via stack over the tiles for the IR drop,
 and its first route ECO round ended with 8,939 router violations on M6
-over the center tiles (`runs/040_top_rebuild.rst`). The top is being
-built again from the same floorplan with run 039's grid as run 041.
+over the center tiles (`runs/040_top_rebuild.rst`). Run 041 built the
+top again on run 039's grid, and its first route ECO round failed in the
+same way (12,240 violations after 11 iterations), so the grid did not
+cause it. The rebuilt global route took two nets of the clock spine off
+its band (onto M7 and M4), which clocks the west region 50 to 60 ps later
+than in run 039 after extraction. Its 256 input port registers then miss
+hold, the round adds 550 hold buffers and routes 1,507 nets again, and its
+detailed route does not settle (`runs/041_top_rebuild_grid_039.rst`).
+The spine's route is the open cause. Run 042 builds the top from the
+grid onwards with two via stacks on the mid-height VSS strap.
 The top's figures rest on the tile's Liberty views and the SRAM's
 typical-only view, so they are estimates.
 
@@ -107,12 +115,16 @@ typical-only view, so they are estimates.
   configurations gives 1.29% on VDD and 1.36% on VSS with each SRAM at its
   view's 6.05 mW, and 1.23% and 1.35% with each SRAM at 3 mW. At 3 mW the
   tiles hold the worst point (8.6 to 9.4 mV on VSS on all eight), so the
-  grid misses 1.3% on VSS by 0.3 mV even at the specification's figure.
+  grid of run 039 misses 1.3% on VSS by 0.3 mV even at the
+  specification's figure. The grid now has two filled via stacks on the
+  mid-height VSS strap over each tile strap (commit e25cdf3): on run 039's
+  layout with the grid rebuilt so, the ir check alone gives 1.23% on VDD
+  and 1.13% on VSS at 3 mW per SRAM, within 1.3%, and sums of 1.77% and
+  1.51% with the tile's drop; sign-off's 9.05 mW still gives 1.87%. That
+  grid has not been routed and signed off yet (run 042).
   Keeping every via stack over the tiles gives 1.06% and 1.15% at 3 mW per
   SRAM on run 039's layout with its grid rebuilt so, and still 1.87% at
-  sign-off's 9.05 mW, where the SRAM column holds the worst point; but
-  run 040, with those stacks, failed its first route ECO round on M6
-  shorts over the center tiles, so the grid stays as in run 039. Moving the bump
+  sign-off's 9.05 mW, where the SRAM column holds the worst point. Moving the bump
   array to put a column over the SRAMs did not help (1.76% and 1.88%),
   nor did wider SRAM straps (1.67% and 1.71% at 9.05 mW).
   The attempts are in `runs/039_top_eco_fifth_round.rst` and

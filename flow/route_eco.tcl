@@ -3,6 +3,15 @@ set start [clock seconds]
 set corners {ss ff}
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/repair.tcl
+
+# Setup repair on the routed database keeps the buffers that are there. Its
+# first move, buffer removal, joins two nets, and the incremental global
+# route then stops on the joined net, whose guides miss the moved pin: run
+# 042's first round stopped so on its first setup move (GRT-0703).
+rename repair_timing eco_repair_timing
+proc repair_timing {args} {
+  eco_repair_timing -skip_buffer_removal {*}$args
+}
 # A failed run must leave no route.odb behind for the finish stage
 file delete $out/route.odb
 read_db $out/drt.odb

@@ -234,22 +234,22 @@ $(1)-grt: $(1)-cts
 $(1)-route: $(1)-grt
 	$$(call stage,$(1),drt,$(COMMON_TCL) flow/route_detail.tcl $(BUILD)/$(1)/grt.odb,$$(call route_env,$(1)) $(OPENROAD) flow/route_detail.tcl)
 	$$(call stage,$(1),extract,$(COMMON_TCL) flow/extract.tcl $(BUILD)/$(1)/drt.odb,$(OPENROAD) flow/extract.tcl)
-	$$(call stage,$(1),eco,$(COMMON_TCL) flow/route_eco.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO_SCRIPTS) $(BUILD)/$(1)/drt.odb $(BUILD)/$(1)/drt.spef,$$(call route_env,$(1)) $(OPENROAD) $$(firstword $$($(1)_ECO_SCRIPTS) flow/route_eco.tcl))
+	$$(call stage,$(1),eco,$(COMMON_TCL) flow/route_eco.tcl flow/clock_balance.tcl flow/cts.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO_SCRIPTS) $(BUILD)/$(1)/drt.odb $(BUILD)/$(1)/drt.spef,$$(call route_env,$(1)) $(OPENROAD) $$(firstword $$($(1)_ECO_SCRIPTS) flow/route_eco.tcl))
 	$$(if $$($(1)_ECO2_SCRIPTS),$$(call stage,$(1),extract2,$(COMMON_TCL) flow/extract.tcl $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/drt.odb $(BUILD)/$(1)/reports/eco_drc.rpt,\
 	  $$(call eco2_inputs,$(1)) && $$(call level_env,$(1)) OUT=$(BUILD)/$(1)/eco2 $(OPENROAD) flow/extract.tcl))
-	$$(if $$($(1)_ECO2_SCRIPTS),$$(call stage,$(1),eco2,$(COMMON_TCL) flow/route_eco.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO2_SCRIPTS) $(BUILD)/$(1)/eco2/drt.odb $(BUILD)/$(1)/eco2/drt.spef $(BUILD)/$(1)/eco2/reports/drt_drc.rpt,\
+	$$(if $$($(1)_ECO2_SCRIPTS),$$(call stage,$(1),eco2,$(COMMON_TCL) flow/route_eco.tcl flow/clock_balance.tcl flow/cts.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO2_SCRIPTS) $(BUILD)/$(1)/eco2/drt.odb $(BUILD)/$(1)/eco2/drt.spef $(BUILD)/$(1)/eco2/reports/drt_drc.rpt,\
 	  $$(call route_env,$(1)) OUT=$(BUILD)/$(1)/eco2 $(OPENROAD) $$($(1)_ECO2_SCRIPTS)))
 	$$(if $$($(1)_ECO3_SCRIPTS),$$(call stage,$(1),extract3,$(COMMON_TCL) flow/extract.tcl $(BUILD)/$(1)/eco2/route.odb $(BUILD)/$(1)/eco2/drt.odb $(BUILD)/$(1)/eco2/reports/eco_drc.rpt,\
 	  $$(call eco_inputs,$(BUILD)/$(1)/eco2,$(BUILD)/$(1)/eco3) && $$(call level_env,$(1)) OUT=$(BUILD)/$(1)/eco3 $(OPENROAD) flow/extract.tcl))
-	$$(if $$($(1)_ECO3_SCRIPTS),$$(call stage,$(1),eco3,$(COMMON_TCL) flow/route_eco.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO3_SCRIPTS) $(BUILD)/$(1)/eco3/drt.odb $(BUILD)/$(1)/eco3/drt.spef $(BUILD)/$(1)/eco3/reports/drt_drc.rpt,\
+	$$(if $$($(1)_ECO3_SCRIPTS),$$(call stage,$(1),eco3,$(COMMON_TCL) flow/route_eco.tcl flow/clock_balance.tcl flow/cts.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO3_SCRIPTS) $(BUILD)/$(1)/eco3/drt.odb $(BUILD)/$(1)/eco3/drt.spef $(BUILD)/$(1)/eco3/reports/drt_drc.rpt,\
 	  $$(call route_env,$(1)) OUT=$(BUILD)/$(1)/eco3 $(OPENROAD) $$(firstword $$($(1)_ECO3_SCRIPTS))))
 	$$(if $$($(1)_ECO4_SCRIPTS),$$(call stage,$(1),extract4,$(COMMON_TCL) flow/extract.tcl $(BUILD)/$(1)/eco3/route.odb $(BUILD)/$(1)/eco3/drt.odb $(BUILD)/$(1)/eco3/reports/eco_drc.rpt,\
 	  $$(call eco_inputs,$(BUILD)/$(1)/eco3,$(BUILD)/$(1)/eco4) && $$(call level_env,$(1)) OUT=$(BUILD)/$(1)/eco4 $(OPENROAD) flow/extract.tcl))
-	$$(if $$($(1)_ECO4_SCRIPTS),$$(call stage,$(1),eco4,$(COMMON_TCL) flow/route_eco.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO4_SCRIPTS) $(BUILD)/$(1)/eco4/drt.odb $(BUILD)/$(1)/eco4/drt.spef $(BUILD)/$(1)/eco4/reports/drt_drc.rpt,\
+	$$(if $$($(1)_ECO4_SCRIPTS),$$(call stage,$(1),eco4,$(COMMON_TCL) flow/route_eco.tcl flow/clock_balance.tcl flow/cts.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO4_SCRIPTS) $(BUILD)/$(1)/eco4/drt.odb $(BUILD)/$(1)/eco4/drt.spef $(BUILD)/$(1)/eco4/reports/drt_drc.rpt,\
 	  $$(call route_env,$(1)) OUT=$(BUILD)/$(1)/eco4 $(OPENROAD) $$(firstword $$($(1)_ECO4_SCRIPTS))))
 	$$(if $$($(1)_ECO5_SCRIPTS),$$(call stage,$(1),extract5,$(COMMON_TCL) flow/extract.tcl $(BUILD)/$(1)/eco4/route.odb $(BUILD)/$(1)/eco4/drt.odb $(BUILD)/$(1)/eco4/reports/eco_drc.rpt,\
 	  $$(call eco_inputs,$(BUILD)/$(1)/eco4,$(BUILD)/$(1)/eco5) && $$(call level_env,$(1)) OUT=$(BUILD)/$(1)/eco5 $(OPENROAD) flow/extract.tcl))
-	$$(if $$($(1)_ECO5_SCRIPTS),$$(call stage,$(1),eco5,$(COMMON_TCL) flow/route_eco.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO5_SCRIPTS) $(BUILD)/$(1)/eco5/drt.odb $(BUILD)/$(1)/eco5/drt.spef $(BUILD)/$(1)/eco5/reports/drt_drc.rpt,\
+	$$(if $$($(1)_ECO5_SCRIPTS),$$(call stage,$(1),eco5,$(COMMON_TCL) flow/route_eco.tcl flow/clock_balance.tcl flow/cts.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO5_SCRIPTS) $(BUILD)/$(1)/eco5/drt.odb $(BUILD)/$(1)/eco5/drt.spef $(BUILD)/$(1)/eco5/reports/drt_drc.rpt,\
 	  $$(call route_env,$(1)) OUT=$(BUILD)/$(1)/eco5 $(OPENROAD) $$(firstword $$($(1)_ECO5_SCRIPTS))))
 $(1)-final: $(1)-route
 	$$(call stage,$(1),finish,$(COMMON_TCL) flow/finish.tcl $$($(1)_SDC) $$(call routed,$(1)),$$(call route_env,$(1)) ROUTED=$$(call routed,$(1)) $(OPENROAD) flow/finish.tcl)

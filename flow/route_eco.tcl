@@ -180,6 +180,18 @@ if {$top_layer eq "M7"} {
   set_global_routing_layer_adjustment M6-M7 0
 }
 global_route -start_incremental -allow_congestion
+# Clock branches balanced again on the extracted wires, where the level has
+# hardened blocks (flow/clock_balance.tcl), with the port budgets read again
+# against the balanced tree
+if {[llength [::clock_arrival::macros]]} {
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  if {[rebalance_routed_tree 20]} {
+    estimate_parasitics -placement
+    read_routed_parasitics $out/drt.spef
+    read_sdc_strict $::env(SDC)
+    set_propagated_clock [all_clocks]
+  }
+}
 estimate_parasitics -placement
 read_routed_parasitics $out/drt.spef
 puts [format "eco: repair basis ss setup wns %.1f ff hold wns %.1f" \

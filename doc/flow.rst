@@ -460,7 +460,30 @@ with nothing to repair passes through unchanged, byte for byte, so that
 the tile's later stages keep their stamps. Otherwise it runs
 ``repair_design``, setup repair and hold repair with a 5 ps margin inside
 an incremental global route, on the extracted wires and placement
-estimates for the nets that repair changes. The cells that repair left
+estimates for the nets that repair changes. Setup repair keeps the
+buffers that are there (``-skip_buffer_removal``): its first move in run
+042, a buffer removal, joined two nets whose guides then missed the moved
+pin, and the incremental global route stopped with GRT-0703.
+
+Where the level has hardened blocks (the top), the stage first balances
+the clock branches again on the extracted wires (``clock_balance.tcl``).
+The tree stage balances them on placement estimates, and the detailed
+route can make the spine's long wires slower: in runs 041 and 042 the west
+region's registers came 35 to 60 ps later than in run 039, and 256 input
+ports, budgeted against the mean arrival, missed hold at FF by up to 36 ps.
+Each branch that stands more than 20 ps after the median branch at SS,
+measured as the tree stage measures it (its procedures are read from
+``cts.tcl``), loses delay buffers from the chain ahead of its root, about
+15 ps each, nearest the root first and never the chain's first buffer,
+whose input is the spine's wire. A buffer goes by a database edit inside
+the incremental global route: its loads move to its input net, which is
+routed again with the other changed nets. The tiles' clock pins keep their
+buffers, since taking them out too left hold at SS at -74.2 ps on run 041's
+route. The port budgets are read again against the balanced tree. On run
+042's route this took 20 buffers out and moved hold at FF from -32.0 ps
+(-5,421.9 ps TNS) to -12.7 ps (-90.3 ps), hold at SS from -9.1 to
+-10.0 ps, and setup at SS from -94.0 to -57.5 ps, before repair
+(``runs/042_top_vss_stack_pair.rst``). The cells that repair left
 alone are locked while the new and resized ones are legalized, and a
 buffer that finds no site within the level's displacement may go to any
 free site. Every signal net whose pins changed or moved and every net in

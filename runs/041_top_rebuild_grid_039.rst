@@ -256,11 +256,16 @@ port budgets read again against the new tree:
      - -30.1 / -11,903.9 ps
 
 No trial brings hold back to run 030's, and a partial balance moves the
-misses from FF to SS. Inside the route ECO round, both ways of taking the
-buffers out stopped the round's repair with GRT-0703 (no segment reaches a
-pin): ``remove_buffers`` before or inside the incremental global route,
-and the third round's database edit inside it. So the rebalance did not
-go into the flow.
+misses from FF to SS. Inside the route ECO round, ``remove_buffers``
+inside the incremental global route stopped with GRT-0703 (no segment
+reaches a pin) in the removal itself. Before the incremental route, with
+the joined nets' wires and guides removed, and as a database edit inside
+it, the round stopped with GRT-0703 at setup repair's first move. Run 042
+showed that move to be a buffer removal by setup repair itself, with no
+rebalance at all (``runs/042_top_vss_stack_pair.rst``). With setup repair
+keeping its buffers, the database edit inside the incremental route went
+into the flow, taking out every buffer that the window asks for except
+the chain's first (``flow/clock_balance.tcl``).
 
 Run 041 ends here. Its build stays as it is; run 042 starts again from the
 grid.

@@ -78,3 +78,5 @@ rxdsp,040,first route ECO round (428 cells added; 1012 nets routed again; did no
 rxdsp,041,global route (run 040's floorplan and clock tree with run 039's grid; make signoff at 12 threads),-28.6,-35.7,-42.1,0,not run,not run,27152
 rxdsp,041,detailed route (16 iterations; extracted; hold worst of SS and FF; 332 pins over the slew limit),-82.8,-622.6,-36.2,0,20,not run,not run
 rxdsp,041,first route ECO round (671 cells added: 550 hold buffers; 1507 nets routed again; stopped after 11 iterations at 12240 router violations; cause traced to the west spine nets' detours in global route),not run,not run,not run,0,12240,not run,not run
+rxdsp,042,global route (run 041's floorplan with two via stacks on the mid-height VSS strap; make signoff at 14 threads),-5.7,-6.4,-32.1,0,not run,not run,27130
+rxdsp,042,detailed route (16 iterations; extracted; hold worst of SS and FF; 351 pins over the slew limit),-94.0,-532.7,-32.0,0,26,not run,not run

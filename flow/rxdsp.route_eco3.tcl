@@ -146,18 +146,9 @@ proc tile_clock_chains {} {
   return $chains
 }
 
-# Removes a buffer: its loads move to its input net, its output net goes
-proc drop_buffer {inst} {
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm Y] getNet]
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $in_net
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
-}
+# A buffer is removed with drop_delay_buffer (flow/clock_balance.tcl, which
+# the shared stage sources before repair): its loads move to its input net,
+# and its output net goes.
 
 proc balance_tile_clocks {} {
   set chains [tile_clock_chains]
@@ -180,7 +171,7 @@ proc balance_tile_clocks {} {
       }
       lappend dropped "[$choice getName] ($tile)"
       set chain [lsearch -all -inline -not -exact $chain $choice]
-      drop_buffer $choice
+      drop_delay_buffer $choice
     }
     # The buffer at the pin end drives the tile's pin, 30 to 39 um from it
     # in every chain, and keeps its size

@@ -53,7 +53,7 @@ proc balance_tile_clocks {} {
       if {$index == 1} {
         set last [lindex $chain 0]
         lappend changed "[$last getName] ($tile) removed"
-        drop_buffer $last
+        drop_delay_buffer $last
       }
     }
   }

@@ -145,3 +145,15 @@ The round on 469ccfb then repaired from setup -57.5 ps at SS and hold
 -12.7 ps at FF, and added 231 cells (121 hold buffers, 69 BUFx6f and 37
 BUFx16f slew and setup buffers) with 20 delay buffers removed, routing 582
 nets again, the size of run 031's round (219 cells, 587 nets).
+
+Its detailed route stopped once with DRT-1231 on two scan-enable pins of
+``u_ingress.entry`` registers that the round had not touched, as runs 040
+and 041 had on the same pins. The stage then removed those nets' wires and
+routed again, and the second attempt started at 25,033 violations and had
+12,244 after its second iteration, mostly M6 shorts (2,693), as run 041's
+round had. Runs 040, 041 and 042 all stopped so once and all stalled;
+run 031's round had no such stop and went from 9,986 to 60. The failed
+attempt leaves its partial routes of the nets to route again in the
+database, and the second attempt starts from them. Commit 7f9f484 removes
+the wires of all the nets to route again as well as those of the DRT-1231
+nets before the second attempt, and the round was started again on it.

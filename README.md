@@ -73,8 +73,16 @@ its band (onto M7 and M4), which clocks the west region 50 to 60 ps later
 than in run 039 after extraction. Its 256 input port registers then miss
 hold, the round adds 550 hold buffers and routes 1,507 nets again, and its
 detailed route does not settle (`runs/041_top_rebuild_grid_039.rst`).
-The spine's route is the open cause. Run 042 builds the top from the
-grid onwards with two via stacks on the mid-height VSS strap.
+Run 042 builds the top from the grid onwards with two via stacks on the
+mid-height VSS strap. Its global route kept the spine on its band, yet
+after extraction its west tree still came 35 ps late and 256 input ports
+missed hold, so the tree stage's balance on placement estimates does not
+hold on the routed wires. The route ECO stage now balances the clock
+branches again on the extracted wires before it repairs (taking 20 delay
+buffers out in run 042, which moved hold at FF from -32.0 ps to -12.7 ps
+before repair), and its setup repair keeps the routed buffers, whose
+removal had stopped the round with GRT-0703. Run 042's first round then
+added 231 cells and routed 582 nets again (`runs/042_top_vss_stack_pair.rst`).
 The top's figures rest on the tile's Liberty views and the SRAM's
 typical-only view, so they are estimates.
 

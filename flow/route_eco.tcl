@@ -283,12 +283,7 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # Detailed route
 # A routed block can stop the router with DRT-1231 on a pin that the ECO
 # never touched, whose old wire leaves it no access point. That pin's net
-# loses its wire too and the route runs again. The failed attempt leaves
-# its partial routes of the nets to route again in the database, so those
-# lose their wires again as well: started from them, the second attempts
-# of runs 040, 041 and 042 began at 25,000 to 30,000 violations and
-# stalled near 9,000 to 12,000, where run 031's round, with no such stop,
-# began at 9,986 and ended at 60.
+# loses its wire too and the route runs again.
 set drt_report $reports/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
@@ -312,9 +307,9 @@ for {set attempt 1} {1} {incr attempt} {
   if {![llength $names]} {
     error "eco: detailed route failed on pins that no net reaches: $pins"
   }
-  puts "eco: DRT-1231 on [llength $pins] pins, wires of [llength [lsort -unique $names]] nets removed, and of the [dict size $rerouted] nets to route again"
+  puts "eco: DRT-1231 on [llength $pins] pins, wires of [llength [lsort -unique $names]] nets removed"
   global_route -start_incremental -allow_congestion
-  destroy_wires [lsort -unique [concat $names [dict keys $rerouted]]]
+  destroy_wires [lsort -unique $names]
   global_route -end_incremental
 }
 global_connect

@@ -489,11 +489,13 @@ buffer that finds no site within the level's displacement may go to any
 free site. Every signal net whose pins changed or moved and every net in
 the router's report then loses its wire, and the detailed router routes
 them again from their guides. Should the router stop with DRT-1231 on an
-untouched pin, that pin's net loses its wire too, the nets to route again
-lose the partial routes that the failed attempt left, and the route runs
-again. Run 031's round had no such stop and ended with 60 violations; the
-rounds of runs 040 to 042 each stopped once, started again from the failed
-attempt's partial routes, and stalled at 9,000 to 12,000.
+untouched pin, that pin's net loses its wire too and the route runs again.
+Run 031's round had no such stop and ended with 60 violations. The first
+rounds of runs 040 to 042 each stopped once and stalled at 9,000 to
+12,000, but removing the wires of every net to route again before the
+second attempt as well gave run 042 the same 25,033 violations after the
+first iteration, so the stop is not why they stall. Why they do is open
+(``runs/042_top_vss_stack_pair.rst``).
 At the top, ``rxdsp.route_eco.tcl`` wraps two commands that the shared
 script calls, before it sources it. Its incremental global route ignores
 capacity (``-infinite_cap``). With capacity counted, run 030's

@@ -152,8 +152,15 @@ and 041 had on the same pins. The stage then removed those nets' wires and
 routed again, and the second attempt started at 25,033 violations and had
 12,244 after its second iteration, mostly M6 shorts (2,693), as run 041's
 round had. Runs 040, 041 and 042 all stopped so once and all stalled;
-run 031's round had no such stop and went from 9,986 to 60. The failed
-attempt leaves its partial routes of the nets to route again in the
-database, and the second attempt starts from them. Commit 7f9f484 removes
-the wires of all the nets to route again as well as those of the DRT-1231
-nets before the second attempt, and the round was started again on it.
+run 031's round had no such stop and went from 9,986 to 60. One
+explanation was that the failed attempt leaves its partial routes of the
+nets to route again in the database for the second to start from. Commit 7f9f484
+removed the wires of all the nets to route again as well as those of the
+DRT-1231 nets before the second attempt, and the round was started again
+on it. The second attempt then began at 25,033 violations again, the
+same count, so the failed attempt's routes were not the cause, and the
+change was reverted. The first attempt itself stood at 20,085 violations
+at 90% of its first iteration, where run 031's ended its first iteration
+at 9,986. Why the rounds of runs 040 to 042 start so much higher than
+run 031's, with the same stage script and about the same number of nets
+in run 042, has not been found.

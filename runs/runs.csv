@@ -81,4 +81,4 @@ rxdsp,041,first route ECO round (671 cells added: 550 hold buffers; 1507 nets ro
 rxdsp,042,global route (run 041's floorplan with two via stacks on the mid-height VSS strap; make signoff at 14 threads),-5.7,-6.4,-32.1,0,not run,not run,27130
 rxdsp,042,detailed route (16 iterations; extracted; hold worst of SS and FF; 351 pins over the slew limit),-94.0,-532.7,-32.0,0,26,not run,not run
 rxdsp,042,first route ECO round on 4e0da18 (setup repair without buffer removal; 520 cells added: 412 hold buffers; 1203 nets routed again; stopped before its detailed route ended),not run,not run,not run,0,not run,not run,not run
-rxdsp,042,first route ECO round on 469ccfb (20 clock delay buffers removed; 231 cells added: 121 hold buffers; 582 nets routed again; DRT-1231 retry from the first attempt's partial routes; stopped after 2 iterations at 12244 router violations),not run,not run,not run,0,12244,not run,not run
+rxdsp,042,first route ECO round on 469ccfb (20 clock delay buffers removed; 231 cells added: 121 hold buffers; 582 nets routed again; one DRT-1231 retry; stopped after 2 iterations at 12244 router violations),not run,not run,not run,0,12244,not run,not run

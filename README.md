@@ -82,7 +82,11 @@ branches again on the extracted wires before it repairs (taking 20 delay
 buffers out in run 042, which moved hold at FF from -32.0 ps to -12.7 ps
 before repair), and its setup repair keeps the routed buffers, whose
 removal had stopped the round with GRT-0703. Run 042's first round then
-added 231 cells and routed 582 nets again (`runs/042_top_vss_stack_pair.rst`).
+added 231 cells and routed 582 nets again, about run 031's size, but its
+detailed route still began at 25,033 violations and had 12,244 after two
+iterations, mostly M6 shorts, where run 031's went from 9,986 to 60. Why
+the rounds of runs 040 to 042 do not converge is not yet known
+(`runs/042_top_vss_stack_pair.rst`).
 The top's figures rest on the tile's Liberty views and the SRAM's
 typical-only view, so they are estimates.
 

@@ -164,3 +164,33 @@ at 90% of its first iteration, where run 031's ended its first iteration
 at 9,986. Why the rounds of runs 040 to 042 start so much higher than
 run 031's, with the same stage script and about the same number of nets
 in run 042, has not been found.
+
+The first iteration's violations by layer against run 031's round (same
+script, 587 nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - First iteration
+     - Run 031
+     - Run 042
+   * - M2 shorts / eolKeepOut / recheck
+     - 245 / 222 / 26
+     - 1,198 / 2,346 / 1,189
+   * - M3 shorts / metal spacing / recheck
+     - 858 / 211 / 29
+     - 1,450 / 1,222 / 963
+   * - M6 shorts
+     - 2,769
+     - 3,740
+   * - V6 cut spacing (table)
+     - 925
+     - 972
+
+M6 shorts over the tiles stand at about the same count in both, and run
+031's router cleared them in the following iterations, while run 041's
+round kept 2,864 after its sixth and run 042's 2,693 after its second. The
+extra violations on M1 to M3 point at the cells that the round placed or
+moved, since the round's new nets reach their pins there; where they lie
+has not been mapped, because the router's report is written only when the
+route ends.

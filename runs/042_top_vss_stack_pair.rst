@@ -194,3 +194,32 @@ extra violations on M1 to M3 point at the cells that the round placed or
 moved, since the round's new nets reach their pins there; where they lie
 has not been mapped, because the router's report is written only when the
 route ends.
+
+To map them, the same round was run again in a scratch folder with the
+detailed route stopped after three iterations (the stage's script with
+``-droute_end_iter 2``), which writes the router's report: 12,027
+violations. By place (centre of each marker):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Violations
+   * - over tiles 2, 3 and 4
+     - 1,262, 2,419 and 1,002
+   * - channels and regions between 200 and 380 um (centre)
+     - about 4,500
+   * - over tiles 0, 1, 5, 6 and 7
+     - 23, 86, 230, 122 and 11
+   * - y from 80 um to the north edge (114 um)
+     - 8,580
+   * - y below 80 um
+     - 3,447
+
+Most lie over the centre tiles' upper half and in the north channel, where
+the broadcast, metric and pair-sum buses cross, on M6 (2,661 shorts) and
+on M2 to M5 next to them. That is where run 040's round failed too. The
+round's 106 slew buffers (37 BUFx16f, 69 BUFx6f) split the long bus nets
+there, and their new nets take guides that ignore capacity. Which nets
+collide, and why run 031's round cleared the same kind of shorts, is the
+next thing to find.

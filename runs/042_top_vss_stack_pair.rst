@@ -219,7 +219,8 @@ violations. By place (centre of each marker):
 Most lie over the centre tiles' upper half and in the north channel, where
 the broadcast, metric and pair-sum buses cross, on M6 (2,661 shorts) and
 on M2 to M5 next to them. That is where run 040's round failed too. The
-round's 106 slew buffers (37 BUFx16f, 69 BUFx6f) split the long bus nets
-there, and their new nets take guides that ignore capacity. Which nets
+round's 106 BUFx16f and BUFx6f buffers, most of them from slew repair,
+split long nets, and their new nets take guides that ignore capacity.
+Whether those nets are the ones that collide there has not been checked. Which nets
 collide, and why run 031's round cleared the same kind of shorts, is the
 next thing to find.

@@ -84,9 +84,9 @@ before repair), and its setup repair keeps the routed buffers, whose
 removal had stopped the round with GRT-0703. Run 042's first round then
 added 231 cells and routed 582 nets again, about run 031's size, but its
 detailed route still began at 25,033 violations and had 12,244 after two
-iterations, mostly M6 shorts, where run 031's went from 9,986 to 60. Why
-the rounds of runs 040 to 042 do not converge is not yet known
-(`runs/042_top_vss_stack_pair.rst`).
+iterations, mostly M6 shorts over tiles 2 to 4 and in the north channel,
+where run 031's went from 9,986 to 60. Why the rounds of runs 040 to 042
+do not converge is not yet known (`runs/042_top_vss_stack_pair.rst`).
 The top's figures rest on the tile's Liberty views and the SRAM's
 typical-only view, so they are estimates.
 

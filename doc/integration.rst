@@ -25,8 +25,9 @@ Resets
 
 Both resets are synchronous and active low. ``rst_n`` must be held for at
 least 16 ``clk`` cycles and ``aresetn`` for at least 8 ``aclk`` cycles. They
-may be asserted alone or together, in any order. After ``rst_n`` the macro
-refuses Stokes words for 4 cycles. After a core reset, software commits the
+may be asserted alone or together, in any order. With r1 the first edge at which
+``rst_n`` is sampled low and h1 the first at which it is sampled high
+again, the macro refuses Stokes words at every edge from r1 + 2 to h1 + 3. After a core reset, software commits the
 taps again, because the active set returns to the identity.
 
 Data ports
@@ -36,7 +37,7 @@ The converter must honour ``stokes_ready``. A word presented while
 ``stokes_ready`` is low must be held, with ``stokes_data`` unchanged, until it
 is taken. A converter that ignores ``stokes_ready`` loses words whenever the
 FEC decoder applies backpressure, and the macro counts them in
-``LOST_COUNT``.
+``LOST_COUNT`` by the rule of the interface.
 
 The pipeline moves only when a new word enters it, so output word k leaves
 once input word k + 31 has entered. A source that needs every word out,

@@ -90,15 +90,16 @@ The core checks this rule. When ``stokes_valid`` is high and
 ``stokes_ready`` is low at one edge, and at the next edge ``stokes_valid`` is
 low or ``stokes_data`` differs, the presented word is counted as lost. The
 ``STATUS.lost`` flag is then set and ``LOST_COUNT`` counts up by one. A
-converter that ignores ``stokes_ready`` therefore loses words, and software
-sees exactly how many. An input word that arrives with the input buffer
-full is not accepted, because ``stokes_ready`` is low whenever the buffer
-has no room for it.
+converter that ignores ``stokes_ready`` therefore loses words, and
+``LOST_COUNT`` counts them by this rule. A word followed at once by a word
+with the same data is taken for the word held, so it is not counted. An
+input word that arrives with the input buffer full is not accepted,
+because ``stokes_ready`` is low whenever the buffer has no room for it.
 
-The core registers ``rst_n`` at its pin, so it sees the reset one cycle
-late. ``stokes_ready`` is low from the second edge at which ``rst_n`` is
-sampled low until at least 4 ``clk`` cycles after the first edge at which
-it is sampled high again, and it rises within 8 cycles of that edge. A word
+With r1 the first ``clk`` edge at which ``rst_n`` is sampled low and h1 the
+first at which it is sampled high again, words transferred at r1 and
+r1 + 1 are discarded with the words in flight. ``stokes_ready`` is low at
+every edge from r1 + 2 to h1 + 3 and high again by h1 + 8. A word
 presented in that time is neither taken nor counted as lost. With ``stokes_valid`` held high and
 ``soft_ready`` held high, ``stokes_ready`` then stays high and a word is
 transferred in every cycle.
@@ -128,8 +129,9 @@ each an 8-bit two's complement value.
 
 A word is transferred at a rising edge of ``clk`` where ``soft_valid`` and
 ``soft_ready`` are both high. Once ``soft_valid`` is high, it stays high and
-``soft_data`` stays unchanged until the transfer. ``soft_valid`` is low from
-the second edge at which ``rst_n`` is sampled low. Output word ``k`` is the result for input word ``k``,
+``soft_data`` stays unchanged until the transfer. ``soft_valid`` is low at
+every edge from r1 + 2. A word transferred at r1 or r1 + 1 is the next word
+of the earlier run. Output word ``k`` is the result for input word ``k``,
 counted from the first word transferred after the core reset. Output words
 leave in order, and none is dropped or repeated.
 
@@ -173,14 +175,18 @@ that is not in the map returns zero, and a write there has no effect.
 
 The port accepts one write (address and data, in either order or
 together) and one read at a time. ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are low while ``aresetn`` is asserted, and ``s_axi_bvalid``
-and ``s_axi_rvalid`` are low then too. A transaction in progress when
-``aresetn`` is asserted is abandoned without a response.
+``s_axi_arready`` are low from the second ``aclk`` edge at which ``aresetn``
+is sampled low until it is released, and ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low then too. A transaction in progress when
+``aresetn`` is asserted is abandoned without a response. A write whose
+response has been sent has taken effect. One whose response has not been
+sent when ``aresetn`` is asserted may or may not take effect.
 
 When a read and a write of the same register are accepted in the same
 ``aclk`` cycle, the read returns the value from before the write. When
 they are accepted in different cycles, each sees the effect of every write
-that completed (``s_axi_bvalid`` asserted) before the read was accepted.
+whose ``s_axi_bvalid`` was high at or before the edge that accepted the
+read.
 
 Registers
 ---------
@@ -221,7 +227,9 @@ Values from the core are ``aclk``-domain copies, refreshed on every
      - RO
      - 0
      - Bit 0 ``lost``: a Stokes word was lost (sticky until core reset).
-       Bit 1 ``locked``: the window is full and the phases follow it. Bits
+       Bit 1 ``locked``: the window holds W words. The phase fields take
+       that window's pick two run cycles later, or never if a clear comes
+       first. Each field is a separate copy within the lag. Bits
        12:8 ``phase_x`` and bits 20:16 ``phase_y``: the unwrapped phase
        indices u, 0 to 4B-1. Above B = 8 each field is one bit wider
        (bits 13:8 and 21:16).
@@ -284,7 +292,7 @@ Requests that meet
        its pulse can reach the core after the reset has ended. The
        active set takes the identity at a core reset, so software commits
        again after one.
-   * - ``aresetn`` with a commit already written
+   * - ``aresetn`` with a commit already answered (``s_axi_bvalid`` seen)
      - The commit has already been applied, because it is applied at the
        ``clk`` edge that follows its write, before any ``aclk`` edge.
    * - ``WINDOW`` write that changes W, or ``restart``, while words are in

@@ -129,9 +129,10 @@ the test or run that covers it. Bench runs are those of
        closes at 0 ps misses hold by 22 ps on the chip if ``aclk`` arrives
        30 ps late, and the Liberty view does not show these paths.
      - high
-     - 40 ps of inter-clock uncertainty between ``clk`` and ``aclk``, both
-       ways and for setup and hold. ``interface.rst`` limits the skew
-       between the two pins to 30 ps.
+     - Inter-clock uncertainty between ``clk`` and ``aclk``, both ways,
+       of 57 ps for setup and 40 ps for hold, the ordinary 27 ps and 8 ps
+       plus 30 ps of pin skew. ``interface.rst`` limits the skew between
+       the two pins to 30 ps.
      - The SDC of both modes, and the timing runs of the top.
    * - R14
      - A commit that waits for a run cycle can copy a mixed tap set (six

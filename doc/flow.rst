@@ -221,9 +221,9 @@ held to match something, so a constraint on a missing port stops the run.
      - 1,818 ps, rising edges on every other ``clk`` edge
      - 10 ns
 
-Both clocks are timed together. Paths between them carry 40 ps of
-uncertainty for setup and hold in both directions, for the 30 ps of pin
-skew that the divider outside may leave.
+Both clocks are timed together. Paths between them, in both directions,
+carry the 30 ps of pin skew that the divider outside may leave on top of
+the ordinary uncertainty: 57 ps for setup and 40 ps for hold.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

@@ -14,8 +14,9 @@ Clocks
 ``clk`` runs at 1.1 GHz and ``aclk`` at 550 MHz, divided from ``clk`` outside
 the macro so that every rising edge of ``aclk`` coincides with a rising edge
 of ``clk``. The macro times the paths between the two domains as one
-synchronous system with 40 ps of inter-clock uncertainty, so the two pins
-must arrive within 30 ps of each other at every corner. Larger skew between
+synchronous system, with 57 ps of setup and 40 ps of hold uncertainty on
+the paths between them (27 ps and 8 ps plus 30 ps of pin skew), so the two
+pins must arrive within 30 ps of each other at every corner. Larger skew between
 the pins is not covered by the macro's sign-off, and the Liberty view does
 not show these internal paths. There is no other clock and no asynchronous
 input.

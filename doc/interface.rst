@@ -33,9 +33,9 @@ Clocks and resets
      - AXI reset, active low, synchronous to ``aclk``. Minimum assertion is
        8 ``aclk`` cycles.
 
-The two pins must reach the macro with less than 30 ps of skew between
-them, because the paths between the two domains are closed with 40 ps of
-inter-clock uncertainty (8 ps of it is the ordinary hold uncertainty).
+The two pins may reach the macro up to 30 ps apart. The paths between the
+two domains are closed with that skew on top of the ordinary uncertainty,
+57 ps for setup and 40 ps for hold.
 
 Stokes input
 ------------

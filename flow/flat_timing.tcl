@@ -199,6 +199,26 @@ figure hold_tns_ps [ps [total_negative_slack -min]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold.rpt
 
+# Paths between clk and aclk, both ways
+if {$design eq "rxdsp"} {
+  file delete $out/crossing.rpt
+  foreach {from to} {clk aclk aclk clk} {
+    foreach {delay check} {max setup min hold} {
+      set path_ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+      if {![llength $path_ends]} {
+        fail "no $check path from $from to $to"
+        continue
+      }
+      set worst [lindex $path_ends 0]
+      figure crossing_${from}_to_${to}_${check}_ps [ps [get_property $worst slack]]
+      figure crossing_${from}_to_${to}_${check}_endpoint [get_full_name [[$worst path] pin]]
+      report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+        -format full_clock_expanded >> $out/crossing.rpt
+    }
+  }
+}
+
 # Stall and broadcast registers
 # The stall is the decision register in the flow controller and the replica in
 # every region, channel and tile. The broadcast is every register of the top's

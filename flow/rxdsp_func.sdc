@@ -12,11 +12,12 @@ create_clock -name aclk -period 1818 -waveform {0 909} [get_ports aclk]
 set_clock_uncertainty -setup 27 [get_clocks aclk]
 set_clock_uncertainty -hold 8 [get_clocks aclk]
 
-# The two clock pins may arrive up to 30 ps apart from the divider, so paths
-# between the domains carry 40 ps of uncertainty both ways.
-set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -setup 40
+# Both clocks are ideal at their pins, which may arrive up to 30 ps apart, so
+# paths between the domains carry that skew on top of the uncertainty:
+# 27 + 30 ps for setup, and 40 ps for hold (8 + 30 rounded up).
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -setup 57
 set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -hold 40
-set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -setup 40
+set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -setup 57
 set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -hold 40
 
 # Scan off in functional mode

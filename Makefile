@@ -282,12 +282,16 @@ check-floorplan:
 	{ $(call check_floorplan,rxdsp); } || status=1; \
 	exit $$status
 
-# CI: the tile through global placement, held strictly to its constraints
+# CI: both levels through global placement and scan stitching, each held
+# strictly to its constraints
 .PHONY: ci ci-signoff ci-early ci-floorplan ci-model
-ci-place: lane_tile-gplace
-	@$(call level_env,lane_tile) STAGE=stitch STRICT=1 $(OPENROAD) flow/report.tcl > $(BUILD)/lane_tile/ci_report.log 2>&1 || \
-	  { tail -30 $(BUILD)/lane_tile/ci_report.log; exit 1; }
-	@grep -h "^level=" $(BUILD)/lane_tile/ci_report.log
+ci_report = $(call level_env,$(1)) STAGE=stitch STRICT=1 $(OPENROAD) flow/report.tcl > $(BUILD)/$(1)/ci_report.log 2>&1 && \
+  grep -h "^level=" $(BUILD)/$(1)/ci_report.log || { tail -30 $(BUILD)/$(1)/ci_report.log; echo "ci-place: $(1) failed"; false; }
+ci-place: lane_tile-gplace rxdsp-gplace
+	@status=0; \
+	{ $(call ci_report,lane_tile); } || status=1; \
+	{ $(call ci_report,rxdsp); } || status=1; \
+	exit $$status
 
 SIGNOFF = signoff run
 ci-signoff:
@@ -300,11 +304,21 @@ ci-early: ci-place rxdsp-synth
 	$(SIGNOFF) signoff/rxdsp.toml --early $(BUILD)/rxdsp/synth.v --out $(BUILD)/signoff/ci-rxdsp-early || status=1; \
 	exit $$status
 
-# The check's own bad cases include top-level faults, so the top is placed
-# through scan stitching too
-ci-floorplan: ci-place rxdsp-gplace
-	$(call level_env,lane_tile) DB=$(BUILD)/lane_tile/stitch.odb $(OPENROAD) flow/check_floorplan.tcl
-	BUILD=$(BUILD) tests/cases/floorplan/run_bad.sh
+# Floorplan and scan targets on both levels' stitched databases, and the
+# check's bad copies of each
+ci_floorplan = $(call level_env,$(1)) DB=$(BUILD)/$(1)/stitch.odb $(OPENROAD) flow/check_floorplan.tcl || \
+  { echo "ci-floorplan: $(1) failed"; false; }
+ci-floorplan: ci-place
+	@status=0; \
+	{ $(call ci_floorplan,lane_tile); } || status=1; \
+	{ $(call ci_floorplan,rxdsp); } || status=1; \
+	BUILD=$(BUILD) tests/cases/floorplan/run_bad.sh || status=1; \
+	exit $$status
+
+# The strict report's bad copies of the top's constraints and database
+.PHONY: report-bad
+report-bad: rxdsp-gplace
+	@$(call level_env,rxdsp) BUILD=$(BUILD) tests/cases/report_bad/run_bad.sh
 
 # Four-state simulation of the control outputs after each reset, and its bad input
 .PHONY: reset-sim
@@ -318,7 +332,7 @@ ci-model:
 # Every step runs, and any failure fails the target
 ci:
 	@status=0; failed=; \
-	for step in ci-signoff ci-place ci-early ci-floorplan ci-model reset-sim eco-guides-bad eco-slew-bad; do \
+	for step in ci-signoff ci-place ci-early ci-floorplan report-bad ci-model reset-sim eco-guides-bad eco-slew-bad; do \
 	  echo "== $$step"; start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$step || { status=1; failed="$$failed $$step"; }; \
 	  echo "== $$step: $$(( $$(date +%s) - start )) s"; \
@@ -329,7 +343,7 @@ ci:
 # The second route ECO round's guide check on a net with split guides, on
 # the tile's stitched database
 .PHONY: eco-guides-bad
-eco-guides-bad: ci-place
+eco-guides-bad: lane_tile-gplace
 	BUILD=$(BUILD) tests/cases/eco_guides/run_bad.sh
 
 # The third route ECO round's slew report parser on a good report and two bad ones

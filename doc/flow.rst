@@ -37,8 +37,8 @@ Running it
    * - ``make check-floorplan``
      - the floorplan and scan check on each level's newest placed database
    * - ``make ci-place``
-     - the tile through global placement and scan stitching, held strictly
-       to its constraints
+     - both levels through global placement and scan stitching, each held
+       strictly to its constraints
    * - ``make ci``
      - what CI runs on every landing (below)
    * - ``make clean``
@@ -312,9 +312,10 @@ this way.
 From west to east the core holds the west region, tiles 0 to 3, the center
 region, tiles 4 to 7 and the east region. The tiles sit in R0 from the
 core's bottom edge to its top. The four SRAMs stand in one column on the
-die's center line, mirrored (MY) so that their pins face east. The read
-data registers and window accumulators then sit between the column and
-tile 4. Each SRAM's bottom edge is on a multiple of 2.16 um, which is a
+die's center line, mirrored (MY) so that their pins face east. The
+window's cells, with every cell on the SRAMs' pins, are bounded to the
+region between the column and tile 4 (``window`` in
+``flow/rxdsp.regions.tcl``). Each SRAM's bottom edge is on a multiple of 2.16 um, which is a
 row boundary and an M4 track for its pins at once, so the column pitch is
 21.6 um. Rows are cut at the macro edges with no halo, because a halo on
 the tiles would eat the channels. The SRAMs' halo is a soft placement
@@ -648,17 +649,22 @@ the mutants.
    * - ``ci-signoff``
      - ``signoff run signoff/rxdsp.toml --only lock,design,bench,mutants,coverage -j 8``
    * - ``ci-place``
-     - the tile through scan stitching, then the report in strict mode, which
-       fails on an unconstrained endpoint, a constraint that matches nothing,
-       an illegal macro or an unconnected supply pin
+     - both levels through scan stitching (the top on the tile's placed
+       views), then the report in strict mode on each level's
+       ``stitch.odb``, which fails on an unconstrained endpoint, a
+       constraint that matches nothing, an illegal macro or an unconnected
+       supply pin
    * - ``ci-early``
      - ``signoff run --early`` on the tile's ``stitch.odb`` and on the top's
        ``synth.v`` (the tiles and SRAMs are black boxes there)
    * - ``ci-floorplan``
-     - ``check_floorplan.tcl`` on the tile's ``stitch.odb``, and the check's
-       bad cases in ``tests/cases/floorplan/run_bad.sh``, two of which need
-       the top placed, so the tile's views are built and the top is taken
-       through scan stitching
+     - ``check_floorplan.tcl`` on each level's ``stitch.odb``, and the
+       check's bad cases in ``tests/cases/floorplan/run_bad.sh``
+   * - ``report-bad``
+     - the strict report on bad copies of the top's constraints (an
+       output group without delays, a port name that matches nothing) and
+       of its ``stitch.odb`` (an SRAM's ground pin off its net), in
+       ``tests/cases/report_bad/run_bad.sh``
    * - ``ci-model``
      - ``python3 -m pytest -q model``
 

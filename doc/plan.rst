@@ -603,9 +603,11 @@ tiles. A region's cells are those of its modules, found by name.
      - ingress, lane relays of lanes 0 to 3, AXI port registers, west reset
        and stall replica
    * - center
-     - SRAMs and window, lane and half sums, pick, unwrap, trig, taps,
-       broadcast, register file, flow controller, lane relays of lanes 4
-       to 7, soft relays of tiles 0 to 3, wrap relays
+     - SRAMs, lane and half sums, pick, unwrap, trig, taps, broadcast,
+       register file, flow controller, lane relays of lanes 4 to 7, soft
+       relays of tiles 0 to 3, wrap relays
+   * - window (the center's part east of the SRAM column)
+     - window, with every cell on the SRAMs' pins
    * - east
      - egress, soft relays of tiles 4 to 7, east reset and stall replica
    * - pair k (channel between tiles 2k and 2k+1)
@@ -614,6 +616,11 @@ tiles. A region's cells are those of its modules, found by name.
 Synthesis keeps the names of registers but not of the gates between them,
 so each gate joins the region of the first register whose input cone holds
 it, and each clock gate joins the region of the registers that it clocks.
+The SRAMs' inputs start cones of the window region too, so the cells that
+drive or read the SRAMs all sit between the column and tile 4, on the
+side that the pins face. Without that region the window's registers
+spread over the whole center, and at placement 96 of the 165 cells on
+the first SRAM's pins lay west of it.
 Global placement runs without bounds. Every cell whose center then lies
 outside its region is moved to the nearest free site inside it, and
 legalization settles the overlaps.

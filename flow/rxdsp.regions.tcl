@@ -16,6 +16,7 @@ set region_patterns {
   {^g_pair\\\[1\\\]\.}      pair1
   {^g_pair\\\[2\\\]\.}      pair2
   {^g_pair\\\[3\\\]\.}      pair3
+  {^u_window\.}             window
 }
 set port_regions {
   stokes_* west
@@ -91,6 +92,14 @@ proc assign_regions {} {
     set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
     dict set regions $inst $best
     lappend seeds $inst $best
+  }
+
+  # The SRAMs' inputs seed the window's cones, so that the cells on the
+  # SRAMs' pins sit on the pin side of the column with the rest of the window
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_master} {
+      lappend seeds $inst window
+    }
   }
 
   # Output ports seed their drivers' cones
@@ -173,7 +182,35 @@ proc region_spans {} {
   for {set pair 0} {$pair < 4} {incr pair} {
     dict set spans pair$pair [list [lindex $tiles [expr {2 * $pair}] 1] [lindex $tiles [expr {2 * $pair + 1}] 0]]
   }
+  dict set spans window [list [sram_column_east] [lindex $tiles 4 0]]
   return $spans
+}
+
+# East edge of the SRAM column's halo. The SRAMs are mirrored, so their pins
+# face east, and the window's logic lies between the column and tile 4.
+set ::sram_master fakeregfile_32x46
+proc sram_column_east {} {
+  set block [ord::get_db_block]
+  set east ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} continue
+    set box [$inst getBBox]
+    set edge [$box xMax]
+    foreach blockage [$block getBlockages] {
+      set halo [$blockage getBBox]
+      if {[$halo xMin] <= [$box xMin] && [$halo xMax] >= [$box xMax] &&
+          [$halo yMin] <= [$box yMin] && [$halo yMax] >= [$box yMax]} {
+        set edge [expr {max($edge, [$halo xMax])}]
+      }
+    }
+    if {$east eq "" || $edge > $east} {
+      set east $edge
+    }
+  }
+  if {$east eq ""} {
+    error "regions: no $::sram_master instance"
+  }
+  return $east
 }
 
 # Nearest region of a placed instance, since legalization can leave a

@@ -47,6 +47,24 @@ switch $::env(CASE) {
     set layer [$tech findLayer M6]
     odb::dbGuide_create $net $layer $layer [odb::new_Rect 10000 10000 20000 20000] 0
   }
+  sram_unmirrored {
+    # One SRAM turned to R0, its pins facing west
+    set sram [$block findInst {u_window.g_sram\[0\].u_sram.u_macro}]
+    $sram setPlacementStatus PLACED
+    $sram setOrient R0
+    $sram setPlacementStatus FIRM
+  }
+  sram_halo_dropped {
+    # The halo blockage of one SRAM removed
+    set box [[$block findInst {u_window.g_sram\[2\].u_sram.u_macro}] getBBox]
+    foreach blockage [$block getBlockages] {
+      set ring [$blockage getBBox]
+      if {[$ring xMin] <= [$box xMin] && [$ring xMax] >= [$box xMax] &&
+          [$ring yMin] <= [$box yMin] && [$ring yMax] >= [$box yMax]} {
+        odb::dbBlockage_destroy $blockage
+      }
+    }
+  }
   default {
     error "unknown case $::env(CASE)"
   }

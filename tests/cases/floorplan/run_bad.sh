@@ -41,6 +41,8 @@ while read -r level top_layer case expected; do
 done <<CASES
 rxdsp M7 tile_mirrored tile_orientation
 rxdsp M7 pin_on_west_edge pins_soft
+rxdsp M7 sram_unmirrored sram_orientation
+rxdsp M7 sram_halo_dropped sram_halo
 lane_tile M5 chain_split scan_chains
 lane_tile M5 signal_above_top_layer routing_layers
 CASES

@@ -183,9 +183,10 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run` with lock, design, bench, coverage and mutants on the
-top, the tile's flow through global placement and scan stitching, `signoff
-run --early` on both levels, the floorplan and scan check with its bad
-inputs, the model's tests, the four-state reset simulation with its
+top, both levels' flow through global placement and scan stitching with
+the strict report on each, `signoff run --early` on both levels, the
+floorplan and scan check on both stitched databases, the bad inputs of
+both checks, the model's tests, the four-state reset simulation with its
 bad input, the second route ECO round's guide check on a net with split
 guides (`make eco-guides-bad`) and the third round's slew report parser on
 a good and two bad reports (`make eco-slew-bad`).

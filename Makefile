@@ -108,15 +108,16 @@ stage_cts_settings = SDC TOP_LAYER HOLD_BUFFERS HOLD_CELLS ROUTE_LIBS_SS DPL_DIS
 stage_grt_settings = SDC TOP_LAYER HOLD_BUFFERS HOLD_CELLS GRT_HOLD ROUTE_LIBS_SS DPL_DISPLACEMENT
 stage_drt_settings = TOP_LAYER
 stage_extract_settings =
-stage_eco_settings = SDC TOP_LAYER HOLD_BUFFERS HOLD_CELLS ROUTE_LIBS_SS ROUTE_LIBS_FF DPL_DISPLACEMENT
+stage_eco_round_settings = SDC TOP_LAYER HOLD_BUFFERS HOLD_CELLS ROUTE_LIBS_SS ROUTE_LIBS_FF DPL_DISPLACEMENT
+stage_eco_settings = $(stage_eco_round_settings) ECO_REROUTE
 stage_extract2_settings =
-stage_eco2_settings = $(stage_eco_settings)
+stage_eco2_settings = $(stage_eco_round_settings)
 stage_extract3_settings =
-stage_eco3_settings = $(stage_eco_settings)
+stage_eco3_settings = $(stage_eco_round_settings)
 stage_extract4_settings =
-stage_eco4_settings = $(stage_eco_settings)
+stage_eco4_settings = $(stage_eco_round_settings)
 stage_extract5_settings =
-stage_eco5_settings = $(stage_eco_settings)
+stage_eco5_settings = $(stage_eco_round_settings)
 stage_finish_settings = SDC ROUTE_LIBS_SS
 stage_gds_settings = MACRO_LEFS
 stage_image_final_settings =
@@ -200,6 +201,12 @@ rxdsp_GRT_SCRIPTS = flow/rxdsp.route_blockages.tcl flow/rxdsp.repeaters.tcl
 # A level's own route ECO script, which sources the shared one
 lane_tile_ECO_SCRIPTS =
 rxdsp_ECO_SCRIPTS = flow/rxdsp.route_eco.tcl
+# Nets that the first route ECO round routes again: those it changed, or
+# every signal net from its guide. The top's rebuilt routes of runs 040 to
+# 042 stalled at 9,000 to 12,000 violations when only the changed nets were
+# routed again.
+lane_tile_ECO_REROUTE = changed
+rxdsp_ECO_REROUTE = all
 # Later ECO rounds, for a level that names their scripts: the shared stage
 # again, in the folder ecoN/, on the previous round's route (as ecoN/drt.odb),
 # an extraction of it and the previous round's router report. The first
@@ -234,7 +241,7 @@ $(1)-grt: $(1)-cts
 $(1)-route: $(1)-grt
 	$$(call stage,$(1),drt,$(COMMON_TCL) flow/route_detail.tcl $(BUILD)/$(1)/grt.odb,$$(call route_env,$(1)) $(OPENROAD) flow/route_detail.tcl)
 	$$(call stage,$(1),extract,$(COMMON_TCL) flow/extract.tcl $(BUILD)/$(1)/drt.odb,$(OPENROAD) flow/extract.tcl)
-	$$(call stage,$(1),eco,$(COMMON_TCL) flow/route_eco.tcl flow/clock_balance.tcl flow/cts.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO_SCRIPTS) $(BUILD)/$(1)/drt.odb $(BUILD)/$(1)/drt.spef,$$(call route_env,$(1)) $(OPENROAD) $$(firstword $$($(1)_ECO_SCRIPTS) flow/route_eco.tcl))
+	$$(call stage,$(1),eco,$(COMMON_TCL) flow/route_eco.tcl flow/clock_balance.tcl flow/cts.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO_SCRIPTS) $(BUILD)/$(1)/drt.odb $(BUILD)/$(1)/drt.spef,$$(call route_env,$(1)) ECO_REROUTE=$$($(1)_ECO_REROUTE) $(OPENROAD) $$(firstword $$($(1)_ECO_SCRIPTS) flow/route_eco.tcl))
 	$$(if $$($(1)_ECO2_SCRIPTS),$$(call stage,$(1),extract2,$(COMMON_TCL) flow/extract.tcl $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/drt.odb $(BUILD)/$(1)/reports/eco_drc.rpt,\
 	  $$(call eco2_inputs,$(1)) && $$(call level_env,$(1)) OUT=$(BUILD)/$(1)/eco2 $(OPENROAD) flow/extract.tcl))
 	$$(if $$($(1)_ECO2_SCRIPTS),$$(call stage,$(1),eco2,$(COMMON_TCL) flow/route_eco.tcl flow/clock_balance.tcl flow/cts.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO2_SCRIPTS) $(BUILD)/$(1)/eco2/drt.odb $(BUILD)/$(1)/eco2/drt.spef $(BUILD)/$(1)/eco2/reports/drt_drc.rpt,\

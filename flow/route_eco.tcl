@@ -280,6 +280,23 @@ destroy_wires [dict keys $rerouted]
 puts "eco: [dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+# Every other signal net routed again from its saved guide too, where the
+# round asks for it. The routes around the changed nets then give way to
+# them, as in the detailed-route stage, instead of holding them off.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+if {$reroute eq "all"} {
+  set names {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  destroy_wires $names
+  puts "eco: wires of [llength $names] more nets removed, every signal net routed again from its guide"
+} elseif {$reroute ne "changed"} {
+  error "eco: ECO_REROUTE is $reroute, not all or changed"
+}
+
 # Detailed route
 # A routed block can stop the router with DRT-1231 on a pin that the ECO
 # never touched, whose old wire leaves it no access point. That pin's net

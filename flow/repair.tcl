@@ -35,15 +35,20 @@ proc repair_all_timing {hold_margin {hold 1}} {
   }
 }
 
-# Planned repeaters stand FIRM in slots as wide as a BUFx6f (flow/rxdsp.repeaters.tcl).
-# One that repair sized past its slot may move in the legalization that
-# follows, and is held again after it.
+# Planned repeaters stand FIRM, those in the channels in slots as wide as a
+# BUFx6f and those at the chains' starts on a BUFx4's site beside their
+# driver (flow/rxdsp.repeaters.tcl). One that repair sized past its room
+# may move in the legalization that follows, and is held again after it.
+# A chain-start BUFx4 made a BUFx6f beside a row's end cap stopped run
+# 043's clock-tree stage (DPL-0033).
 proc release_oversized_repeaters {} {
   set slot [[[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] getWidth]
+  set site [[[ord::get_db] findMaster BUFx4_ASAP7_75t_L] getWidth]
   set released {}
   foreach inst [[ord::get_db_block] getInsts] {
+    set room [expr {[string match repeater_source_* [$inst getName]] ? $site : $slot}]
     if {[$inst getPlacementStatus] eq "FIRM" && [string match repeater_* [$inst getName]] &&
-        [[$inst getMaster] getWidth] > $slot} {
+        [[$inst getMaster] getWidth] > $room} {
       $inst setPlacementStatus PLACED
       lappend released $inst
     }

@@ -488,15 +488,17 @@ route. The port budgets are read again against the balanced tree. On run
 alone are locked while the new and resized ones are legalized, and a
 buffer that finds no site within the level's displacement may go to any
 free site. Every signal net whose pins changed or moved and every net in
-the router's report then loses its wire, and the detailed router routes
-them again from their guides. Should the router stop with DRT-1231 on an
-untouched pin, that pin's net loses its wire too and the route runs again.
-Run 031's round had no such stop and ended with 60 violations. The first
-rounds of runs 040 to 042 each stopped once and stalled at 9,000 to
-12,000, but removing the wires of every net to route again before the
-second attempt as well gave run 042 the same 25,033 violations after the
-first iteration, so the stop is not why they stall. Why they do is open
-(``runs/042_top_vss_stack_pair.rst``).
+the router's report then loses its wire, and the incremental global route
+gives those nets new guides. In the top's first round (``ECO_REROUTE =
+all``) every other signal net loses its wire too and keeps its guide, so
+the detailed router routes the whole design again as the detailed-route
+stage does. With only the changed nets routed again between fixed wires,
+the first rounds of runs 040 to 042 stalled at 9,000 to 12,000 violations,
+most of them M6 shorts over the center tiles, for a reason that was not
+found (``runs/042_top_vss_stack_pair.rst``). The later
+rounds change few nets and route only those again. Should the router stop
+with DRT-1231 on an untouched pin, that pin's net loses its wire too and
+the route runs again.
 At the top, ``rxdsp.route_eco.tcl`` wraps two commands that the shared
 script calls, before it sources it. Its incremental global route ignores
 capacity (``-infinite_cap``). With capacity counted, run 030's

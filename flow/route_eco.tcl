@@ -300,7 +300,10 @@ if {$reroute eq "all"} {
 # Detailed route
 # A routed block can stop the router with DRT-1231 on a pin that the ECO
 # never touched, whose old wire leaves it no access point. That pin's net
-# loses its wire too and the route runs again.
+# loses its wire too and the route runs again from the guides that it has.
+# New guides from another incremental global route left one such net of
+# run 043's second round with guides in two groups, which the router
+# refuses (DRT-0218).
 set drt_report $reports/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
@@ -325,9 +328,7 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco: detailed route failed on pins that no net reaches: $pins"
   }
   puts "eco: DRT-1231 on [llength $pins] pins, wires of [llength [lsort -unique $names]] nets removed"
-  global_route -start_incremental -allow_congestion
   destroy_wires [lsort -unique $names]
-  global_route -end_incremental
 }
 global_connect
 write_db $out/route.odb

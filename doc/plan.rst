@@ -620,7 +620,7 @@ The SRAMs' inputs start cones of the window region too, so the cells that
 drive or read the SRAMs all sit between the column and tile 4, on the
 side that the pins face. Without that region the window's registers
 spread over the whole center, and at placement 96 of the 165 cells on
-the first SRAM's pins lay west of it.
+the first SRAM's pins lay west of it (run 043's first floorplan).
 Global placement runs without bounds. Every cell whose center then lies
 outside its region is moved to the nearest free site inside it, and
 legalization settles the overlaps.

@@ -82,3 +82,7 @@ rxdsp,042,global route (run 041's floorplan with two via stacks on the mid-heigh
 rxdsp,042,detailed route (16 iterations; extracted; hold worst of SS and FF; 351 pins over the slew limit),-94.0,-532.7,-32.0,0,26,not run,not run
 rxdsp,042,first route ECO round on 4e0da18 (setup repair without buffer removal; 520 cells added: 412 hold buffers; 1203 nets routed again; stopped before its detailed route ended),not run,not run,not run,0,not run,not run,not run
 rxdsp,042,first route ECO round on 469ccfb (20 clock delay buffers removed; 231 cells added: 121 hold buffers; 582 nets routed again; one DRT-1231 retry; stopped after 2 iterations at 12244 router violations),not run,not run,not run,0,12244,not run,not run
+lane_tile,043,whole sign-off of the tile built from an empty build at 12 threads (flow unchanged; SIGNOFF PASS with the figures of run 010),48.3,0.0,5.6,0,0,3959.6,not run
+rxdsp,043,global route (window region on the SRAMs' pin side; 57 ps setup uncertainty between clk and aclk; make signoff from an empty build at 12 threads),-9.7,-19.6,-52.0,0,not run,4841.8,27189
+rxdsp,043,detailed route (16 iterations; extracted; hold worst of SS and FF; 295 pins over the slew limit),-64.9,-438.2,-27.2,0,17,not run,not run
+rxdsp,043,first route ECO round (every signal net routed again from its guide; 12 clock delay buffers removed; 317 cells added: 206 hold buffers; 16 iterations),-26.2,-89.8,3.9,0,114,not run,not run

@@ -1,0 +1,197 @@
+Run 043: both levels rebuilt with the window region and 57 ps between the clocks
+==================================================================================
+
+Run 043 is ``make signoff`` at 12 threads from an empty ``build/``, on
+the flow of commit 7ca44a6. It is the first build with three changes:
+
+- paths between ``clk`` and ``aclk`` carry 57 ps of setup uncertainty,
+  the specification's 27 ps plus the 30 ps of pin skew that the interface
+  allows (40 ps before), in both modes;
+- the window's cells, with every cell on the SRAMs' pins, are bounded to
+  a region between the SRAM column and tile 4, the side that the mirrored
+  SRAMs' pins face;
+- the top's first route ECO round routes every signal net again from its
+  guide, not only the nets that it changed.
+
+The tile's flow is unchanged, and its route needed no repair (``eco:
+nothing to repair``).
+
+SRAM side
+---------
+
+The floorplan check, run in CI on the top's stitched database for the
+first time, failed the SRAM orientation on this build's first floorplan
+(without the window region). Share of the cells on each SRAM's signal
+pins that lie on the pin side of the column, SRAMs 0 to 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Without the window region
+     - With it
+   * - ``stitch.odb``
+     - 36%, 52%, 58%, 79%
+     - 100%, 100%, 100%, 100%
+   * - ``place.odb``
+     - 42%, 57%, 64%, 85%
+     - 100%, 100%, 100%, 100%
+
+.. code-block:: text
+
+   FAIL sram_orientation 42%,57%,64%,85% one orientation, pins facing their logic
+     u_window.g_sram[0].u_sram.u_macro: pins east, 69 of 165 connected cells on that side
+
+The column stands at the die's center line, 11 um from tile 3 and 15 um
+from tile 4, and the window's registers had spread over both sides. The
+region takes the window's registers and every gate in their input cones
+or in the cones that end at the SRAMs' inputs: 3,986 cells in 12.5 um
+between the column's halo and tile 4.
+
+.. code-block:: text
+
+   regions: window x 296.600..309.096 um,  3986 cells from x 4.6..328.3 um, registers 0.21 um from their spread places on average
+   regions: window  3986 cells,  2040 pulled in, 33.8 um on average
+
+Clock tree
+----------
+
+The clock-tree stage first stopped in its last legalization:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (1).
+    repeater_source_957 (BUFx6f_ASAP7_75t_SL) overlaps PHY_EDGE_ROW_323_2_Right_1139 (TAPCELL_ASAP7_75t_L)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Repair had sized a chain-start repeater from BUFx4 to BUFx6f. Those
+repeaters stand FIRM on a BUFx4's site, not in a BUFx6f slot like the
+channel repeaters, and this one had a row's end cap beside it. A
+chain-start repeater sized past a BUFx4 is now released for the
+legalization and held again after it (commit 7ca44a6).
+
+Global and detailed route
+-------------------------
+
+.. code-block:: text
+
+   M6             1810137        700209           38.68%             0 /  0 /  0
+   M7             1809144        162354            8.97%             0 /  0 /  0
+   Total          4852401       1295084           26.69%             0 /  0 /  0
+   worst slack max -9.7
+   worst slack min -52.0
+   tns max -19.6
+
+The detailed route took 4,045 s (16 iterations) and ended with 17
+violations. Its extraction, as the first route ECO round reads it:
+
+.. code-block:: text
+
+   eco: before ss setup wns -64.9 tns -438.2
+   eco: before ss hold wns -26.4 tns -46.1
+   eco: before ff setup wns 122.5 tns 0.0
+   eco: before ff hold wns -27.2 tns -791.5
+   eco: before ss shift hold wns 6.3 tns 0.0
+   eco: before ff shift hold wns -6.7 tns -6.7
+   eco: before max slew violations 295
+   eco: before router violations 17 on 6 nets
+
+First route ECO round
+---------------------
+
+.. code-block:: text
+
+   clock balance: median branch 504.8 ps, latest 565.9 ps, 12 delay buffers removed
+   eco: repair basis ss setup wns -52.3 ff hold wns -27.2
+   eco: 317 cells added, 73 resized, 12 removed, 1 moved
+   eco: 859 nets to route again
+   eco: wires of 27970 more nets removed, every signal net routed again from its guide
+
+The round routed the whole design again in 16 iterations (4,738 s for
+the round, 23.1 GB at peak). Its router went from 19,532 violations after
+the first iteration to 114 after the last, where the detailed-route stage
+had gone from 15,518 to 17. Runs 040 to 042, routing only the changed nets
+between the wires that stood, stalled at 9,000 to 12,000. After the round,
+on its own extraction:
+
+.. code-block:: text
+
+   eco: after ss setup wns -26.2 tns -89.8
+   eco: after ss hold wns 5.8 tns 0.0
+   eco: after ff setup wns 148.6 tns 0.0
+   eco: after ff hold wns 3.9 tns 0.0
+   eco: after ss shift hold wns 26.8 tns 0.0
+   eco: after ff shift hold wns 7.7 tns 0.0
+   eco: after max slew violations 55
+   eco: after router violations 114
+
+Paths between the clocks
+------------------------
+
+The worst path between ``clk`` and ``aclk`` in each direction, timed in
+OpenSTA on the first round's route with the extraction that the second
+round reads (``eco2/drt.spef``), the tile's final views, and the SDC of
+each mode, with 57 ps of setup and 40 ps of hold uncertainty between the
+clocks. This was a session of its own, not a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - ``aclk`` to ``clk`` setup / hold
+     - ``clk`` to ``aclk`` setup / hold
+   * - func, SS
+     - +53.0 / +30.0 ps
+     - +109.2 / +70.2 ps
+   * - func, FF
+     - +243.2 / +10.1 ps
+     - +182.9 / +11.5 ps
+   * - shift, SS
+     - +9,144.0 / +42.0 ps
+     - +9,368.9 / +155.7 ps
+   * - shift, FF
+     - +9,508.9 / +17.2 ps
+     - +9,615.4 / +64.2 ps
+
+The worst setup path at SS in func mode runs from W in the register file
+(``u_regs.u_reg_file.window_length[2]_reg``) into
+``u_phase.pick[0][2]_reg``. The worst one the other way starts at the input
+``scan_in[15]``, which is timed against ``clk``, and ends at the scan input
+of ``u_regs.u_axi_port.write_value[8]_reg``. The flat timing run now
+writes these figures too (``crossing_*`` in its summary), so the sign-off
+of this run will give them on the final layout.
+
+Second route ECO round
+----------------------
+
+.. code-block:: text
+
+   eco: before ss setup wns -29.8 tns -111.1
+   eco: before ff hold wns -8.5 tns -452.6
+   eco: before max slew violations 55
+   eco: before router violations 114 on 50 nets
+   clock balance: median branch 502.1 ps, latest 572.0 ps, 2 delay buffers removed
+   eco: repair basis ss setup wns -50.1 ff hold wns 4.8
+   eco: 106 cells added, 133 resized, 2 removed, 0 moved
+   eco: 556 nets to route again
+
+Its detailed route stopped after its second iteration with DRT-1231 on
+``u_ingress`` register pins that the round had not touched, as runs 040
+to 042 had. The retry then gave those nets new guides by an incremental
+global route, and one of them (``net3331``) came out in two groups that
+copies one layer up did not join, so the round failed on its guide check.
+The retry now routes such a net again from the guides it has (commit
+36edac6). With that, the round stopped once more with DRT-1231 on
+``u_ingress.entry[2][253]_reg/D``, removed that net's wire and went on
+routing. It had not finished when this record was written.
+
+Not run yet
+-----------
+
+The third to fifth route ECO rounds, the top's GDS, views and whole
+sign-off, and the project's own checks on both levels. The tile's whole
+sign-off ran (SIGNOFF PASS, setup +48.3 ps at SS, hold +5.6 ps at FF, IR
+drop 0.54% on VDD and 0.38% on VSS). The first round's eco stage stamp
+was carried over to commit 36edac6 by hand: that commit changes only the
+stage's DRT-1231 retry, which the first round never took (its log has no
+DRT-1231).

@@ -13,87 +13,50 @@ tiles.
 ![Top after its fifth route ECO round (run 039), M6 in cyan and M7 in pink](runs/039_rxdsp_final.png)
 
 The design is **not signed off**. The lane tile is routed to GDS and its
-whole `signoff run` passes (run 010, run again as run 018 with its IR drop
-measured from the sites of the top's via stacks: SIGNOFF PASS, 0.54%).
+whole `signoff run` passes (run 043, with the figures of run 010 and its
+IR drop of 0.54% measured from the sites of the top's via stacks).
 
-The top's newest layout is run 039: run 030's detailed route and five
-rounds of the route ECO stage on it. Regions by hierarchy, planned
-repeaters in the channels with a planned buffer at the start of every
-chain, a buffer on every input port, a clock spine at 60% of the core
-height with delay-balanced branches, each SRAM on a clock leaf of its
-own, and hold repair with the library's hold buffers. The first round
-repairs the nets that it changes on placement estimates; each later one
-repairs on the extraction of the route before it. The third round also
-takes one delay buffer out of each tile clock chain that had four, and
-steps up the drivers of nets over the slew limit; the fourth makes tile
-3's chain drive its pin across the tile directly
-(`runs/036_top_eco_third_round.rst`); the fifth puts a buffer on the far
-branch of the one net left over the slew limit
-(`runs/039_top_eco_fifth_round.rst`).
+The flow now times the paths between `clk` and `aclk` with 57 ps of setup
+uncertainty (the specification's 27 ps plus the 30 ps of pin skew that
+the interface allows), bounds the window's logic to the side of the SRAM
+column that the SRAMs' pins face, and routes every signal net of the top
+again in its first route ECO round. Run 043 builds both levels on that
+flow from an empty `build/` (`runs/043_top_rebuild_window_region.rst`).
+Its tile passes its whole sign-off. Its top has been through the detailed
+route and the first route ECO round (114 router violations, setup -26.2
+ps at SS, hold met, 55 pins over the slew limit), and its second round was
+still routing when this was written. So the top has no sign-off on the
+present flow yet.
 
-Its whole `signoff run` gives SIGNOFF OPEN (not signed off), with 28
-checks passing and one open: the IR drop, 1.87% against 1.3%, where
-sign-off counts each SRAM at 9.05 mW and the specification assumes 3 mW.
-Setup and hold pass at SS, TT and FF in both modes on every path, no pin
-is over the slew limit (run 035: 25 pins, run 037: one), and routing, LVS
-and DRC are clean; clocks, lock, design, bench, equivalence, the RTL and
-gate-level runs, coverage, mutants, crossings, power and the rest pass.
-The flat run (`make flat-timing`) passes at SS and FF in both modes: the
-stall and the phase broadcast meet setup and hold, as the block's users
-asked (their other result, the sustained workload on the final netlists,
-passes too), and skew across the hierarchy is 87.0 ps at SS and 69.6 ps
-at FF against 100 ps. Every miss stands in `signoff/pending` with its
-figure and cause.
+The top's last whole sign-off is run 039's, on the flow before those
+changes: run 030's detailed route and five route ECO rounds, with 40 ps of
+setup uncertainty between the clocks and the window's logic on both sides
+of the SRAM column. It gave SIGNOFF OPEN with only the IR drop open
+(1.87% against 1.3%, where sign-off counts each SRAM at 9.05 mW and the
+specification assumes 3 mW). The figures of the top in the table below are
+run 039's unless the row names run 043. Run 039's layout came from the
+flow of commit d489f9e, stage by stage over several sessions, and that
+flow does not rebuild it exactly (`runs/040_top_rebuild.rst`). Runs 040
+to 042 rebuilt the top, and their first route ECO rounds stalled at 9,000
+to 12,000 router violations with only the changed nets routed again
+(`runs/042_top_vss_stack_pair.rst`). The top's figures rest on the tile's
+Liberty views and the SRAM's typical-only view, so they are estimates.
 
 The RTL is frozen at commit fbca7e2 (`runs/011_rtl_freeze.rst`). A later
 RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Tile figures come from its whole sign-off run (run 010, run 018 for the IR
-drop), top figures from the top's whole sign-off run on run 039's final
-layout, after its fifth route ECO round, both recorded in `runs/signoff.csv`, with extracted parasitics at SS, TT and FF and 5% OCV.
-Run 039's layout came from the flow of commit d489f9e (the fifth round's
-script), stage by stage over several sessions; its sign-off and the
-project's checks on it ran on the commit that records them. That flow
-does not rebuild it exactly: its floorplan stage made the chains' source
-buffers in the order of their nets' handles, which follow memory
-addresses, so each build placed them differently. A build from an empty
-`build/` showed it (the tile's databases and views came out byte for
-byte the same as run 039's, the top's floorplan did not), and so did
-the orientation of four clock delay buffers after `optimize_mirroring`.
-Both are fixed, and two builds now agree through global route. That
-build, run 040, also kept every via stack over the tiles for the IR drop,
-and its first route ECO round ended with 8,939 router violations on M6
-over the center tiles (`runs/040_top_rebuild.rst`). Run 041 built the
-top again on run 039's grid, and its first route ECO round failed in the
-same way (12,240 violations after 11 iterations), so the grid did not
-cause it. The rebuilt global route took two nets of the clock spine off
-its band (onto M7 and M4), which clocks the west region 50 to 60 ps later
-than in run 039 after extraction. Its 256 input port registers then miss
-hold, the round adds 550 hold buffers and routes 1,507 nets again, and its
-detailed route does not settle (`runs/041_top_rebuild_grid_039.rst`).
-Run 042 builds the top from the grid onwards with two via stacks on the
-mid-height VSS strap. Its global route kept the spine on its band, yet
-after extraction its west tree still came 35 ps late and 256 input ports
-missed hold, so the tree stage's balance on placement estimates does not
-hold on the routed wires. The route ECO stage now balances the clock
-branches again on the extracted wires before it repairs (taking 20 delay
-buffers out in run 042, which moved hold at FF from -32.0 ps to -12.7 ps
-before repair), and its setup repair keeps the routed buffers, whose
-removal had stopped the round with GRT-0703. Run 042's first round then
-added 231 cells and routed 582 nets again, about run 031's size, but its
-detailed route still began at 25,033 violations and had 12,244 after two
-iterations, mostly M6 shorts over tiles 2 to 4 and in the north channel,
-where run 031's went from 9,986 to 60. Why the rounds of runs 040 to 042
-do not converge is not yet known (`runs/042_top_vss_stack_pair.rst`).
-The top's figures rest on the tile's Liberty views and the SRAM's
-typical-only view, so they are estimates.
+Tile figures come from its whole sign-off run (run 043, the same as run
+010's), top figures from the top's whole sign-off run on run 039's final
+layout, both recorded in `runs/signoff.csv`, with extracted parasitics at
+SS, TT and FF and 5% OCV.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock at SS, tile | 0.909 ns | setup +48.3 ps SS, +161.2 ps FF | run 010 |
-| core and AXI clocks at SS, top | 0.909 and 1.818 ns | setup met at SS, TT and FF in both modes on every path: +6.1 ps worst (output `scan_out[12]`), +14.0 ps on register paths (run 035: output setup -0.2 ps) | run 039 |
+| core and AXI clocks at SS, top | 0.909 and 1.818 ns | with 40 ps of setup uncertainty between the clocks, setup met at SS, TT and FF in both modes on every path: +6.1 ps worst (output `scan_out[12]`), +14.0 ps on register paths (run 035: output setup -0.2 ps) | run 039 |
+| paths between `clk` and `aclk`, top | setup with 27 ps of uncertainty plus the 30 ps of pin skew allowed (57 ps), hold with 40 ps | func at SS: setup +53.0 ps from `aclk` to `clk` (into `u_phase.pick[0][2]_reg`) and +109.2 ps from `clk` to `aclk`; hold at FF +10.1 and +11.5 ps; shift: setup over 9 ns, hold +17.2 ps at FF; on the first route ECO round's route with its extraction, not a sign-off | run 043 |
 | hold, tile | met at SS and FF | +17.9 ps SS, +5.6 ps FF | run 010 |
 | hold, top | met at SS and FF | met at SS, TT and FF in both modes, +0.9 ps worst (`s_axi_rready` at SS) (run 036: -3.7 ps at FF into tile 3) | run 039 |
 | clock skew, tile | at most 100 ps across the hierarchy | 25.6 ps, port registers within 20.3 ps | run 010 |
@@ -119,6 +82,11 @@ typical-only view, so they are estimates.
 
 ## What is open
 
+- The top on the present flow: run 043's second route ECO round was still
+  routing. Its later rounds, GDS, views and whole sign-off, and the
+  project's own checks on it (scan flush, flat timing, targets, reset
+  simulation, Liberty check), have not run. The figures of the paths
+  between the clocks come from the first round's route until then.
 - Top IR drop: 1.87% against the top's 1.3%, and 2.41% and 2.27% with the
   tile's drop against 2% per rail (`make check-targets`). Sign-off counts
   each SRAM at 9.05 mW (6.05 mW from its typical-only view plus the 3 mW
@@ -132,8 +100,8 @@ typical-only view, so they are estimates.
   mid-height VSS strap over each tile strap (commit e25cdf3): on run 039's
   layout with the grid rebuilt so, the ir check alone gives 1.23% on VDD
   and 1.13% on VSS at 3 mW per SRAM, within 1.3%, and sums of 1.77% and
-  1.51% with the tile's drop; sign-off's 9.05 mW still gives 1.87%. That
-  grid has not been routed and signed off yet (run 042).
+  1.51% with the tile's drop; sign-off's 9.05 mW still gives 1.87%. Run
+  043 routes that grid, and its ir check has not run yet.
   Keeping every via stack over the tiles gives 1.06% and 1.15% at 3 mW per
   SRAM on run 039's layout with its grid rebuilt so, and still 1.87% at
   sign-off's 9.05 mW, where the SRAM column holds the worst point. Moving the bump
@@ -196,11 +164,12 @@ run` on each and then the project's own checks: `make scan-flush` (a shift
 through every scan chain of the final netlists), `make flat-timing` (both
 levels flat in OpenSTA at SS and FF in both modes), `make check-targets`
 (the targets that the command does not measure) and `make reset-sim`. A
-build from an empty `build/` has not run to its end. In run 040, at 12
-threads, the tile took 17 minutes to its views, the top's floorplan to
-global route 16 minutes and its detailed route 71 minutes; the top's five
-route ECO rounds took about an hour, 74 minutes, 97 minutes, 51 minutes
-and 48 minutes in runs 031, 035, 036, 037 and 039. Every tile stage gave
+build from an empty `build/` has not run to its end. In run 043, at 12
+threads, the top's detailed route took 67 minutes and its first route ECO
+round, which routes every signal net again, 79 minutes; in run 040 the
+tile took 17 minutes to its views and the top's floorplan to global route
+16 minutes, and the later route ECO rounds took 74 minutes, 97 minutes,
+51 minutes and 48 minutes in runs 035, 036, 037 and 039. Every tile stage gave
 the same database at 12 threads as before at other counts, and two
 builds of the top at 12 and 3 threads agreed through global route; the
 top's detailed route and ECO rounds have not been built twice. `make handoff` collects the hand-off views (GDS,

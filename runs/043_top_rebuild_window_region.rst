@@ -183,13 +183,38 @@ copies one layer up did not join, so the round failed on its guide check.
 The retry now routes such a net again from the guides it has (commit
 36edac6). With that, the round stopped once more with DRT-1231 on
 ``u_ingress.entry[2][253]_reg/D``, removed that net's wire and went on
-routing. It had not finished when this record was written.
+routing, but its incremental route did not converge: 4,444 violations
+after the retry's first iteration, 1,181 after the fourth, 896 after the
+14th and 895 at the end (5,394 s for the round). Timing after the round:
+
+.. code-block:: text
+
+   eco: after ss setup wns -1.5 tns -1.5
+   eco: after ss hold wns 9.7 tns 0.0
+   eco: after ff hold wns 9.3 tns 0.0
+   eco: after ff shift hold wns 10.3 tns 0.0
+   eco: after max slew violations 25
+   eco: after router violations 895
+
+By layer, 339 of the 895 lie on M3, 207 on M2, 94 on M4 and 48 on M6
+(metal spacing 333, shorts 225, end-of-line keep-out 183). By x, 340 lie
+between 200 and 250 um (tile 2's east edge, pair channel 1 and tile 3's
+west part) and 374
+between 250 and 400 um, over the center region and tiles 3 and 4. So the
+second round, routing 556 changed nets between fixed wires, stalls as the
+first rounds of runs 040 to 042 did, though on M2 to M4 rather than on
+M6. The route that converged was the first round's, which routed every
+net again. The next run gives the later rounds of the top the same
+(``ECO_REROUTE``), at about 80 minutes a round, or finds why the
+incremental route stalls near the ingress and center registers, where
+both DRT-1231 stops lay. The run was stopped after this round.
 
 Not run yet
 -----------
 
 The third to fifth route ECO rounds, the top's GDS, views and whole
-sign-off, and the project's own checks on both levels. The tile's whole
+sign-off, and the project's own checks on both levels (scan flush, flat
+timing, targets, reset simulation, Liberty check). The tile's whole
 sign-off ran (SIGNOFF PASS, setup +48.3 ps at SS, hold +5.6 ps at FF, IR
 drop 0.54% on VDD and 0.38% on VSS). The first round's eco stage stamp
 was carried over to commit 36edac6 by hand: that commit changes only the

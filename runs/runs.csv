@@ -86,3 +86,4 @@ lane_tile,043,whole sign-off of the tile built from an empty build at 12 threads
 rxdsp,043,global route (window region on the SRAMs' pin side; 57 ps setup uncertainty between clk and aclk; make signoff from an empty build at 12 threads),-9.7,-19.6,-52.0,0,not run,4841.8,27189
 rxdsp,043,detailed route (16 iterations; extracted; hold worst of SS and FF; 295 pins over the slew limit),-64.9,-438.2,-27.2,0,17,not run,not run
 rxdsp,043,first route ECO round (every signal net routed again from its guide; 12 clock delay buffers removed; 317 cells added: 206 hold buffers; 16 iterations),-26.2,-89.8,3.9,0,114,not run,not run
+rxdsp,043,second route ECO round (2 clock delay buffers removed; 106 cells added: 83 hold buffers; 556 nets routed again; two DRT-1231 stops on u_ingress pins; did not converge: 895 router violations after 16 iterations; run stopped),-1.5,-1.5,9.3,0,895,not run,not run

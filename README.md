@@ -24,9 +24,11 @@ again in its first route ECO round. Run 043 builds both levels on that
 flow from an empty `build/` (`runs/043_top_rebuild_window_region.rst`).
 Its tile passes its whole sign-off. Its top has been through the detailed
 route and the first route ECO round (114 router violations, setup -26.2
-ps at SS, hold met, 55 pins over the slew limit), and its second round was
-still routing when this was written. So the top has no sign-off on the
-present flow yet.
+ps at SS, hold met, 55 pins over the slew limit). Its second round,
+which routes only the nets that it changes, stalled at 895 router
+violations (setup -1.5 ps at SS, hold met, 25 pins over the slew limit),
+and the run was stopped there. So the top has no sign-off on the present
+flow yet.
 
 The top's last whole sign-off is run 039's, on the flow before those
 changes: run 030's detailed route and five route ECO rounds, with 40 ps of
@@ -82,10 +84,13 @@ SS, TT and FF and 5% OCV.
 
 ## What is open
 
-- The top on the present flow: run 043's second route ECO round was still
-  routing. Its later rounds, GDS, views and whole sign-off, and the
-  project's own checks on it (scan flush, flat timing, targets, reset
-  simulation, Liberty check), have not run. The figures of the paths
+- The top on the present flow: run 043's second route ECO round, routing
+  only the 556 nets that it changed, stalled at 895 router violations on
+  M2 to M4 over the center tiles, as the first rounds of runs 040 to 042
+  did on M6. Only the first round, which routes every net again,
+  converged. The later rounds, GDS, views and whole sign-off, and the
+  project's own checks on the present flow (scan flush, flat timing,
+  targets, reset simulation, Liberty check), have not run. The figures of the paths
   between the clocks come from the first round's route until then.
 - Top IR drop: 1.87% against the top's 1.3%, and 2.41% and 2.27% with the
   tile's drop against 2% per rail (`make check-targets`). Sign-off counts

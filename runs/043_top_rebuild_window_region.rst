@@ -203,11 +203,93 @@ west part) and 374
 between 250 and 400 um, over the center region and tiles 3 and 4. So the
 second round, routing 556 changed nets between fixed wires, stalls as the
 first rounds of runs 040 to 042 did, though on M2 to M4 rather than on
-M6. The route that converged was the first round's, which routed every
-net again. The next run gives the later rounds of the top the same
-(``ECO_REROUTE``), at about 80 minutes a round, or finds why the
-incremental route stalls near the ingress and center registers, where
-both DRT-1231 stops lay. The run was stopped after this round.
+M6. The run was stopped after this round, and ``make rxdsp-final`` took
+it up again from the third round, with the same flow and 12 threads.
+
+Third route ECO round
+---------------------
+
+.. code-block:: text
+
+   eco: before ss setup wns -19.6 tns -33.4
+   eco: before ss hold wns -6.9 tns -6.9
+   eco: before ff hold wns -2.7 tns -3.6
+   eco: before max slew violations 25
+   eco: before router violations 895 on 431 nets
+   eco3: clock delay buffers removed: {clock_delay_2053722 (g_tile\[3\].u_tile)} {clock_delay_2063723 (g_tile\[4\].u_tile)} {clock_delay_2073724 (g_tile\[5\].u_tile)}
+   eco3: clock delay buffers made BUFx12f:
+   eco: 64 cells added, 31 resized, 3 removed, 0 moved
+   eco: 638 nets to route again
+
+The second round's own timing after its route (setup -1.5 ps) and this
+round's timing before repair (-19.6 ps) were read on the same database,
+the first in the second round's session after its own extraction, the
+second from the extraction stage's SPEF in a new session. The gap was not
+traced; each round repairs on the extraction stage's SPEF. The slew step
+raised 22 drivers and put two BUFx12f halfway along tile nets. The
+round's detailed route, with 32 iterations, went from 6,596 violations
+after the first iteration to 556 after the eighth, 157 after the 17th and
+1 after the last (6,277 s for the round, 22.8 GB at peak). So the
+incremental route that stalled at 16 iterations in the second round
+converged here with twice as many. After the round:
+
+.. code-block:: text
+
+   eco: after ss setup wns -13.5 tns -18.6
+   eco: after ss hold wns 16.0 tns 0.0
+   eco: after ff setup wns 144.4 tns 0.0
+   eco: after ff hold wns 9.7 tns 0.0
+   eco: after ss shift hold wns 31.8 tns 0.0
+   eco: after ff shift hold wns 10.3 tns 0.0
+   eco: after max slew violations 5
+   eco: after router violations 1
+
+Fourth route ECO round
+----------------------
+
+.. code-block:: text
+
+   clock balance: clock_tap_pair1/A 20.6 ps late, 1 of its 12 delay buffers removed
+   eco: repair basis ss setup wns -36.2 ff hold wns 9.8
+   eco4: tile clock chains:
+   eco: 8 cells added, 43 resized, 1 removed, 1 moved
+   eco: 124 nets to route again
+
+The fourth round's own change, the cross-tile chain buffer of tile 3,
+found no chain to change on this layout (an empty list above), and so did
+the third round's BUFx12f step. The rest of the round (clock balance,
+slew steps, setup and hold repair, 32 iterations) ran. Its route went from
+1,316 violations to 5 after 32 iterations (4,907 s):
+
+.. code-block:: text
+
+   eco: after ss setup wns 9.6 tns 0.0
+   eco: after ss hold wns 10.3 tns 0.0
+   eco: after ff setup wns 161.3 tns 0.0
+   eco: after ff hold wns 10.0 tns 0.0
+   eco: after ss shift hold wns 31.8 tns 0.0
+   eco: after ff shift hold wns 10.2 tns 0.0
+   eco: after max slew violations 7
+   eco: after router violations 5
+
+The five are M3 spacing to the VSS strap at x 214.16 um, in pair channel
+1, on two nets.
+
+Fifth route ECO round
+---------------------
+
+.. code-block:: text
+
+   eco: before ss setup wns -5.1 tns -5.1
+   eco: before ff hold wns -1.7 tns -1.7
+   eco: before max slew violations 7
+   eco: before router violations 5 on 3 nets
+   eco5: 7 pins over the slew limit
+   eco: 5 cells added, 5 resized, 0 removed, 0 moved
+   eco: 27 nets to route again
+
+The fifth round's own change, splitting a net over the slew limit whose
+loads lie on both sides of its driver, split no net on this layout.
 
 Not run yet
 -----------

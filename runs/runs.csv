@@ -87,3 +87,5 @@ rxdsp,043,global route (window region on the SRAMs' pin side; 57 ps setup uncert
 rxdsp,043,detailed route (16 iterations; extracted; hold worst of SS and FF; 295 pins over the slew limit),-64.9,-438.2,-27.2,0,17,not run,not run
 rxdsp,043,first route ECO round (every signal net routed again from its guide; 12 clock delay buffers removed; 317 cells added: 206 hold buffers; 16 iterations),-26.2,-89.8,3.9,0,114,not run,not run
 rxdsp,043,second route ECO round (2 clock delay buffers removed; 106 cells added: 83 hold buffers; 556 nets routed again; two DRT-1231 stops on u_ingress pins; did not converge: 895 router violations after 16 iterations; run stopped),-1.5,-1.5,9.3,0,895,not run,not run
+rxdsp,043,third route ECO round (3 tile clock delay buffers removed; 64 cells added: 62 hold buffers; 638 nets routed again; 32 iterations),-13.5,-18.6,9.7,0,1,not run,not run
+rxdsp,043,fourth route ECO round (1 clock delay buffer removed; 8 cells added; 124 nets routed again; 32 iterations),9.6,0.0,10.0,0,5,not run,not run

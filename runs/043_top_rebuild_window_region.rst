@@ -291,14 +291,114 @@ Fifth route ECO round
 The fifth round's own change, splitting a net over the slew limit whose
 loads lie on both sides of its driver, split no net on this layout.
 
-Not run yet
------------
+Its route went from 883 violations after the first iteration to 291
+after the 11th, 31 after the 16th and 1 after the last (4,542 s):
 
-The third to fifth route ECO rounds, the top's GDS, views and whole
-sign-off, and the project's own checks on both levels (scan flush, flat
-timing, targets, reset simulation, Liberty check). The tile's whole
-sign-off ran (SIGNOFF PASS, setup +48.3 ps at SS, hold +5.6 ps at FF, IR
-drop 0.54% on VDD and 0.38% on VSS). The first round's eco stage stamp
-was carried over to commit 36edac6 by hand: that commit changes only the
-stage's DRT-1231 retry, which the first round never took (its log has no
-DRT-1231).
+.. code-block:: text
+
+   eco: after ss setup wns -3.6 tns -4.9
+   eco: after ss hold wns 15.7 tns 0.0
+   eco: after ff setup wns 154.5 tns 0.0
+   eco: after ff hold wns 9.3 tns 0.0
+   eco: after ss shift hold wns 31.8 tns 0.0
+   eco: after ff shift hold wns 10.2 tns 0.0
+   eco: after max slew violations 4
+   eco: after max capacitance violations 0
+   eco: after router violations 1
+
+The one left is an M3 short between ``net5871`` and VDD at x 214.34 um,
+y 99.1 um, in pair channel 1, where the fourth round had left the same
+net at its spacing to the VSS strap. The finish stage (35 s), GDS,
+views and early views then ran on this route.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/rxdsp.toml --record -j 8`` on the final layout
+(commit f08d925 of the flow; the record goes to ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 4 pins over; worst _19556_/A 0.3488 ns (at most 0.32), _19568_/A 0.3488 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.026118 ns (at least 0), stokes_data[134] to u_ingress.port_lost_reg/D; 1 of 15482 endpoints miss, by 0.02612 ns in all
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 1.8693 % (at most 1.3), 13.1 mV at u_window.g_sram[3].u_sram.u_macro (291.184, 88.464)
+           fail drop/VSS: 1.8724 % (at most 1.3), 13.1 mV at u_window.g_sram[2].u_sram.u_macro (291.184, 66.096)
+   FAIL  routing      3 of 5 items passed
+           fail shorts: 1 shorts: VDD to net5871 on M3 at 214.345 99.090 um
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 1 shorts: VDD to net5871
+   PASS  drc          3 of 3 items passed, 1225 s
+   SIGNOFF FAIL rxdsp (not signed off): 24 passed; failed: routing, lvs, slack, electrical; open: ir
+
+Worst slack of each mode and corner from the sign-off timing reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - func
+     - -26.1 / +11.0 ps
+     - +118.0 / +13.5 ps
+     - +168.5 / +10.0 ps
+   * - shift
+     - +6,081.8 / +11.0 ps
+     - +6,289.8 / +13.5 ps
+     - +6,404.5 / +10.0 ps
+
+The setup miss is an input path: the input delay (380 ps after the
+reference register's clock, 527.6 ps at SS) and two HB4xp67 hold buffers
+(184 ps) ahead of the OR tree into ``u_ingress.port_lost_reg``. The fifth
+round's own timing read that design at -3.6 ps.
+
+Project checks
+--------------
+
+- ``make scan-flush``: passes, 4 tile chains and 16 top chains (184 s).
+- ``make reset-sim``: passes, and its bad input fails as it should.
+- ``make liberty-check``: passes; every difference between the hand-off
+  Liberty and flat timing within 7.3 ps.
+- ``make check-targets``: 22 items, 1 failed, the IR drop sum
+  (0.539% + 1.869% = 2.408% on VDD, 0.382% + 1.872% = 2.254% on VSS).
+  SLVT share at the top 13.6%.
+- ``make flat-timing``: fails at SS, passes at FF.
+
+.. code-block:: text
+
+   ss func setup_wns_ps -48.6
+   ss func crossing_clk_to_aclk_setup_ps 62.7
+   ss func crossing_clk_to_aclk_setup_endpoint u_regs.u_axi_port.write_value[8]_reg/SI
+   ss func crossing_aclk_to_clk_setup_ps 55.0
+   ss func crossing_aclk_to_clk_setup_endpoint u_phase.pick[0][2]_reg/D
+   ss func fail stall setup slack -7.4 ps at g_tile[7].u_tile/run_reg/D
+   ss func fail clk skew 106.3 ps across the design, limit 100 ps
+   ff func crossing_clk_to_aclk_hold_ps 11.8
+   ff func crossing_aclk_to_clk_hold_ps 11.2
+   ff func clk_skew_all_ps 80.7
+   ff func result PASS
+
+The flat setup miss is the same input path as sign-off's (-48.6 ps
+flat). The skew runs from the top's pair 0 registers (451.5 ps at SS) to
+tile 3's registers (up to 557.9 ps). The tiles' registers lie between
+496.3 ps (tile 7) and 557.9 ps (tile 3). The paths between the clocks
+meet setup with 57 ps of uncertainty and hold with 40 ps at both corners
+in both modes.
+
+What this leaves
+----------------
+
+The tile is signed off. The top misses setup by 26.1 ps on one input
+path, the slew limit on four pins and has one short, besides the IR drop
+that the lock's SRAM power keeps open; the flat run adds the stall path
+and the skew. All are the work of one more route ECO round on this
+route, which the flow does not have yet (it has five). The third round's
+removal of a delay buffer from each of the clock chains of tiles 3, 4 and
+5 acted on this layout; the fourth and fifth rounds' own changes found
+nothing to change. The first round's eco stage stamp was carried over to
+commit 36edac6 by hand: that commit changes only the stage's DRT-1231
+retry, which the first round never took (its log has no DRT-1231).

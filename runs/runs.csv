@@ -89,3 +89,5 @@ rxdsp,043,first route ECO round (every signal net routed again from its guide; 1
 rxdsp,043,second route ECO round (2 clock delay buffers removed; 106 cells added: 83 hold buffers; 556 nets routed again; two DRT-1231 stops on u_ingress pins; did not converge: 895 router violations after 16 iterations; run stopped),-1.5,-1.5,9.3,0,895,not run,not run
 rxdsp,043,third route ECO round (3 tile clock delay buffers removed; 64 cells added: 62 hold buffers; 638 nets routed again; 32 iterations),-13.5,-18.6,9.7,0,1,not run,not run
 rxdsp,043,fourth route ECO round (1 clock delay buffer removed; 8 cells added; 124 nets routed again; 32 iterations),9.6,0.0,10.0,0,5,not run,not run
+rxdsp,043,fifth route ECO round (5 cells added; 27 nets routed again; 32 iterations; 4 pins over the slew limit),-3.6,-4.9,9.3,0,1,not run,not run
+rxdsp,043,whole sign-off of the final layout (SIGNOFF FAIL: setup at SS on one input path; 4 slew pins; one M3 short; IR open; flat run fails at SS on the same path and the stall path and skew 106.3 ps),-26.1,-26.1,10.0,0,1,4906.3,not run

@@ -10,39 +10,45 @@ window held in four SRAMs, picks and unwraps the phase of each
 polarization and broadcasts cosine, sine and the active taps back to the
 tiles.
 
-![Top after its fifth route ECO round (run 039), M6 in cyan and M7 in pink](runs/039_rxdsp_final.png)
+![Top after its fifth route ECO round (run 043), M6 in cyan and M7 in pink](runs/043_rxdsp_final.png)
 
 The design is **not signed off**. The lane tile is routed to GDS and its
 whole `signoff run` passes (run 043, with the figures of run 010 and its
 IR drop of 0.54% measured from the sites of the top's via stacks).
 
-The flow now times the paths between `clk` and `aclk` with 57 ps of setup
+The flow times the paths between `clk` and `aclk` with 57 ps of setup
 uncertainty (the specification's 27 ps plus the 30 ps of pin skew that
 the interface allows), bounds the window's logic to the side of the SRAM
 column that the SRAMs' pins face, and routes every signal net of the top
 again in its first route ECO round. Run 043 builds both levels on that
-flow from an empty `build/` (`runs/043_top_rebuild_window_region.rst`).
-Its tile passes its whole sign-off. Its top has been through the detailed
-route and the first route ECO round (114 router violations, setup -26.2
-ps at SS, hold met, 55 pins over the slew limit). Its second round,
-which routes only the nets that it changes, stalled at 895 router
-violations (setup -1.5 ps at SS, hold met, 25 pins over the slew limit),
-and the run was stopped there. So the top has no sign-off on the present
-flow yet.
+flow (commit f08d925 for the third to fifth rounds and the sign-off;
+`runs/043_top_rebuild_window_region.rst`). Its tile passes its whole
+sign-off. Its top went through all five route ECO rounds and its whole
+sign-off gives **SIGNOFF FAIL** with four checks failed and the IR drop
+open:
 
-The top's last whole sign-off is run 039's, on the flow before those
-changes: run 030's detailed route and five route ECO rounds, with 40 ps of
-setup uncertainty between the clocks and the window's logic on both sides
-of the SRAM column. It gave SIGNOFF OPEN with only the IR drop open
-(1.87% against 1.3%, where sign-off counts each SRAM at 9.05 mW and the
-specification assumes 3 mW). The figures of the top in the table below are
-run 039's unless the row names run 043. Run 039's layout came from the
-flow of commit d489f9e, stage by stage over several sessions, and that
-flow does not rebuild it exactly (`runs/040_top_rebuild.rst`). Runs 040
-to 042 rebuilt the top, and their first route ECO rounds stalled at 9,000
-to 12,000 router violations with only the changed nets routed again
-(`runs/042_top_vss_stack_pair.rst`). The top's figures rest on the tile's
-Liberty views and the SRAM's typical-only view, so they are estimates.
+- setup at SS in func mode: -26.1 ps on one of 15,482 endpoints, the input
+  `stokes_data[134]` through two hold buffers into
+  `u_ingress.port_lost_reg` (TT +118.0 ps, FF +168.5 ps, shift met);
+- four pins over the 320 ps slew limit at SS, worst 348.8 ps
+  (`_19556_/A`, `_19568_/A`);
+- one M3 short between VDD and `net5871` at (214.35, 99.09) um in pair
+  channel 1, which routing and LVS both report;
+- the IR drop, 1.87% against 1.3%, as in run 039 (see What is open).
+
+Hold, DRC, equivalence, gate simulation, crossings and the other checks
+pass. The flat run fails at SS: the same input path (-48.6 ps flat), the
+stall path into tile 7's `run_reg` (-7.4 ps), and the clock skew across
+the hierarchy (106.3 ps against 100 ps). The fifth round's own timing had
+read -3.6 ps, 4 slew pins and 1 router violation, so the misses are one
+more route ECO round's work, which this build has not run.
+
+The top's last sign-off with only the IR drop open is run 039's, on the
+flow before those changes, with 40 ps of setup uncertainty between the
+clocks (`runs/039_top_eco_fifth_round.rst`). The figures of the top in the
+table below are run 043's unless the row names another run. The top's
+figures rest on the tile's Liberty views and the SRAM's typical-only
+view, so they are estimates.
 
 The RTL is frozen at commit fbca7e2 (`runs/011_rtl_freeze.rst`). A later
 RTL change needs a reason from a report, a review or a failing test.
@@ -50,20 +56,20 @@ RTL change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Tile figures come from its whole sign-off run (run 043, the same as run
-010's), top figures from the top's whole sign-off run on run 039's final
+010's), top figures from the top's whole sign-off run on run 043's final
 layout, both recorded in `runs/signoff.csv`, with extracted parasitics at
 SS, TT and FF and 5% OCV.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock at SS, tile | 0.909 ns | setup +48.3 ps SS, +161.2 ps FF | run 010 |
-| core and AXI clocks at SS, top | 0.909 and 1.818 ns | with 40 ps of setup uncertainty between the clocks, setup met at SS, TT and FF in both modes on every path: +6.1 ps worst (output `scan_out[12]`), +14.0 ps on register paths (run 035: output setup -0.2 ps) | run 039 |
-| paths between `clk` and `aclk`, top | setup with 27 ps of uncertainty plus the 30 ps of pin skew allowed (57 ps), hold with 40 ps | func at SS: setup +53.0 ps from `aclk` to `clk` (into `u_phase.pick[0][2]_reg`) and +109.2 ps from `clk` to `aclk`; hold at FF +10.1 and +11.5 ps; shift: setup over 9 ns, hold +17.2 ps at FF; on the first route ECO round's route with its extraction, not a sign-off | run 043 |
+| core and AXI clocks at SS, top | 0.909 and 1.818 ns | with 57 ps of setup uncertainty between the clocks: setup -26.1 ps at SS in func mode on one endpoint (input `stokes_data[134]` into `u_ingress.port_lost_reg`), +118.0 ps at TT, +168.5 ps at FF, shift met; run 039 with 40 ps: +6.1 ps | run 043 |
+| paths between `clk` and `aclk`, top | setup with 27 ps of uncertainty plus the 30 ps of pin skew allowed (57 ps), hold with 40 ps | func at SS: setup +55.0 ps from `aclk` to `clk` (into `u_phase.pick[0][2]_reg`) and +62.7 ps from `clk` to `aclk` (into `u_regs.u_axi_port.write_value[8]_reg/SI`); hold at FF +11.2 and +11.8 ps; shift: setup over 5.3 ns, hold met | run 043, `make flat-timing` |
 | hold, tile | met at SS and FF | +17.9 ps SS, +5.6 ps FF | run 010 |
-| hold, top | met at SS and FF | met at SS, TT and FF in both modes, +0.9 ps worst (`s_axi_rready` at SS) (run 036: -3.7 ps at FF into tile 3) | run 039 |
+| hold, top | met at SS and FF | met at SS, TT and FF in both modes, +10.0 ps worst at FF | run 043 |
 | clock skew, tile | at most 100 ps across the hierarchy | 25.6 ps, port registers within 20.3 ps | run 010 |
-| clock skew across the hierarchy | at most 100 ps | 87.0 ps at SS, 69.6 ps at FF (flat; the tiles' clock pins 42.6 ps apart after the third and fourth route ECO rounds; run 035: 136.2 and 91.1 ps); port registers 35.8 ps from their mean at SS against 45.5 ps, clock slew 28.9 ps against 60 ps | run 039, `make flat-timing` |
-| flat timing, stall and broadcast | positive at SS and FF, no exception | stall +75.6 ps setup at SS, +4.6 ps hold at FF; broadcast +63.5 ps setup at SS, +10.1 ps hold at FF, in func and shift; the run passes at SS and FF in both modes | run 039, `make flat-timing` |
+| clock skew across the hierarchy | at most 100 ps | 106.3 ps at SS (miss; the top's pair 0 registers at 451.5 ps against tile 3's at up to 557.9 ps), 80.7 ps at FF; aclk 24.2 and 36.4 ps; run 039: 87.0 and 69.6 ps | run 043, `make flat-timing` |
+| flat timing, stall and broadcast | positive at SS and FF, no exception | stall -7.4 ps setup at SS (miss, `u_flow.run_next_reg` into tile 7's `run_reg`), +5.4 ps hold at FF; broadcast +63.5 ps setup at SS, +10.1 ps hold at FF; the run fails at SS and passes at FF | run 043, `make flat-timing` |
 | throughput | 8 symbols per cycle | 8.0 on every run | bench `+test=workload` |
 | sustained workload with gaps and backpressure | bit for bit against the model | all runs pass on RTL, on the tile's final netlist and on the top's with its tiles as RTL; on run 039's final netlists of the top and all eight tiles: PASS, 8.000 symbols per cycle over 4,141 cycles (767 s compile, 119 s run, beside other jobs) | `signoff` bench, gatesim, `make workload-gates` |
 | mutants | 26 of 30, 14 of 20 in control | 100%, 100% | `signoff` mutants |
@@ -74,24 +80,32 @@ SS, TT and FF and 5% OCV.
 | outline | 5:1 | 582.768 x 114.48 um, 5.09:1 | run 030 |
 | die area | tile at most 6,950 um2, top at most 68,000 um2 | 6,805 and 66,715 um2 | runs 011, 030 |
 | plain channels | at most 12 um | 2.592 um plain, 3.888 um beside the pair sums | `make check-targets`, run 030 |
-| SLVT share | at most 28% of cells | 18.4% tile, 13.2% top (final) | `make check-targets`, run 030 |
+| SLVT share | at most 28% of cells | 18.4% tile, 13.6% top (final) | `make check-targets`, run 043 |
 | phase loop | 11 steps | 11 for every tile | `make check-targets` |
-| scan | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | `make scan-flush`, run 039 |
-| DRC and LVS | clean | tile clean; top clean: no DRC marker beyond a stock block's classes in the deck's 142 windows, no LVS short, no router violation (run 035: 12 markers, 9 shorts and 72 violations in pair channel 2) | runs 010, 039 |
-| static IR drop | under 2% per rail; tile 0.6%, top 1.3% | tile 0.54% (VDD) from the top's via-stack sites; top 1.87% from the bump array; 2.41% on VDD and 2.27% on VSS together | runs 018, 039, `make check-targets` |
-| power | | tile 6.6 mW, whole macro 104.2 mW at TT with the workload; the flat run with the activity of the workload on the final netlists, every pin annotated, gives 104.3 mW with the 3 mW per SRAM that sign-off adds | runs 010, 039, `make workload-power` |
-| hand-off Liberty against flat timing | within 8 ps on 23 ports (the project's check) | every input within 2 ps; every output's early clock-to-output 2.6 to 6.4 ps before flat timing, read from the early views | run 039, `make liberty-check` |
+| scan | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | `make scan-flush`, run 043 |
+| DRC and LVS | clean | tile clean; top: DRC passes in the deck's 142 windows, one M3 short between VDD and `net5871` in pair channel 1 (routing and LVS fail on it); run 039 was clean | runs 010, 043 |
+| static IR drop | under 2% per rail; tile 0.6%, top 1.3% | tile 0.54% (VDD) from the top's via-stack sites; top 1.869% (VDD) and 1.872% (VSS) from the bump array; 2.408% on VDD and 2.254% on VSS together | runs 018, 043, `make check-targets` |
+| power | | tile 6.6 mW, whole macro 104.3 mW at TT with the workload (run 039: 104.2 mW); the flat run with the activity of the workload on the final netlists, every pin annotated, gives 104.3 mW with the 3 mW per SRAM that sign-off adds | runs 010, 043; flat run 039, `make workload-power` |
+| hand-off Liberty against flat timing | within 8 ps on 23 ports (the project's check) | passes; every difference within 7.3 ps, read from the early views for the outputs' min arcs | run 043, `make liberty-check` |
 
 ## What is open
 
-- The top on the present flow: run 043's second route ECO round, routing
-  only the 556 nets that it changed, stalled at 895 router violations on
-  M2 to M4 over the center tiles, as the first rounds of runs 040 to 042
-  did on M6. Only the first round, which routes every net again,
-  converged. The later rounds, GDS, views and whole sign-off, and the
-  project's own checks on the present flow (scan flush, flat timing,
-  targets, reset simulation, Liberty check), have not run. The figures of the paths
-  between the clocks come from the first round's route until then.
+- The top of run 043 (SIGNOFF FAIL): setup -26.1 ps at SS on the input
+  path from `stokes_data[134]` into `u_ingress.port_lost_reg`, which
+  carries two hold buffers; four pins over the slew limit (348.8 ps
+  against 320 ps); one M3 short between VDD and `net5871` in pair channel
+  1; and in the flat run the stall path into tile 7 (-7.4 ps) and the
+  clock skew across the hierarchy (106.3 ps at SS: the top's pair 0
+  registers are clocked 451.5 ps after the edge, tile 3's up to 557.9
+  ps). A sixth route ECO round on run 043's route is the next step; the
+  flow has five.
+- The route ECO rounds' own changes on this layout: the third round's
+  removal of one delay buffer in the clock chains of tiles 3, 4 and 5
+  acted; its cross-tile BUFx12f step, the fourth round's tile 3 chain
+  change and the fifth round's net split found nothing to change, and
+  the rest of those rounds (repair, clock balance, slew steps, 32
+  detailed route iterations) ran. The scripts stay in the build, since
+  their rounds run through them.
 - Top IR drop: 1.87% against the top's 1.3%, and 2.41% and 2.27% with the
   tile's drop against 2% per rail (`make check-targets`). Sign-off counts
   each SRAM at 9.05 mW (6.05 mW from its typical-only view plus the 3 mW
@@ -106,7 +120,8 @@ SS, TT and FF and 5% OCV.
   layout with the grid rebuilt so, the ir check alone gives 1.23% on VDD
   and 1.13% on VSS at 3 mW per SRAM, within 1.3%, and sums of 1.77% and
   1.51% with the tile's drop; sign-off's 9.05 mW still gives 1.87%. Run
-  043 routes that grid, and its ir check has not run yet.
+  043 routes that grid: its sign-off gives 1.869% on VDD and 1.872% on VSS
+  at 9.05 mW per SRAM; the ir check at 3 mW per SRAM has not run on it.
   Keeping every via stack over the tiles gives 1.06% and 1.15% at 3 mW per
   SRAM on run 039's layout with its grid rebuilt so, and still 1.87% at
   sign-off's 9.05 mW, where the SRAM column holds the worst point. Moving the bump
@@ -114,7 +129,7 @@ SS, TT and FF and 5% OCV.
   nor did wider SRAM straps (1.67% and 1.71% at 9.05 mW).
   The attempts are in `runs/039_top_eco_fifth_round.rst` and
   `runs/040_top_rebuild.rst`.
-- The flat run passes, but it also times paths that the top's sign-off,
+- On run 039's layout the flat run passed, but it also timed paths that the top's sign-off,
   timing the tiles by their Liberty views, passes and the flat check does
   not judge: at SS in func mode, setup -26.8, -18.8 and -3.0 ps from the
   inputs `scan_in[13]`, `scan_in[3]` and `scan_in[6]` into tiles 7, 1 and
@@ -171,7 +186,9 @@ levels flat in OpenSTA at SS and FF in both modes), `make check-targets`
 (the targets that the command does not measure) and `make reset-sim`. A
 build from an empty `build/` has not run to its end. In run 043, at 12
 threads, the top's detailed route took 67 minutes and its first route ECO
-round, which routes every signal net again, 79 minutes; in run 040 the
+round, which routes every signal net again, 79 minutes; its second to
+fifth rounds 90, 105, 82 and 76 minutes, the finish stage to the early
+views 3 minutes and the top's sign-off 25 minutes; in run 040 the
 tile took 17 minutes to its views and the top's floorplan to global route
 16 minutes, and the later route ECO rounds took 74 minutes, 97 minutes,
 51 minutes and 48 minutes in runs 035, 036, 037 and 039. Every tile stage gave

@@ -131,6 +131,12 @@ Stages
        round's script
      - ``eco5/drt.odb``, ``eco5/drt.spef``, ``eco5/route.odb``,
        ``eco5/reports/eco_drc.rpt``, ``eco5/reports/eco5_slew.rpt``
+   * - sixth route ECO round (top only): extraction of ``eco5/route.odb``,
+       then the route ECO stage again in ``eco6/``
+     - ``extract.tcl``; ``rxdsp.route_eco6.tcl``, which reads the fifth
+       round's script
+     - ``eco6/drt.odb``, ``eco6/drt.spef``, ``eco6/route.odb``,
+       ``eco6/reports/eco_drc.rpt``, ``eco6/reports/eco6_inputs.rpt``
    * - fill, netlist, extraction
      - ``finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final_ss.spef``,
@@ -591,8 +597,43 @@ BUFx6f in the tile channel nearest to halfway from the driver to the
 farthest of them. Both nets are made new in the database, so that the
 extraction read again after the edits holds no wire for either, and
 repair times them on placement estimates. Nets that are not split keep
-the third round's drive steps. The finish stage reads the fifth round's
-route (run 039).
+the third round's drive steps (run 039).
+
+Run 043's sign-off of the fifth round's route failed on one input path
+(-26.1 ps at SS), four slew pins on one net and one M3 short between VDD
+and a signal net at a strap's via stack, and its flat timing on the stall
+path into tile 7 (-7.4 ps) and on clock skew (106.3 ps). The sixth round
+(``eco6``, ``rxdsp.route_eco6.tcl``) runs the fifth round's script, read
+unchanged but for its last line, with six changes; the script's header
+gives the figures behind each:
+
+- The extraction is read before the SDC. The SDC's port budgets count
+  from the register nearest the mean clock arrival, which
+  ``at_mean_arrival`` measures on the parasitics that the session holds
+  when it reads the SDC. The shared stage reads the SDC first, so the
+  earlier rounds took the reference on unextracted wires, 25 ps earlier
+  than sign-off's, and read the input path 22 ps better than sign-off.
+- An input port with a path under 40 ps of setup slack at SS, which
+  reaches its first fanout through hold buffers, keeps those buffers for
+  the loads that need them; its other loads take the port's net through
+  a new BUFx2 ahead of them. Flat timing reads input paths about 22 ps
+  worse than sign-off, since its port budgets count the tiles' registers
+  in the mean arrival.
+- Each tile's stall input (``run_next``) with under 60 ps of setup slack
+  gets the buffers below a BUFx6f on its path stepped up to BUFx12f. The
+  tile's view has one setup figure for any input slew, and flat timing
+  read the path into tile 7 32 ps worse than the top.
+- A tile clock pin more than 8 ps after the median tile pin loses the
+  middle buffer of its chain (tiles 2 and 3), and the clock gate of the
+  earliest registers (pair 0's pair sums) gets one BUFx4 ahead of its
+  clock pin, to bring the spread of register arrivals across the
+  hierarchy under 100 ps.
+- Beside each router violation between a signal net and a supply on M3,
+  an M3 keep-out covers that supply's via stack column under its M5
+  strap for 2 um each way, and the nets with M3 in it are routed again.
+
+The slew step is the third round's, which steps the flop that drove the
+four pins up to SDFHx2. The finish stage reads the sixth round's route.
 
 The log gives the slack, slew and router figures before and after, and the
 cells added by master. ``finish.tcl`` fills every row with the

@@ -22,15 +22,15 @@
 #    from the mean arrival of the tiles' registers too. An input port with a
 #    path under 40 ps of setup slack at SS (up to 100 paths an endpoint, for
 #    up to three passes), which reaches its first fanout through hold
-#    buffers, keeps those buffers for the loads that need them (further hold
-#    buffers, and loads with 40 ps of setup slack or more), and its other
-#    loads take the port's own net through a new BUFx2 ahead of the hold
-#    buffers; hold repair then buffers them again where they need it. On run
-#    043's final database this moves the gates of nine stokes_data ports
-#    that lead to u_ingress.port_lost_reg, and the path into it reads
-#    +15.1 ps for setup at SS and +12.4 ps for hold at FF on placement
-#    estimates for the changed nets. stokes_data[134] had two HB4xp67 and
-#    its input buffer there (about 215 ps at SS).
+#    buffers, has those buffers stepped down (HB4xp67 to HB3xp67 and so on
+#    to BUFx2), the one nearest the fanout first, while its worst hold
+#    slack stays at 15 ps or more and its setup slack is under 40 ps. On
+#    run 043, stokes_data[134] had two HB4xp67 and its input buffer ahead of
+#    the gates that lead to u_ingress.port_lost_reg (about 215 ps at SS).
+#    A first attempt of this round gave those gates the port's net through
+#    a new BUFx2 each, ahead of the hold buffers, for 27 ports at the west
+#    edge: its detailed route stalled at 306 violations after 16
+#    iterations, and was stopped. Stepping cells down adds no net.
 #
 # 3. The stall broadcast. Flat timing reads the stall path into tile 7 32 ps
 #    worse than the top reads it against the tile's view (-7.4 ps against
@@ -154,72 +154,81 @@ proc eco6_failing_inputs {margin} {
 }
 
 set ::eco6_port_margin 40
-proc retap_input_ports {} {
+# Hold buffers one step smaller, down to a BUFx2
+set ::eco6_hold_steps {}
+foreach {from to} {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67 HB1xp67 BUFx2} {
+  dict set ::eco6_hold_steps ${from}_ASAP7_75t_L ${to}_ASAP7_75t_L
+}
+# Worst slack through an instance's input, setup or hold, in ps
+proc eco6_input_slack {inst min_max} {
+  return [get_property [get_pins [string map {\\ {}} [$inst getName]]/A] slack_$min_max]
+}
+
+proc step_down_port_holds {} {
   set block [ord::get_db_block]
-  set count 0
   set done {}
-  # A port moved here can leave another one the worst on the same endpoint
+  set steps 0
+  # A port made faster here can leave another one the worst on the same endpoint
   for {set pass 1} {$pass <= 3} {incr pass} {
-    set ports [eco6_failing_inputs $::eco6_port_margin]
-    set before $count
-    dict for {port endpoint} $ports {
+    set before $steps
+    dict for {port endpoint} [eco6_failing_inputs $::eco6_port_margin] {
       if {[dict exists $done $port]} continue
       dict set done $port 1
-      retap_input_port $port $endpoint count $::eco6_port_margin
+      incr steps [step_down_port_hold $port $endpoint]
     }
-    if {$count == $before} break
+    if {$steps == $before} break
   }
 }
 
-proc retap_input_port {port endpoint count_name margin} {
-  upvar $count_name count
+# The port's chain of single-load buffers up to its first fanout; each hold
+# buffer in it steps down, the one nearest the fanout first, while the
+# port's worst hold slack at its first buffer stays at 15 ps or more (the
+# round's hold margin of 10 ps and 5 ps besides) and its setup slack there
+# is under the margin. Returns the number of steps taken.
+proc step_down_port_hold {port endpoint} {
   set block [ord::get_db_block]
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL"} {
-      error "eco6: no port $port"
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco6: no port $port"
+  }
+  set net [$bterm getNet]
+  set chain {}
+  while {1} {
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [eco6_driver $net]]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match {HB*} [eco6_master $inst]] && ![string match {BUF*} [eco6_master $inst]]} break
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  set holds {}
+  foreach inst $chain {
+    if {[string match {HB*} [eco6_master $inst]]} {
+      set holds [linsert $holds 0 $inst]
     }
-    # Along single-load nets through buffers to the first net that fans out
-    set net [$bterm getNet]
-    set holds {}
-    while {1} {
-      set loads [lsearch -all -inline -not -exact [$net getITerms] [eco6_driver $net]]
-      if {[llength $loads] != 1} break
-      set inst [[lindex $loads 0] getInst]
-      if {![string match {HB*} [eco6_master $inst]] && ![string match {BUF*} [eco6_master $inst]]} break
-      if {[string match {HB*} [eco6_master $inst]]} {
-        lappend holds $inst
+  }
+  if {![llength $holds]} {
+    puts "eco6: $port misses setup at $endpoint with no hold buffer ahead of its fanout, left to repair"
+    return 0
+  }
+  set first [lindex $chain 0]
+  set setup_before [eco6_input_slack $first max]
+  set hold_before [eco6_input_slack $first min]
+  set changes {}
+  foreach inst $holds {
+    while {[eco6_input_slack $first max] < $::eco6_port_margin && [dict exists $::eco6_hold_steps [eco6_master $inst]]} {
+      set master [eco6_master $inst]
+      replace_cell [get_cells [$inst getName]] [dict get $::eco6_hold_steps $master]
+      if {[eco6_input_slack $first min] < 15} {
+        replace_cell [get_cells [$inst getName]] $master
+        break
       }
-      set net [[$inst findITerm Y] getNet]
+      lappend changes "[$inst getName] $master -> [eco6_master $inst]"
     }
-    if {![llength $holds]} {
-      puts "eco6: $port misses setup at $endpoint with no hold buffer ahead of its fanout, left to repair"
-      return
-    }
-    set moved {}
-    foreach iterm [lsearch -all -inline -not -exact [$net getITerms] [eco6_driver $net]] {
-      set inst [$iterm getInst]
-      if {[string match {HB*} [eco6_master $inst]]} continue
-      set pin [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
-      if {[get_property $pin slack_max] < $margin} {
-        lappend moved $iterm
-      }
-    }
-    if {![llength $moved]} return
-    set name eco6_port_tap_$count
-    incr count
-    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-    set buffer [odb::dbInst_create $block $master $name]
-    set out_net [odb::dbNet_create $block ${name}_out]
-    [$buffer findITerm A] connect [$bterm getNet]
-    [$buffer findITerm Y] connect $out_net
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $out_net
-    }
-    $buffer setLocation {*}[[[lindex $moved 0] getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    set names [lmap iterm $moved {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-    puts "eco6: $port (setup at $endpoint): $name (BUFx2) on the port ahead of [llength $holds] hold buffers, drives [join $names {, }]"
+  }
+  puts [format "eco6: %s (setup at %s): setup %.1f -> %.1f ps, hold %.1f -> %.1f ps at its first buffer: %s" $port $endpoint \
+    $setup_before [eco6_input_slack $first max] $hold_before [eco6_input_slack $first min] [join $changes {, }]]
+  return [llength $changes]
 }
 
 # 3. Buffers on the stall broadcast into tiles with little setup slack
@@ -344,7 +353,7 @@ proc delay_earliest_gate {} {
 rename balance_tile_clocks eco5_balance_tile_clocks
 proc balance_tile_clocks {} {
   eco5_balance_tile_clocks
-  retap_input_ports
+  step_down_port_holds
   step_stall_broadcast
   drop_late_tile_buffers
   delay_earliest_gate

@@ -614,11 +614,14 @@ gives the figures behind each:
   earlier rounds took the reference on unextracted wires, 25 ps earlier
   than sign-off's, and read the input path 22 ps better than sign-off.
 - An input port with a path under 40 ps of setup slack at SS, which
-  reaches its first fanout through hold buffers, keeps those buffers for
-  the loads that need them; its other loads take the port's net through
-  a new BUFx2 ahead of them. Flat timing reads input paths about 22 ps
-  worse than sign-off, since its port budgets count the tiles' registers
-  in the mean arrival.
+  reaches its first fanout through hold buffers, has those buffers
+  stepped down (HB4xp67 to HB3xp67 and so on to BUFx2) while its worst
+  hold slack stays at 15 ps or more. Flat timing reads input paths about
+  22 ps worse than sign-off, since its port budgets count the tiles'
+  registers in the mean arrival. A first attempt gave the gates behind
+  the hold buffers the port's net through a new BUFx2 each, for 27 ports
+  at the west edge; its detailed route stalled at 306 violations after 16
+  iterations and was stopped.
 - Each tile's stall input (``run_next``) with under 60 ps of setup slack
   gets the buffers below a BUFx6f on its path stepped up to BUFx12f. The
   tile's view has one setup figure for any input slew, and flat timing

@@ -91,3 +91,5 @@ rxdsp,043,third route ECO round (3 tile clock delay buffers removed; 64 cells ad
 rxdsp,043,fourth route ECO round (1 clock delay buffer removed; 8 cells added; 124 nets routed again; 32 iterations),9.6,0.0,10.0,0,5,not run,not run
 rxdsp,043,fifth route ECO round (5 cells added; 27 nets routed again; 32 iterations; 4 pins over the slew limit),-3.6,-4.9,9.3,0,1,not run,not run
 rxdsp,043,whole sign-off of the final layout (SIGNOFF FAIL: setup at SS on one input path; 4 slew pins; one M3 short; IR open; flat run fails at SS on the same path and the stall path and skew 106.3 ps),-26.1,-26.1,10.0,0,1,4906.3,not run
+rxdsp,044,sixth route ECO round on run 043's route (first attempt with 27 new BUFx2 on input ports stopped at 306 router violations after 16 iterations; second: 26 input ports' hold buffers stepped down; 2 stall broadcast buffers made BUFx12f; 2 tile clock delay buffers removed; 1 clock gate delay buffer added; M3 keep-out at a VDD via stack; 2 cells added; 34 resized; 102 nets routed again; 32 iterations),4.7,0.0,10.0,0,31,not run,not run
+rxdsp,044,whole sign-off of the final layout (SIGNOFF FAIL: 3 slew pins at 323 ps; 31 router-rule violations; 6 LVS shorts and 6 DRC markers in pair channel 1; IR open; flat run fails at SS on the stall path into tile 7 (-24.9 ps); flat skew 89.3 ps),4.7,0.0,10.0,0,31,4906.0,not run

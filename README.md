@@ -10,7 +10,7 @@ window held in four SRAMs, picks and unwraps the phase of each
 polarization and broadcasts cosine, sine and the active taps back to the
 tiles.
 
-![Top after its fifth route ECO round (run 043), M6 in cyan and M7 in pink](runs/043_rxdsp_final.png)
+![Top after its sixth route ECO round (run 044), M6 in cyan and M7 in pink](runs/044_rxdsp_final.png)
 
 The design is **not signed off**. The lane tile is routed to GDS and its
 whole `signoff run` passes (run 043, with the figures of run 010 and its
@@ -21,32 +21,35 @@ uncertainty (the specification's 27 ps plus the 30 ps of pin skew that
 the interface allows), bounds the window's logic to the side of the SRAM
 column that the SRAMs' pins face, and routes every signal net of the top
 again in its first route ECO round. Run 043 builds both levels on that
-flow (commit f08d925 for the third to fifth rounds and the sign-off;
-`runs/043_top_rebuild_window_region.rst`). Its tile passes its whole
-sign-off. Its top went through all five route ECO rounds and its whole
-sign-off gives **SIGNOFF FAIL** with four checks failed and the IR drop
-open:
+flow through five route ECO rounds
+(`runs/043_top_rebuild_window_region.rst`); run 044 carries its top
+through a sixth round (`runs/044_top_eco_sixth_round.rst`). Its tile
+passes its whole sign-off. The top's whole sign-off of run 044 gives
+**SIGNOFF FAIL** with four checks failed or open besides the IR drop:
 
-- setup at SS in func mode: -26.1 ps on one of 15,482 endpoints, the input
-  `stokes_data[134]` through two hold buffers into
-  `u_ingress.port_lost_reg` (TT +118.0 ps, FF +168.5 ps, shift met);
-- four pins over the 320 ps slew limit at SS, worst 348.8 ps
-  (`_19556_/A`, `_19568_/A`);
-- one M3 short between VDD and `net5871` at (214.35, 99.09) um in pair
-  channel 1, which routing and LVS both report;
+- three pins over the 320 ps slew limit at SS, worst 323.1 ps
+  (`_19465_/A`, `_19127_/A`);
+- 31 routing violations, all in pair channel 1 at x 211.7 to 214.3 um and
+  y 96.0 to 102.1 um, 6 shorts there in LVS and 6 DRC markers there in
+  three M4 rules (M4.AUX.3, M4.S.1, M4.S.2): the sixth round's M3
+  keep-out over the VDD via stacks pushed the channel's nets against the
+  VSS stacks beside them (run 043 had one short there and passed DRC);
 - the IR drop, 1.87% against 1.3%, as in run 039 (see What is open).
 
-Hold, DRC, equivalence, gate simulation, crossings and the other checks
-pass. The flat run fails at SS: the same input path (-48.6 ps flat), the
-stall path into tile 7's `run_reg` (-7.4 ps), and the clock skew across
-the hierarchy (106.3 ps against 100 ps). The fifth round's own timing had
-read -3.6 ps, 4 slew pins and 1 router violation, so the misses are one
-more route ECO round's work, which this build has not run.
+Setup and hold meet at every corner in both modes: setup at SS in func
+mode +4.7 ps (the stall path into tile 7's `run_next`), +119.2 ps at TT,
++168.7 ps at FF; hold +10.0 ps worst at FF. Equivalence, gate
+simulation, crossings and the other checks pass. The slack check also
+reported its pending row, which had nothing left to excuse; the row is
+gone. The flat run fails at SS
+on the stall path into tile 7's `run_reg` (-24.9 ps; run 043: -7.4 ps);
+the input path that failed run 043 (-48.6 ps flat) and the clock skew
+across the hierarchy (89.3 ps against 100 ps; run 043: 106.3 ps) now pass.
 
 The top's last sign-off with only the IR drop open is run 039's, on the
 flow before those changes, with 40 ps of setup uncertainty between the
 clocks (`runs/039_top_eco_fifth_round.rst`). The figures of the top in the
-table below are run 043's unless the row names another run. The top's
+table below are run 044's unless the row names another run. The top's
 figures rest on the tile's Liberty views and the SRAM's typical-only
 view, so they are estimates.
 
@@ -56,20 +59,20 @@ RTL change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Tile figures come from its whole sign-off run (run 043, the same as run
-010's), top figures from the top's whole sign-off run on run 043's final
+010's), top figures from the top's whole sign-off run on run 044's final
 layout, both recorded in `runs/signoff.csv`, with extracted parasitics at
 SS, TT and FF and 5% OCV.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock at SS, tile | 0.909 ns | setup +48.3 ps SS, +161.2 ps FF | run 010 |
-| core and AXI clocks at SS, top | 0.909 and 1.818 ns | with 57 ps of setup uncertainty between the clocks: setup -26.1 ps at SS in func mode on one endpoint (input `stokes_data[134]` into `u_ingress.port_lost_reg`), +118.0 ps at TT, +168.5 ps at FF, shift met; run 039 with 40 ps: +6.1 ps | run 043 |
-| paths between `clk` and `aclk`, top | setup with 27 ps of uncertainty plus the 30 ps of pin skew allowed (57 ps), hold with 40 ps | func at SS: setup +55.0 ps from `aclk` to `clk` (into `u_phase.pick[0][2]_reg`) and +62.7 ps from `clk` to `aclk` (into `u_regs.u_axi_port.write_value[8]_reg/SI`); hold at FF +11.2 and +11.8 ps; shift: setup over 5.3 ns, hold met | run 043, `make flat-timing` |
+| core and AXI clocks at SS, top | 0.909 and 1.818 ns | with 57 ps of setup uncertainty between the clocks: setup +4.7 ps at SS in func mode (`u_flow.run_next_reg` into tile 7's `run_next`), +119.2 ps at TT, +168.7 ps at FF, shift met; run 043: -26.1 ps at SS on the input `stokes_data[134]` | run 044 |
+| paths between `clk` and `aclk`, top | setup with 27 ps of uncertainty plus the 30 ps of pin skew allowed (57 ps), hold with 40 ps | func at SS: setup +56.1 ps from `aclk` to `clk` (into `u_phase.pick[0][2]_reg`) and +65.9 ps from `clk` to `aclk` (into `u_regs.u_axi_port.write_value[8]_reg/SI`); hold at FF +10.6 and +11.4 ps; shift: setup over 5.3 ns, hold met | run 044, `make flat-timing` |
 | hold, tile | met at SS and FF | +17.9 ps SS, +5.6 ps FF | run 010 |
-| hold, top | met at SS and FF | met at SS, TT and FF in both modes, +10.0 ps worst at FF | run 043 |
+| hold, top | met at SS and FF | met at SS, TT and FF in both modes, +10.0 ps worst at FF | run 044 |
 | clock skew, tile | at most 100 ps across the hierarchy | 25.6 ps, port registers within 20.3 ps | run 010 |
-| clock skew across the hierarchy | at most 100 ps | 106.3 ps at SS (miss; the top's pair 0 registers at 451.5 ps against tile 3's at up to 557.9 ps), 80.7 ps at FF; aclk 24.2 and 36.4 ps; run 039: 87.0 and 69.6 ps | run 043, `make flat-timing` |
-| flat timing, stall and broadcast | positive at SS and FF, no exception | stall -7.4 ps setup at SS (miss, `u_flow.run_next_reg` into tile 7's `run_reg`), +5.4 ps hold at FF; broadcast +63.5 ps setup at SS, +10.1 ps hold at FF; the run fails at SS and passes at FF | run 043, `make flat-timing` |
+| clock skew across the hierarchy | at most 100 ps | 89.3 ps at SS, 71.7 ps at FF; aclk 24.2 and 36.4 ps; run 043: 106.3 ps at SS (the top's pair 0 registers at 451.5 ps against tile 3's at up to 557.9 ps) | run 044, `make flat-timing` |
+| flat timing, stall and broadcast | positive at SS and FF, no exception | stall -24.9 ps setup at SS (miss, `u_flow.run_next_reg` into tile 7's `run_reg`; run 043: -7.4 ps), +5.4 ps hold at FF; broadcast +63.5 ps setup at SS, +10.1 ps hold at FF; the run fails at SS and passes at FF | run 044, `make flat-timing` |
 | throughput | 8 symbols per cycle | 8.0 on every run | bench `+test=workload` |
 | sustained workload with gaps and backpressure | bit for bit against the model | all runs pass on RTL, on the tile's final netlist and on the top's with its tiles as RTL; on run 039's final netlists of the top and all eight tiles: PASS, 8.000 symbols per cycle over 4,141 cycles (767 s compile, 119 s run, beside other jobs) | `signoff` bench, gatesim, `make workload-gates` |
 | mutants | 26 of 30, 14 of 20 in control | 100%, 100% | `signoff` mutants |
@@ -80,28 +83,28 @@ SS, TT and FF and 5% OCV.
 | outline | 5:1 | 582.768 x 114.48 um, 5.09:1 | run 030 |
 | die area | tile at most 6,950 um2, top at most 68,000 um2 | 6,805 and 66,715 um2 | runs 011, 030 |
 | plain channels | at most 12 um | 2.592 um plain, 3.888 um beside the pair sums | `make check-targets`, run 030 |
-| SLVT share | at most 28% of cells | 18.4% tile, 13.6% top (final) | `make check-targets`, run 043 |
+| SLVT share | at most 28% of cells | 18.4% tile, 13.6% top (final) | `make check-targets`, run 044 |
 | phase loop | 11 steps | 11 for every tile | `make check-targets` |
-| scan | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | `make scan-flush`, run 043 |
-| DRC and LVS | clean | tile clean; top: DRC passes in the deck's 142 windows, one M3 short between VDD and `net5871` in pair channel 1 (routing and LVS fail on it); run 039 was clean | runs 010, 043 |
+| scan | every chain shifts | 4 tile chains and 16 top chains pass on the final netlists | `make scan-flush`, run 044 |
+| DRC and LVS | clean | tile clean; top: 6 DRC markers in pair channel 1 in three M4 rules (the deck's 142 windows), 31 router-rule violations and 6 LVS shorts there (run 043: DRC passed, one short there); run 039 was clean | runs 010, 044 |
 | static IR drop | under 2% per rail; tile 0.6%, top 1.3% | tile 0.54% (VDD) from the top's via-stack sites; top 1.869% (VDD) and 1.872% (VSS) from the bump array; 2.408% on VDD and 2.254% on VSS together | runs 018, 043, `make check-targets` |
 | power | | tile 6.6 mW, whole macro 104.3 mW at TT with the workload (run 039: 104.2 mW); the flat run with the activity of the workload on the final netlists, every pin annotated, gives 104.3 mW with the 3 mW per SRAM that sign-off adds | runs 010, 043; flat run 039, `make workload-power` |
-| hand-off Liberty against flat timing | within 8 ps on 23 ports (the project's check) | passes; every difference within 7.3 ps, read from the early views for the outputs' min arcs | run 043, `make liberty-check` |
+| hand-off Liberty against flat timing | within 8 ps on 23 ports (the project's check) | passes; every difference within 7.3 ps, read from the early views for the outputs' min arcs | run 044, `make liberty-check` |
 
 ## What is open
 
-- The top of run 043 (SIGNOFF FAIL): setup -26.1 ps at SS on the input
-  path from `stokes_data[134]` into `u_ingress.port_lost_reg`, which
-  carries two hold buffers; four pins over the slew limit (348.8 ps
-  against 320 ps); one M3 short between VDD and `net5871` in pair channel
-  1; and in the flat run the stall path into tile 7 (-7.4 ps) and the
-  clock skew across the hierarchy (106.3 ps at SS: the top's pair 0
-  registers are clocked 451.5 ps after the edge, tile 3's up to 557.9
-  ps). A sixth route ECO round on run 043's route is the next step; the
-  flow has five.
-- The route ECO rounds' own changes on this layout: the third round's
-  removal of one delay buffer in the clock chains of tiles 3, 4 and 5
-  acted; its cross-tile BUFx12f step, the fourth round's tile 3 chain
+- The top of run 044 (SIGNOFF FAIL): three pins over the slew limit
+  (323.1 ps against 320 ps); 31 routing violations and 6 LVS shorts in
+  pair channel 1 around the sixth round's M3 keep-out; and in the flat
+  run the stall path into tile 7 (-24.9 ps at SS). The sixth round's
+  stall step made `repeater_1498` a BUFx12f, which left its slot in
+  legalization and slowed the path by 17.5 ps on the routed wires, where
+  placement estimates had given 27.9 ps of gain. A seventh round has not
+  run.
+- The route ECO rounds' own changes on this layout: the sixth round's
+  changes all acted (`runs/044_top_eco_sixth_round.rst`); the third
+  round's removal of one delay buffer in the clock chains of tiles 3, 4
+  and 5 acted; its cross-tile BUFx12f step, the fourth round's tile 3 chain
   change and the fifth round's net split found nothing to change, and
   the rest of those rounds (repair, clock balance, slew steps, 32
   detailed route iterations) ran. The scripts stay in the build, since
@@ -188,7 +191,8 @@ levels flat in OpenSTA at SS and FF in both modes), `make check-targets`
 that changes only its DRT-1231 retry, which that round never took). In run 043, at 12
 threads, the top's detailed route took 67 minutes and its first route ECO
 round, which routes every signal net again, 79 minutes; its second to
-fifth rounds 90, 105, 82 and 76 minutes, the finish stage to the early
+fifth rounds 90, 105, 82 and 76 minutes (run 044's sixth round 141
+minutes), the finish stage to the early
 views 3 minutes and the top's sign-off 25 minutes; in run 040 the
 tile took 17 minutes to its views and the top's floorplan to global route
 16 minutes, and the later route ECO rounds took 74 minutes, 97 minutes,

@@ -120,6 +120,8 @@ stage_extract5_settings =
 stage_eco5_settings = $(stage_eco_round_settings)
 stage_extract6_settings =
 stage_eco6_settings = $(stage_eco_round_settings)
+stage_extract7_settings =
+stage_eco7_settings = $(stage_eco_round_settings)
 stage_finish_settings = SDC ROUTE_LIBS_SS
 stage_gds_settings = MACRO_LEFS
 stage_image_final_settings =
@@ -223,7 +225,9 @@ lane_tile_ECO5_SCRIPTS =
 rxdsp_ECO5_SCRIPTS = flow/rxdsp.route_eco5.tcl $(rxdsp_ECO4_SCRIPTS)
 lane_tile_ECO6_SCRIPTS =
 rxdsp_ECO6_SCRIPTS = flow/rxdsp.route_eco6.tcl $(rxdsp_ECO5_SCRIPTS)
-last_eco = $(lastword $(if $($(1)_ECO2_SCRIPTS),2) $(if $($(1)_ECO3_SCRIPTS),3) $(if $($(1)_ECO4_SCRIPTS),4) $(if $($(1)_ECO5_SCRIPTS),5) $(if $($(1)_ECO6_SCRIPTS),6))
+lane_tile_ECO7_SCRIPTS =
+rxdsp_ECO7_SCRIPTS = flow/rxdsp.route_eco7.tcl $(rxdsp_ECO6_SCRIPTS)
+last_eco = $(lastword $(if $($(1)_ECO2_SCRIPTS),2) $(if $($(1)_ECO3_SCRIPTS),3) $(if $($(1)_ECO4_SCRIPTS),4) $(if $($(1)_ECO5_SCRIPTS),5) $(if $($(1)_ECO6_SCRIPTS),6) $(if $($(1)_ECO7_SCRIPTS),7))
 routed = $(if $(call last_eco,$(1)),$(BUILD)/$(1)/eco$(call last_eco,$(1))/route.odb,$(BUILD)/$(1)/route.odb)
 # $(call eco_inputs,PREVIOUS_FOLDER,FOLDER): the previous round's route and
 # report, the detailed route's report if that round passed the route
@@ -266,6 +270,10 @@ $(1)-route: $(1)-grt
 	  $$(call eco_inputs,$(BUILD)/$(1)/eco5,$(BUILD)/$(1)/eco6) && $$(call level_env,$(1)) OUT=$(BUILD)/$(1)/eco6 $(OPENROAD) flow/extract.tcl))
 	$$(if $$($(1)_ECO6_SCRIPTS),$$(call stage,$(1),eco6,$(COMMON_TCL) flow/route_eco.tcl flow/clock_balance.tcl flow/cts.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO6_SCRIPTS) $(BUILD)/$(1)/eco6/drt.odb $(BUILD)/$(1)/eco6/drt.spef $(BUILD)/$(1)/eco6/reports/drt_drc.rpt,\
 	  $$(call route_env,$(1)) OUT=$(BUILD)/$(1)/eco6 $(OPENROAD) $$(firstword $$($(1)_ECO6_SCRIPTS))))
+	$$(if $$($(1)_ECO7_SCRIPTS),$$(call stage,$(1),extract7,$(COMMON_TCL) flow/extract.tcl $(BUILD)/$(1)/eco6/route.odb $(BUILD)/$(1)/eco6/drt.odb $(BUILD)/$(1)/eco6/reports/eco_drc.rpt,\
+	  $$(call eco_inputs,$(BUILD)/$(1)/eco6,$(BUILD)/$(1)/eco7) && $$(call level_env,$(1)) OUT=$(BUILD)/$(1)/eco7 $(OPENROAD) flow/extract.tcl))
+	$$(if $$($(1)_ECO7_SCRIPTS),$$(call stage,$(1),eco7,$(COMMON_TCL) flow/route_eco.tcl flow/clock_balance.tcl flow/cts.tcl flow/repair.tcl $$($(1)_SDC) $$($(1)_ECO7_SCRIPTS) $(BUILD)/$(1)/eco7/drt.odb $(BUILD)/$(1)/eco7/drt.spef $(BUILD)/$(1)/eco7/reports/drt_drc.rpt,\
+	  $$(call route_env,$(1)) OUT=$(BUILD)/$(1)/eco7 $(OPENROAD) $$(firstword $$($(1)_ECO7_SCRIPTS))))
 $(1)-final: $(1)-route
 	$$(call stage,$(1),finish,$(COMMON_TCL) flow/finish.tcl $$($(1)_SDC) $$(call routed,$(1)),$$(call route_env,$(1)) ROUTED=$$(call routed,$(1)) $(OPENROAD) flow/finish.tcl)
 $(1)-gds: $(1)-final

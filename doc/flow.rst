@@ -137,6 +137,13 @@ Stages
        round's script
      - ``eco6/drt.odb``, ``eco6/drt.spef``, ``eco6/route.odb``,
        ``eco6/reports/eco_drc.rpt``, ``eco6/reports/eco6_inputs.rpt``
+   * - seventh route ECO round (top only): extraction of ``eco6/route.odb``,
+       then the route ECO stage again in ``eco7/``
+     - ``extract.tcl``; ``rxdsp.route_eco7.tcl``, which reads the sixth
+       round's script
+     - ``eco7/drt.odb``, ``eco7/drt.spef``, ``eco7/route.odb``,
+       ``eco7/reports/eco_drc.rpt`` (``eco_drc.rpt.first`` when a second
+       route ran)
    * - fill, netlist, extraction
      - ``finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final_ss.spef``,
@@ -636,7 +643,33 @@ gives the figures behind each:
   strap for 2 um each way, and the nets with M3 in it are routed again.
 
 The slew step is the third round's, which steps the flop that drove the
-four pins up to SDFHx2. The finish stage reads the sixth round's route.
+four pins up to SDFHx2.
+
+Run 044's sign-off of the sixth round's route failed on three slew pins
+and on 31 router violations in pair channel 1 around the sixth round's
+M3 keep-out, which pushed the nets that it covered against the other
+supply's via stacks beside it, and its flat timing on the stall path into
+tile 7 (-24.9 ps at SS). The seventh round (``eco7``,
+``rxdsp.route_eco7.tcl``) runs the sixth round's script, read unchanged
+but for its last line. It keeps the extraction ahead of the SDC and the
+fifth round's steps; the sixth round's own edits, which had acted and
+would act again on the same cells, give way to three changes:
+
+- The stall register stands at the center, and its output reached every
+  tile through one inverter beside pair 0, 213 um to the west, so that
+  the path into tile 7 crossed 213 um of the top twice. The buffer that
+  drives the first tile east of the register, and through it the tiles
+  and registers beyond, now takes its input from a new inverter of the
+  same cell beside the register's first repeater. The tiles west of the
+  register keep the chain behind the old inverter.
+- The sixth round's M3 keep-out is taken out, and each signal net but
+  the clock's with M3 within 0.2 um of the channel's strap column, over
+  the span of the violations, is routed again from its guide.
+- Where the detailed route leaves violations, each net of its report and
+  each signal net with a wire within 1 um of a violation loses its wire,
+  and the route runs once more, for up to 12 iterations.
+
+The finish stage reads the seventh round's route.
 
 The log gives the slack, slew and router figures before and after, and the
 cells added by master. ``finish.tcl`` fills every row with the

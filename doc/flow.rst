@@ -142,8 +142,7 @@ Stages
      - ``extract.tcl``; ``rxdsp.route_eco7.tcl``, which reads the sixth
        round's script
      - ``eco7/drt.odb``, ``eco7/drt.spef``, ``eco7/route.odb``,
-       ``eco7/reports/eco_drc.rpt`` (``eco_drc.rpt.first`` when a second
-       route ran)
+       ``eco7/reports/eco_drc.rpt``
    * - fill, netlist, extraction
      - ``finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final_ss.spef``,
@@ -653,7 +652,7 @@ tile 7 (-24.9 ps at SS). The seventh round (``eco7``,
 ``rxdsp.route_eco7.tcl``) runs the sixth round's script, read unchanged
 but for its last line. It keeps the extraction ahead of the SDC and the
 fifth round's steps; the sixth round's own edits, which had acted and
-would act again on the same cells, give way to three changes:
+would act again on the same cells, give way to two changes:
 
 - The stall register stands at the center, and its output reached every
   tile through one inverter beside pair 0, 213 um to the west, so that
@@ -665,9 +664,11 @@ would act again on the same cells, give way to three changes:
 - The sixth round's M3 keep-out is taken out, and each signal net but
   the clock's with M3 within 0.2 um of the channel's strap column, over
   the span of the violations, is routed again from its guide.
-- Where the detailed route leaves violations, each net of its report and
-  each signal net with a wire within 1 um of a violation loses its wire,
-  and the route runs once more, for up to 12 iterations.
+
+A first attempt of the round also ran the detailed route again over the
+13 violations that the first route left, with the wires of every net
+within 1 um of one removed (401 nets); it ended with 218 violations and
+was not used.
 
 The finish stage reads the seventh round's route.
 

@@ -38,10 +38,11 @@
 #    violations), is routed again from its guide, besides the nets of the
 #    router report, which the shared stage routes again anyway.
 #
-# 3. A second route. Where the detailed route leaves violations, each net
-#    of its report and each signal net with a wire or via within 1 um of a
-#    violation loses its wire, and the route runs once more, for up to 12
-#    iterations.
+# A first attempt of this round also ran the detailed route a second time
+# where the first left violations (13, all at the strap column of pair
+# channel 1), with the wires of each net within 1 um of a violation on any
+# layer removed: 401 nets, 3,316 violations at its start and 218 after 12
+# iterations. That attempt was not used.
 #
 # The slew step of the earlier rounds acts on the extracted sixth round's
 # route, which has three pins over the limit (_19465_/A at 323.1 ps and
@@ -293,59 +294,6 @@ proc clear_strap_keepouts {} {
 }
 proc strap_via_keepouts {} {
   clear_strap_keepouts
-}
-
-# 3. A second route over the violations that the first one leaves
-proc eco7_violation_boxes {report} {
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set boxes {}
-  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
-    lappend boxes [lmap v [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $v}]
-  }
-  return $boxes
-}
-
-rename detailed_route eco6_detailed_route
-proc detailed_route {args} {
-  eco6_detailed_route {*}$args
-  set index [lsearch -exact $args -output_drc]
-  if {$index < 0} {
-    error "eco7: detailed_route without -output_drc"
-  }
-  set report [lindex $args [expr {$index + 1}]]
-  lassign [violating_nets $report] count nets
-  if {!$count} return
-  set boxes [eco7_violation_boxes $report]
-  if {[llength $boxes] < $count} {
-    error "eco7: $count violations and [llength $boxes] boxes in $report"
-  }
-  set names {}
-  foreach net $nets {
-    if {![$net isSpecial]} {
-      dict set names [$net getName] $net
-    }
-  }
-  set reach [ord::microns_to_dbu 1]
-  set grown [lmap box $boxes {
-    lassign $box x0 y0 x1 y1
-    list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]
-  }]
-  set names [dict merge $names [eco7_nets_in_boxes $grown all]]
-  dict for {name net} $names {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco7: $count violations after the detailed route; [dict size $names] nets routed again: [lsort [dict keys $names]]"
-  file copy -force $report $report.first
-  set index [lsearch -exact $args -droute_end_iter]
-  if {$index >= 0} {
-    lset args [expr {$index + 1}] 12
-  }
-  join_split_guides
-  shared_detailed_route {*}$args
 }
 
 source $::env(FLOW_DIR)/route_eco.tcl

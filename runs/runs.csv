@@ -93,3 +93,5 @@ rxdsp,043,fifth route ECO round (5 cells added; 27 nets routed again; 32 iterati
 rxdsp,043,whole sign-off of the final layout (SIGNOFF FAIL: setup at SS on one input path; 4 slew pins; one M3 short; IR open; flat run fails at SS on the same path and the stall path and skew 106.3 ps),-26.1,-26.1,10.0,0,1,4906.3,not run
 rxdsp,044,sixth route ECO round on run 043's route (first attempt with 27 new BUFx2 on input ports stopped at 306 router violations after 16 iterations; second: 26 input ports' hold buffers stepped down; 2 stall broadcast buffers made BUFx12f; 2 tile clock delay buffers removed; 1 clock gate delay buffer added; M3 keep-out at a VDD via stack; 2 cells added; 34 resized; 102 nets routed again; 32 iterations),4.7,0.0,10.0,0,31,not run,not run
 rxdsp,044,whole sign-off of the final layout (SIGNOFF FAIL: 3 slew pins at 323 ps; 31 router-rule violations; 6 LVS shorts and 6 DRC markers in pair channel 1; IR open; flat run fails at SS on the stall path into tile 7 (-24.9 ps); flat skew 89.3 ps),4.7,0.0,10.0,0,31,4906.0,not run
+rxdsp,045,seventh route ECO round on run 044's route (first attempt with a second detailed route over 401 nets around 13 violations ended at 218 and was not used; second: stall broadcast's east half behind a new INVx6 beside its register; the sixth round's M3 keep-out out; 2 cells added; 1 resized; 104 nets routed again; 32 iterations),12.5,0.0,10.0,0,13,not run,not run
+rxdsp,045,whole sign-off of the final layout (SIGNOFF FAIL: 1 slew pin at 323.1 ps; 13 router-rule violations and 1 LVS short at pair channel 1's strap via stacks; DRC passes; IR open; flat run passes at SS and FF: stall +254.3 ps; skew 87.1 ps),12.5,0.0,10.0,0,13,4906.3,not run

@@ -15,15 +15,15 @@ lane_tile,timed_endpoints,10152
 lane_tile,wire_length_um,114880
 rxdsp,bench_cycles,4097
 rxdsp,bench_symbols_per_cycle,8
-rxdsp,cell_area_um2,4906.04
+rxdsp,cell_area_um2,4906.32
 rxdsp,core_area_um2,63721.8
 rxdsp,die_area_um2,66715.3
 rxdsp,excepted_endpoints,0
 rxdsp,exceptions,2
 rxdsp,hold_slack_ns,0.010002
 rxdsp,period_ns,0.909
-rxdsp,power_mw,104.293
-rxdsp,setup_slack_ns,0.004744
+rxdsp,power_mw,104.291
+rxdsp,setup_slack_ns,0.012497
 rxdsp,synth_cells,19857
 rxdsp,timed_endpoints,31586
-rxdsp,wire_length_um,750226
+rxdsp,wire_length_um,750327
